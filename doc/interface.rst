@@ -1,0 +1,461 @@
+DBA engine interface
+====================
+
+This is what the block shows at its ports and registers: the ports, the register map, the protocol of each
+interface, and the outcome wherever two requests meet on one address or resource. The function behind it is in
+the specification (doc/specification.rst).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - description
+   * - clk_core
+     - in
+     - 1
+     -
+     - north
+     - 77.76 MHz core clock
+   * - hclk
+     - in
+     - 1
+     -
+     - north
+     - 50 MHz AHB clock, asynchronous
+   * - test_clk
+     - in
+     - 1
+     -
+     - north
+     - 20 MHz scan shift clock
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     - north
+     - core reset, also resets the divided domains
+   * - rst_us_n
+     - in
+     - 1
+     - async
+     - north
+     - upstream side reset
+   * - rst_map_n
+     - in
+     - 1
+     - async
+     - north
+     - map side reset
+   * - test_mode
+     - in
+     - 1
+     - static
+     - north
+     - 1 in scan shift: test_clk drives every tree, asynchronous resets held inactive
+   * - scan_en
+     - in
+     - 1
+     - test_clk
+     - north
+     - scan enable
+   * - scan_in
+     - in
+     - 12
+     - test_clk
+     - north
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 12
+     - test_clk
+     - north
+     - scan chain outputs
+   * - us_valid
+     - in
+     - 1
+     - clk_us
+     - west
+     - an upstream word is present
+   * - us_class
+     - in
+     - 16
+     - clk_us
+     - west
+     - class code of each byte: 01 GEM data, 10 GEM idle, 00 and 11 other
+   * - us_alloc
+     - in
+     - 9
+     - clk_us
+     - west
+     - allocation index, read on the us_start word
+   * - us_start
+     - in
+     - 1
+     - clk_us
+     - west
+     - first word of an allocation interval
+   * - us_end
+     - in
+     - 1
+     - clk_us
+     - west
+     - last word of an allocation interval
+   * - us_sof
+     - in
+     - 1
+     - clk_us
+     - west
+     - first word of an upstream frame
+   * - map_valid
+     - out
+     - 1
+     - clk_map
+     - east
+     - a structure is offered
+   * - map_ready
+     - in
+     - 1
+     - clk_map
+     - east
+     - the framer takes the offered structure
+   * - map_data
+     - out
+     - 64
+     - clk_map
+     - east
+     - allocation structure
+   * - map_first
+     - out
+     - 1
+     - clk_map
+     - east
+     - first structure of a map
+   * - map_last
+     - out
+     - 1
+     - clk_map
+     - east
+     - last structure of a map
+   * - frame_sync
+     - in
+     - 1
+     - clk_core
+     - south
+     - 8 kHz frame sync, one clk_core cycle high
+   * - hresetn
+     - in
+     - 1
+     - hclk
+     - south
+     - AHB reset, asserted asynchronously, released synchronously to hclk
+   * - hsel, htrans[1:0], hready
+     - in
+     - 1, 2, 1
+     - hclk
+     - south
+     - AHB-Lite transfer control
+   * - haddr
+     - in
+     - 14
+     - hclk
+     - south
+     - byte address
+   * - hwrite, hsize[2:0]
+     - in
+     - 1, 3
+     - hclk
+     - south
+     - direction and size
+   * - hwdata
+     - in
+     - 32
+     - hclk
+     - south
+     - write data
+   * - hrdata
+     - out
+     - 32
+     - hclk
+     - south
+     - read data
+   * - hreadyout, hresp
+     - out
+     - 1, 1
+     - hclk
+     - south
+     - transfer done and error response
+
+Every output comes straight from a flop, and every input goes straight into a flop, with two exceptions that
+the handshakes need: map_ready drives the load enable of the map output registers, and hsel, htrans and hready
+reach the hreadyout flop through a small decode.
+
+Upstream port
+-------------
+
+A word is taken on a rising clk_us edge with us_valid high; the other inputs are ignored while it is low. An
+interval runs from a us_start word to a us_end word of the same allocation, both inclusive, and the framer keeps
+intervals on word boundaries (every grant is a whole number of words). Words outside intervals are not counted.
+us_sof marks the first word of a frame, and ends the previous one. Words are ignored while rst_us_n or rst_core_n
+is low and in the first two clk_us edges after rst_us_n rises.
+
+.. list-table:: Outcomes at the upstream port
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - us_start and us_end on one word
+     - a one-word interval, one record
+   * - us_start while an interval is open
+     - the open interval is discarded without a record, a protocol error is counted, and the new one starts
+   * - us_sof while an interval is open
+     - as above, then the frame ends
+   * - two records of one allocation in consecutive clk_us cycles
+     - both are added
+   * - counts past 32,767 bytes in one frame
+     - the count stays at 32,767
+   * - a frame with no record of an enabled allocation
+     - the allocation counts as wholly idle and steps down
+   * - first frame end after rst_us_n or rst_core_n
+     - held: the frame's records are discarded and its grants are held
+
+Map port
+--------
+
+map_valid, map_data, map_first and map_last come from the output registers, which load while map_ready is high
+or map_valid is low. An offered structure stays unchanged until the clk_map edge at which map_ready is high, so
+one structure can leave in every clk_map cycle while map_ready stays high. map_ready low for any number of
+cycles neither loses nor repeats a structure.
+
+.. list-table:: Outcomes at the map port
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - map_ready low for single cycles
+     - structures leave in order, each exactly once
+   * - map_ready low past the abandon point (8,192 clk_core cycles after the frame start)
+     - the map is abandoned and counted; the structure on the port stays offered until accepted, and the
+       structures already inside the map builder follow it; the rest of the frame is not sent, and the next map
+       starts with map_first
+   * - rst_map_n during a map
+     - map_valid falls at once; the map is abandoned and counted; the next map starts with map_first and holds
+       only its own frame's grants
+   * - floors that do not fit
+     - the map stops before the first allocation that would pass the frame's end; that one and every later one
+       are dropped and counted, and the frame is counted as overfull
+   * - no enabled allocation
+     - no map
+
+AHB-Lite slave
+--------------
+
+The slave takes 32-bit accesses (hsize 2) to word-aligned addresses. An access is selected on an hclk edge with
+hsel, htrans[1] and hready high; the address and control are then held in registers without reset, and hwdata
+is taken in the first data-phase cycle. Every access goes to the core through a four-phase handshake: the AHB
+side raises a request level, the core performs the access on the request's rising edge and raises an
+acknowledge level, the AHB side completes the transfer and lowers the request, and the core lowers the
+acknowledge. The AHB side starts a request only after it has seen the acknowledge low. Address and data stay
+unchanged while the request is high. A transfer therefore takes a few wait states (about eight hclk cycles).
+
+ERROR is the AHB-Lite two-cycle response: hreadyout low with hresp high, then hreadyout high with hresp high.
+It is given for an hsize other than 2, an address with haddr[1:0] not 0, an address outside the map, a write to
+grant state or history while the engine is not stopped, and any access while the core is in reset or clearing
+its tables (then at once, without a request).
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x0000 to 0x07FC
+     - SLA[i]
+     - RW
+     - 0
+     - SLA word of allocation ``i`` at ``4 * i``
+   * - 0x0800 to 0x0FFC
+     - GRANT[i]
+     - R, W when stopped
+     - 0
+     - grant state word of allocation ``i``
+   * - 0x1000 to 0x17FC
+     - HISTORY[i]
+     - R, W when stopped
+     - 0
+     - history word of allocation ``i``
+   * - 0x2000
+     - CTRL
+     - RW
+     - 0
+     - bit 0 ENABLE, bit 1 FEC
+   * - 0x2004
+     - MIN_GRANT
+     - RW
+     - 0
+     - bits 9:0, minimum grant in words
+   * - 0x2008
+     - OVERHEAD
+     - RW
+     - 0
+     - bits 7:0, burst overhead in words
+   * - 0x200C
+     - RESERVE
+     - RW
+     - 0
+     - bits 11:0, words kept free at the end of each frame
+   * - 0x2010
+     - FACTOR
+     - RW
+     - 0x10101010
+     - class factors in eighths, class ``c`` in bits ``8c+7:8c``
+   * - 0x2014
+     - ALLOC_BASE
+     - RW
+     - 0
+     - bits 2:0, Alloc-ID bits 11:9
+   * - 0x2020
+     - STATUS
+     - R
+     - 0
+     - bit 0 computation running, bit 1 last frame congested (``L`` below 4,095), bit 2 last frame overfull,
+       bit 3 map side in reset, bit 4 upstream side in reset, bit 5 engine stopped
+   * - 0x2024
+     - LEVEL
+     - R
+     - 0
+     - bits 11:0, level of the last frame
+   * - 0x2028
+     - BURSTS
+     - R
+     - 0
+     - bits 9:0, bursts of the last frame
+   * - 0x202C
+     - LATENCY_LAST
+     - R
+     - 0
+     - clk_core cycles from the last frame start to the hand-over of its last grant
+   * - 0x2030
+     - LATENCY_MAX
+     - R, write clears
+     - 0
+     - the largest LATENCY_LAST since it was cleared
+   * - 0x2040
+     - FRAMES
+     - R, write clears
+     - 0
+     - frame starts, held ones included
+   * - 0x2044
+     - DROPPED
+     - R, write clears
+     - 0
+     - allocations dropped from maps
+   * - 0x2048
+     - OVERFULL
+     - R, write clears
+     - 0
+     - overfull frames
+   * - 0x204C
+     - REALIGNS
+     - R, write clears
+     - 0
+     - frame_sync realignments of the divider
+   * - 0x2050
+     - ABANDONED
+     - R, write clears
+     - 0
+     - abandoned maps
+   * - 0x2054
+     - MISSED
+     - R, write clears
+     - 0
+     - frame starts made by the sequencer for a missing frame end
+   * - 0x2058
+     - OVERRUNS
+     - R, write clears
+     - 0
+     - frame ends ignored during a computation
+   * - 0x205C
+     - PROTOCOL
+     - R, write clears
+     - 0
+     - upstream protocol errors
+   * - 0x2060
+     - RECORDS
+     - R, write clears
+     - 0
+     - interval records added
+
+Counters are 32 bits and stop at their largest value. Writes to the read-only registers STATUS, LEVEL, BURSTS and
+LATENCY_LAST are ignored with OKAY. Unused bits read 0. Any other address gets ERROR.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - bus and lane on one SLA, grant state or history word in one cycle
+     - the lane goes first and the bus access waits one cycle: a bus write lands after the lane's read, a bus
+       read returns the word before the lane's write-back of that cycle
+   * - bus write to an SLA word during a frame's computation
+     - used from the first update sweep that reads the word after the write; whether that is the running frame
+       or the next one depends on the cycle, and is free; a frame never mixes the old and new word
+   * - bus write to a setting during a computation
+     - used from the next frame start
+   * - bus write to grant state or history while the engine runs
+     - ERROR, nothing changes
+   * - bus read of grant state or history during a computation
+     - returns the word as it stands in that cycle; whether that is before or after the lane's write-back is free
+   * - bus write clearing a counter in the cycle in which it counts
+     - the counter is cleared and that count is lost
+   * - frame end while a computation runs
+     - ignored and counted as an overrun; the records of the next frame add to the same table
+   * - no frame end 10,240 clk_core cycles after the last frame start
+     - a held frame starts, counted as missed
+   * - frame_sync when the divider count is not 0
+     - the count is held at 0 for the missing cycles, counted as a realignment; no crossing enable repeats
+   * - rst_core_n with a bus request in flight
+     - the AHB side answers ERROR at once and lowers its request; the core, out of reset, acts only on a new
+       rising request, so the access is neither performed nor replayed
+   * - hresetn with a bus request in flight
+     - the request level falls; a write that the core had taken stays, one that it had not is never performed,
+       and no access is replayed or invented
+   * - each reset together with the others
+     - each side behaves as for its own reset; the engine resumes when the last one has ended and the divider
+       has seen frame_sync
+
+Reset minimum lengths
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - reason
+   * - rst_core_n
+     - 2 clk_core cycles
+     - asserted asynchronously everywhere; the release synchronizer needs two edges
+   * - rst_us_n
+     - 3 clk_us cycles
+     - two synchronizer edges while low, plus one for an edge that falls inside the low time
+   * - rst_map_n
+     - 3 clk_map cycles
+     - as for rst_us_n
+   * - hresetn
+     - 1 hclk cycle
+     - asserted asynchronously, released on an hclk edge as AHB-Lite requires

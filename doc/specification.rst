@@ -1,0 +1,419 @@
+DBA engine specification
+========================
+
+The DBA engine is the traffic-monitoring dynamic bandwidth allocation engine of one GPON port of the OLT chip.
+It watches the upstream bursts, keeps per-allocation usage, and once per 125 us frame recomputes the grants of
+all 512 allocations and streams the resulting bandwidth map to the downstream framer. The block is hardened once
+in sky130hd and placed four times on the chip. It is one layout level named ``dba``, synthesized and laid out
+flat, with its units kept as modules in the RTL.
+
+The port list, register map and the outcome of every conflict at a port or table are in the interface
+description (doc/interface.rst). This document gives the function, the frame schedule, the table formats, the
+clocking, the resets, the floorplan and the test structure.
+
+Units and sizes
+---------------
+
+Upstream time is counted in words of 8 bytes, the width of one upstream word. Every grant quantity (assured
+rate, maximum, minimum grant, burst overhead, reserve, floor, demand, grant and level) is a whole number of words,
+so every allocation interval starts and ends on an upstream word boundary. Byte counts of the burst monitor are
+the only quantities kept in bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - allocations
+     - 512, index 0 to 511; bank ``b`` holds the allocations whose index has bit 0 equal to ``b``
+   * - upstream frame
+     - 19,440 bytes, 2,430 words at clk_us, 9,720 clk_core cycles
+   * - grant and level range
+     - 0 to 4,095 words (12 bits, 8-byte resolution over 0 to 32,760 bytes)
+   * - byte counters in the usage table
+     - 15 bits, saturating at 32,767
+   * - candidates per search pass (``CANDIDATES``)
+     - 16; the RTL accepts 8, 16 and 32
+
+Frame of work
+-------------
+
+Normal operation per frame is a fixed sequence. The sequencer starts it when the frame-end record of the
+upstream frame reaches the core (the *frame start* below).
+
+1. The accumulator drains, and the usage tables flip: the table that collected the frame becomes the
+   *measured* table and the other one, already clear, becomes *current* for the next frame's records.
+2. Update sweep. Both lanes sweep their bank (256 steps, one allocation of each bank per step). Each reads
+   usage, SLA, grant state and history, computes the allocation's floor, demand and history, and writes grant
+   state and history back. Demand and floor also feed the first search pass.
+3. The measured usage table is cleared through its port 0 while the later passes run.
+4. Further search passes, each a sweep of demand and floor from grant state.
+5. Final sweep. Grants are capped at the level, written back, and handed to the map builder in index order.
+   The map builder sends one structure per clk_map cycle while map_ready is high.
+
+With 16 candidates there are three passes, of which the first is folded into the update sweep. The frame
+latency is measured from the clk_us edge that samples the first word of the next frame (us_valid and us_sof
+high) to the clk_map edge at which the last structure of the map is accepted. It is at most 2,400 clk_core
+cycles with map_ready held high and the register interface busy. The sequencer gives the register interface at
+most one table slot in 16 during a sweep.
+
+Settings snapshot
+~~~~~~~~~~~~~~~~~
+
+At each frame start the sequencer copies the settings registers (ENABLE, FEC, MIN_GRANT, OVERHEAD, RESERVE,
+FACTOR and ALLOC_BASE) into a snapshot that the whole computation and its map use. A bus write to a setting
+therefore takes effect from the next frame start. SLA words are read once per frame, in the update sweep, so a
+bus write to an SLA word takes effect from the first update sweep that reads that word after the write, and a
+frame never mixes two provisionings of one allocation.
+
+When the snapshot has ENABLE low, the frame start only flips the usage tables and clears the measured one. No
+sweep runs and no map is sent.
+
+Allocation rules
+----------------
+
+The rules below give each allocation's values for one frame. ``u`` is the allocation's usage word in the
+measured table, ``s`` its SLA word, ``g`` the value field of its grant state word as left by the previous frame
+(its last final grant), and ``h`` its history. Divisions are of non-negative integers and round down.
+
+Floor
+  ``floor = max(assured, MIN_GRANT, 1)`` for an enabled allocation, 0 otherwise. Every enabled allocation is
+  granted at least its floor, so it always has a window in which its usage can be seen.
+
+Demand of an enabled allocation
+  With ``r`` the received bytes and ``d`` the idle bytes of ``u``:
+
+  * If ``u`` has its seen flag set and ``8 * d < r + d``, the allocation left under an eighth of its window idle,
+    and its grant is multiplied: ``x = (g * factor[class] + 7) / 8``, where ``factor`` is in eighths.
+  * Otherwise the grant steps down. An allocation with no record in the frame (seen flag clear) counts as
+    wholly idle, with ``r = 0``. The target is ``t = max(floor, (r + r / 4 + 7) / 8)``, which leaves about a
+    fifth of the window idle at the measured load. Then ``x = g - (g - t) / 2`` when ``g > t``, else ``x = g``.
+  * ``demand = max(floor, min(maximum, x))``.
+
+  The idle share is taken against the allocation's own intervals in the measured frame, because the grant in
+  force in that frame was computed two frames earlier. A source of steady load therefore settles at a grant
+  between ``t`` and ``t + 1`` and does not oscillate.
+
+Demand of a disabled allocation
+  Demand, floor and the grant are 0, and the allocation gets no structure.
+
+History
+  The history keeps an exponential average of received bytes with four fraction bits:
+  ``h' = h + ((16 * r) - h) / 8`` (signed, rounding toward minus infinity), for enabled allocations in every
+  frame that is not held; disabled allocations keep theirs.
+
+Bursts and capacity
+  An enabled allocation *starts a new burst* when it is the first enabled allocation in index order or its ONU
+  differs from that of the previous enabled allocation. ``bursts`` is the number of such allocations. The
+  frame's grant capacity is ``C = 2430 - RESERVE - bursts * OVERHEAD`` words, and 0 if that is negative.
+
+Level search
+  For a level ``L`` the total is ``S(L) = sum over enabled allocations of floor + min(demand - floor, L)``. The
+  search finds the largest ``L`` in 0 to 4,095 with ``S(L) <= C``. When the total demand fits, this is
+  4,095 and every allocation gets its demand. When even the floors exceed ``C`` there is none: ``L`` is 0, the
+  frame is *overfull*, and the map builder drops allocations as described below.
+
+  The 12 bits of ``L`` are decided most significant first, ``k = log2(CANDIDATES)`` bits per pass (the last
+  pass takes what is left). In a pass that decides ``b`` bits below position ``p``, the candidates are
+  ``c_j = base + j * 2**p`` for ``j = 0 .. 2**b - 1``, and ``base`` becomes the largest ``c_j`` with
+  ``S(c_j) <= C``. ``base`` starts at 0 and is the level after the last pass. With 16 candidates the passes
+  decide bits 11 to 8, 7 to 4 and 3 to 0.
+
+Final grant
+  ``grant = floor + min(demand - floor, L)`` for an enabled allocation and 0 for a disabled one. It is written
+  to the value field of grant state.
+
+Held frame
+  A frame whose upstream records were lost (see Resets and Missing frame ends) is *held*: its measured table is
+  discarded, the history is unchanged, and ``demand = max(floor, min(maximum, g))`` with floor and maximum from
+  the current SLA. Search, final grant and map follow the normal rules.
+
+Map
+  The map builder keeps a pointer ``p`` in words, 0 at the start of each map. For each enabled allocation in
+  index order, ``p`` first grows by OVERHEAD if the allocation starts a new burst. If ``p + grant`` then exceeds
+  ``2430 - RESERVE``, this allocation and every later one of the frame are dropped, and the frame counts as
+  overfull. Otherwise one structure is sent with ``start = 8 * p`` and ``stop = 8 * (p + grant) - 1`` in bytes,
+  and ``p`` grows by ``grant``. The map never extends past byte ``19,439 - 8 * RESERVE``. The first structure of
+  a map carries map_first and the last one map_last (one structure carries both if it is alone). A frame with no
+  structure to send sends nothing.
+
+Allocation structure
+  Each structure is one 64-bit word on map_data:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - bits
+       - field
+       - value
+     * - 63:52
+       - Alloc-ID
+       - ``{ALLOC_BASE[2:0], index[8:0]}``
+     * - 51:40
+       - flags
+       - bit 49 is FEC from the snapshot; the other flag bits are 0
+     * - 39:24
+       - start
+       - first byte of the interval
+     * - 23:8
+       - stop
+       - last byte of the interval
+     * - 7:0
+       - CRC-8
+       - over bits 63:8, most significant bit first, polynomial x^8 + x^2 + x + 1, initial value 0
+
+Table formats
+-------------
+
+All eight tables are the kit's 1rw1r OpenRAM macros, port 0 read-write and port 1 read-only, each behind a
+wrapper. The SLA, grant state and history tables are banked by allocation index bit 0 (word address
+``index[8:1]``). The two usage tables are not banked: each holds all 512 allocations of every other frame.
+
+.. list-table:: SLA word (bus-written provisioning)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - enable
+   * - 30:29
+     - class (selects one of the four factors)
+   * - 28:22
+     - ONU
+   * - 21:12
+     - assured, words
+   * - 11:0
+     - maximum, words
+
+.. list-table:: Grant state word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:26
+     - 0
+   * - 25
+     - starts a new burst
+   * - 24
+     - enabled
+   * - 23:12
+     - floor, words
+   * - 11:0
+     - value: demand from the update sweep to the final sweep, the final grant afterwards
+
+.. list-table:: History word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:19
+     - 0
+   * - 18:0
+     - average received bytes per frame, with four fraction bits
+
+.. list-table:: Usage word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - seen: at least one record of the allocation was added in the frame
+   * - 30
+     - 0
+   * - 29:15
+     - idle bytes, saturating at 32,767
+   * - 14:0
+     - received bytes, saturating at 32,767
+
+The measured table is cleared in the
+frame in which it was read, and waits about 9,000 cycles before it becomes current again, so every entry starts
+each frame at zero. After rst_core_n the sequencer writes zero to every word of all eight tables (512 cycles)
+before it accepts a table access, a record or a frame start.
+
+Grant state and history are written by the bus only while the engine is stopped (the snapshot has ENABLE low
+and no computation is running), because a bus write between a lane's read and its write-back would be lost. No
+port writes a word in the same cycle as the other port reads it: a bus access waits one cycle when its word is
+the one that a lane reads or writes in that cycle.
+
+Burst monitor
+-------------
+
+The upstream port carries one 64-bit word per clk_us cycle in which us_valid is high. The monitor sees only the
+two-bit class code of each byte (``us_class[2*i+1:2*i]`` for byte ``i``): 01 is GEM data, 10 is GEM idle, 00 and
+11 are other bytes. An allocation interval runs from a word with us_start to a word with us_end, both inclusive
+(one word may carry both). us_alloc is read on the us_start word. Only bytes inside intervals are counted:
+GEM data bytes as received and GEM idle bytes as idle, 15 bits each, saturating.
+
+At us_end the monitor emits one interval record ``{alloc, received, idle}``. A us_start inside an open interval
+discards the open interval and counts a protocol error. us_sof marks the first word of a frame. It ends the
+previous frame: an open interval is discarded and counted as a protocol error, and a frame-end record is
+emitted. The first frame end after the upstream side leaves reset carries the *held* mark, since the frame was
+seen only in part. A us_sof word may also start an interval.
+
+Records cross into clk_core one per clk_us cycle at most, in order. The accumulator adds each interval record to
+the allocation's word in the current usage table (received and idle saturate, seen is set) with a
+read-modify-write that forwards between back-to-back records of one allocation, so two records of one
+allocation in consecutive clk_us cycles are both added.
+
+Frame sequencing and its exceptions
+-----------------------------------
+
+Missing frame ends
+  After the first frame start since rst_core_n, the sequencer counts clk_core cycles from each frame start. If
+  no frame-end record has arrived after 10,240 cycles (about 5% over a frame), it makes a held frame start on
+  its own and counts a missed frame end. A long rst_us_n therefore still gives one map with held grants in
+  every frame.
+
+Frame end during a computation
+  A frame-end record that arrives while a computation is still running is counted as an overrun and otherwise
+  ignored: the tables do not flip, and the records of the next frame add to the same table.
+
+Abandoned maps
+  If the final sweep has not handed over its last grant 8,192 cycles after the frame start, or the map side
+  is in reset (rst_map_n) during the final sweep, the map is abandoned: the core hands over nothing more of that
+  frame, empties its side of the grant crossing, and finishes the capped write-back of every remaining
+  allocation at full speed. The abandonment is counted. A structure already offered on the map port stays
+  offered until it is accepted. The next map starts with map_first, and a framer that sees map_first before
+  map_last drops the unfinished map.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - drives
+   * - clk_core
+     - port clk_core (chip PON clock synthesizer)
+     - 12.86 ns
+     - sequencer, lanes, level search, accumulator, tables, registers
+   * - clk_map
+     - divide by 2 of clk_core
+     - 25.72 ns
+     - map builder, receiving side of the grant crossing
+   * - clk_us
+     - divide by 4 of clk_core
+     - 51.44 ns
+     - burst monitor, sending side of the record crossing
+   * - hclk
+     - port hclk
+     - 20.0 ns
+     - AHB side of the register interface, asynchronous to the others
+   * - test_clk
+     - port test_clk
+     - 50.0 ns
+     - every register in scan shift
+
+The divider is two flops clocked from the root of the clk_core tree. Read together as ``{us, map}`` they count
+down 3, 2, 1, 0, so clk_map rises on the edges into 3 and 1 and clk_us on the edge into 3, and both rise together
+with clk_core. Each divided clock is buffered after its flop, and the generated clock is defined on that buffer.
+
+After rst_core_n the divider stays stopped with both clocks low until the first frame_sync. frame_sync is a
+one-cycle pulse at 8 kHz, sampled by clk_core: the count is 0 in the cycle in which the sampled pulse is seen,
+so clk_us rises on the next clk_core edge. A later frame_sync that finds the count at another value ``c`` is
+counted as a realignment and holds the count at 0 for ``4 - c`` extra cycles, which lengthens a low phase and
+never shortens one. Every crossing enable decodes a count other than 0, qualified by "not holding", so no enable
+repeats.
+
+All transfers among clk_core, clk_map and clk_us are flop to flop and are timed at their nearest edges, with no
+false or multicycle path. The receiving side captures on an enable decoded from the divider count: the core
+captures from clk_us in the cycle after clk_us rises, and the grant crossing launches toward clk_map in the cycle
+before clk_map rises. hclk is the only asynchronous clock. The register interface crosses it by a four-phase
+request and acknowledge handshake (see doc/interface.rst).
+
+Modes
+  In ``func`` test_mode and scan_en are 0. In ``shift`` both are 1, and test_clk drives all four trees through
+  the test muxes, with the dividers bypassed. The test path into each divided and hclk mux carries a delay
+  matched to the divider's clock-to-output and buffer, so the trees stay balanced in both modes. In shift mode
+  every asynchronous reset is held inactive by test_mode.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - scope
+     - assertion and release
+     - minimum length
+   * - rst_core_n
+     - clk_core domain, divider, clk_map and clk_us domains
+     - asynchronous assertion; released through two flops on clk_core; the divided clocks stop low while it is
+       low and start at the first frame_sync after release
+     - 2 clk_core cycles
+   * - rst_us_n
+     - burst monitor, sending side of the record crossing
+     - synchronized on clk_us in both directions through two flops, then a synchronous reset
+     - 3 clk_us cycles
+   * - rst_map_n
+     - map builder, receiving side of the grant crossing
+     - synchronized on clk_map in both directions through two flops, then a synchronous reset
+     - 3 clk_map cycles
+   * - hresetn
+     - AHB side of the register interface
+     - asynchronous assertion; its release is timed against hclk like any AHB input (AHB-Lite deasserts it
+       synchronously), so no synchronizer is needed
+     - 1 hclk cycle
+
+rst_us_n and rst_map_n are synchronized at assertion too, so that the launching registers of each crossing and
+the logic that feeds them change only on their own clock edge, and never inside the other side's capture window.
+In the clock cycle in which the synchronized reset takes effect, the launching registers clear and the side's
+in-reset flag rises together. Each receiver ignores a crossing while the sender's in-reset flag is high, and
+returns its own position and sequence state to their reset values. rst_core_n also resets the clk_us and clk_map
+domains, asynchronously, since the divided clocks stop.
+
+What each reset alone does:
+
+* rst_core_n: the engine stops, the tables are cleared after release, settings and counters return to their
+  reset values, and the AHB side answers every access with ERROR at once until the clearing ends.
+* rst_us_n: the monitor drops the interval in progress and every record of the interrupted frame. The next frame
+  end carries the held mark, so that frame's grants are held. Words are taken again from the third clk_us edge
+  after release.
+* rst_map_n: map_valid is low from the first clk_map edge of the reset. The map in progress is abandoned as
+  described above, and the next map starts with map_first. Structures are offered again from the third clk_map
+  edge after release.
+* hresetn: a bus request in flight is cancelled on the AHB side and never replayed. A write that the core had
+  already taken before the reset is kept; one it had not taken is lost. The slave serves an access in the first
+  hclk cycle after release.
+
+Floorplan
+---------
+
+The outline is a rectangle at 48% utilization with an aspect ratio between 1.0 and 1.5. The macros take
+1.71 mm2 (six at 480 x 398 um, two at 683 x 417 um); with standard cells and taps of about 0.43 mm2 the core is
+about 4.5 mm2, for example 2,440 x 1,840 um. The outline is fixed at RTL freeze from the measured cell area.
+
+Two rows of four macros lie along the north and south edges, with a placeable channel of about 50 um between
+each macro and the edge and at least 60 um between macros. A logic band of about 900 um runs between the rows.
+Bank 1 macros and the odd usage table are in the north row, facing lane 1; bank 0 macros and the even usage
+table are in the south row, facing lane 0. The usage tables sit at the west end beside the accumulator and the
+burst monitor, and the map builder sits at the east end. Every macro has pins on all four faces, so halos on pin
+faces stay under 10 um and the channels and gaps stay placeable: each read-data capture flop lies within 100 um
+of its dout pin, and each address and mask driver within 70 um of its pin. Soft blockages keep other logic out of
+the gap mouths.
+
+Pins: the upstream port on the west edge, the map port on the east edge, AHB and frame_sync on the south edge
+(through a widened gap in the south row), and clocks, resets and test ports on the north edge (through a gap in
+the north row to the clock root in the middle of the logic band, where the test muxes and divider sit).
+
+Power: met1 followpins, met4 vertical straps and met5 horizontal straps, with a macro grid of met5 straps across
+each SRAM's met4 supply pins. Signals use met1 to met4. The met5 straps end at the west and east edges, where the
+chip's met5 rings join them, and the block's supply pins are those strap ends. Static IR drop is held to 3% per
+rail with that feed and 4 mW in each SRAM.
+
+Clock tree targets at the slow corner: insertion from the pin at most 3.5 ns for clk_core and 4.0 ns for the
+divided clocks; skew at most 0.6 ns within a domain and 0.7 ns between clk_core and a divided clock at crossing
+flops. In shift mode every register is on test_clk, so 0.6 ns holds across all four trees.
+
+Test
+----
+
+Every register except the divider flops is replaced by a scan flop after the floorplan. The chains are stitched
+by placement after global placement, one functional clock domain per chain, at most 600 flops each, and never
+ending on a synchronizer's first stage. The RTL declares twelve chains (scan_in and scan_out, 12 bits each, the
+outputs tied low until stitching). Clock gates are the kit's sdlclkp behind a wrapper, with the test enable on
+scan_en.
