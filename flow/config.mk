@@ -1,0 +1,64 @@
+DBA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(DBA_ROOT)/build/flow
+VIEWS_DIR ?= $(FLOW_BUILD)/views
+PDK_ROOT ?= /opt/pdk
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+# design
+export PLATFORM = sky130hd
+export DESIGN_NAME = dba
+export DESIGN_NICKNAME = dba
+export VERILOG_FILES ?= $(DBA_ROOT)/rtl/dba_pkg.sv $(filter-out %/dba_pkg.sv,$(sort $(wildcard $(DBA_ROOT)/rtl/*.sv)))
+export SDC_FILE ?= $(DBA_ROOT)/constraints/dba_func.sdc
+export NUM_CORES ?= 8
+
+# corners and macro views
+# Both corners read the same typical SRAM view, the only one the kit has.
+# The copies in VIEWS_DIR carry antenna areas and lack the 0.04 ns pin limit.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach m,$(SRAMS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(foreach m,$(SRAMS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(VIEWS_DIR)/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(DBA_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(DBA_ROOT)/flow/scan.tcl
+export FLOORPLAN_UTILIZATION = 48
+export FLOORPLAN_ASPECT_RANGE = 1.0 1.5
+export CORE_MARGIN = 2
+export MACRO_EDGE_CHANNEL = 50
+export MACRO_SPACING = 60
+export MACRO_WIDE_GAP = 100
+export MACRO_PLACE_HALO = 4 4
+export MACRO_MOUTH_DEPTH = 30
+export MACRO_TOP_GRID = 6.9 0.8
+export MACRO_PLACEMENT_TCL = $(DBA_ROOT)/flow/macros.tcl
+export TAPCELL_TCL = $(DBA_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(DBA_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(DBA_ROOT)/flow/supply_pins.tcl
+export SCAN_KEEP_PLAIN = u_clocks.u_divider.u_*_flop
+
+# routing layers
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met4
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(DBA_ROOT)/flow/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(DBA_ROOT)/flow/fences.tcl
+export POST_GLOBAL_PLACE_TCL = $(DBA_ROOT)/flow/fence_members.tcl
+export POST_RESIZE_TCL = $(DBA_ROOT)/flow/repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(DBA_ROOT)/flow/padding.tcl
+export PLACE_DENSITY = 0.45
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 100
+export OR_SEED = 1
