@@ -133,3 +133,81 @@ check:
 
 clean:
 	rm -rf $(WORK) $(STAMPS) $(DEFS) $(REPORTS) $(IMAGES) $(dir $(NETLIST))
+
+# equivalence of the placed netlist with the RTL
+EQUIV_EXE ?= eqcheck
+EQUIV = $(FLOW_BUILD)/equiv
+EQUIV_REMOVE_PORTS ?= scan_out
+EQUIV_WALL ?= 1200
+PHYSICAL_CELLS ?= sky130_fd_sc_hd__tapvpwrvgnd_1
+
+.PHONY: equiv flowcheck flowcheck-tests
+
+equiv: $(EQUIV)/equiv.pass
+
+$(STAMPS)/equiv.sum: $(STAMPS)/place.sum FORCE
+	$(call digest,$(STAMPS)/place.sum $(wildcard $(DBA_ROOT)/tools/equiv/*),$(EQUIV_REMOVE_PORTS) $(EQUIV_WALL) $(PHYSICAL_CELLS))
+
+# The checker refuses a path through a link, and inputs in the folder it runs
+# in, so it runs in the real path of $(EQUIV) and reads everything from in/.
+$(EQUIV)/equiv.pass: $(STAMPS)/equiv.sum | $(DEFS)/3_place.def
+	rm -rf $(EQUIV)
+	mkdir -p $(EQUIV)/in
+	DESIGN_NAME=$(DESIGN_NAME) SYNTH_NETLIST=$(EQUIV)/synth/$(DESIGN_NAME).v SYNTH_REPORTS=$(EQUIV)/synth \
+	  NUM_CORES=$(NUM_CORES) SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	  TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
+	  VERILOG_FILES="$(VERILOG_FILES)" SDC_FILE=$(SDC_FILE) SDC_READ_DIRS="$(SDC_READ_DIRS)" \
+	  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_STAGES=$(EQUIV)/in/stages TMPDIR=/tmp \
+	  $(SYNTH_EXE) $(DBA_ROOT)/tools/equiv/stages.tcl > $(EQUIV)/stages.log 2>&1 \
+	  || { tail -20 $(EQUIV)/stages.log; exit 1; }
+	cmp -s $(EQUIV)/synth/$(DESIGN_NAME).v $(NETLIST) \
+	  || { echo "equiv: the stages come from another netlist than $(NETLIST)"; exit 1; }
+	$(SYNTH_EXE) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES)) --ignore-assertions \
+	  $(addprefix --remove-port ,$(EQUIV_REMOVE_PORTS)) --findings $(EQUIV)/ref.findings \
+	  -o $(EQUIV)/in/ref.v $(VERILOG_FILES) > $(EQUIV)/ref.log 2>&1 || { tail -20 $(EQUIV)/ref.log; exit 1; }
+	ODB_FILE=$(RESULTS)/3_place.odb NETLIST_FILE=$(EQUIV)/placed.v PHYSICAL_CELLS="$(PHYSICAL_CELLS)" \
+	  $(LAYOUT) $(DBA_ROOT)/tools/equiv/netlist.tcl > $(EQUIV)/netlist.log 2>&1 || { tail -20 $(EQUIV)/netlist.log; exit 1; }
+	$(PYTHON) $(DBA_ROOT)/tools/equiv/drop_ports.py $(EQUIV)/placed.v $(EQUIV)/in/net.v $(EQUIV_REMOVE_PORTS)
+	{ cat $(DBA_ROOT)/tools/equiv/dba.yaml; \
+	  echo "liberty_files: [$$(realpath $(SLOW_LIB_FILES) | sed "s/.*/'&'/" | paste -sd,)]"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL)"; } > $(EQUIV)/job.yaml
+	cd $$(realpath $(EQUIV)) && start=$$(date +%s); \
+	  $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.out || tail -5 eqcheck.out; \
+	  echo "equiv: exit $$status after $$(($$(date +%s) - start)) s"; exit $$status
+	touch $@
+
+# flow checks on the placed layout and both modes' constraints
+FLOWCHECK = $(FLOW_BUILD)/flowcheck
+CHECK_SDCS ?= $(DBA_ROOT)/constraints/dba_func.sdc $(DBA_ROOT)/constraints/dba_shift.sdc
+
+# Every run goes ahead whatever the one before found, and the target fails
+# at the end if any of them failed.
+flowcheck: $(DEFS)/3_place.def
+	@mkdir -p $(FLOWCHECK)
+	@status=0; \
+	echo "layout:"; \
+	PLACE_CHECKS=layout CHECK_ODB=$(RESULTS)/3_place.odb \
+	  $(LAYOUT) $(DBA_ROOT)/flow/check_place.tcl > $(FLOWCHECK)/layout.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|NOTE) |passed, ' $(FLOWCHECK)/layout.log || { tail -20 $(FLOWCHECK)/layout.log; status=1; }; \
+	for sdc in $(CHECK_SDCS); do \
+	  log=$(FLOWCHECK)/$$(basename $$sdc .sdc).log; \
+	  echo "$$(basename $$sdc):"; \
+	  PLACE_CHECKS=constraints CHECK_SDC=$$sdc CHECK_LIBS="$(SLOW_LIB_FILES)" CHECK_ODB=$(RESULTS)/3_place.odb \
+	    $(LAYOUT) $(DBA_ROOT)/flow/check_place.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|NOTE) |passed, ' $$log || { tail -20 $$log; status=1; }; \
+	done; \
+	exit $$status
+
+flowcheck-tests: $(DEFS)/3_place.def
+	$(PYTHON) $(DBA_ROOT)/tests/flowcheck/run.py --layout "$(LAYOUT)" \
+	  --odb $(RESULTS)/3_place.odb --def $(DEFS)/3_place.def \
+	  --lefs "$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" --libs "$(SLOW_LIB_FILES)" \
+	  --func-sdc $(DBA_ROOT)/constraints/dba_func.sdc --shift-sdc $(DBA_ROOT)/constraints/dba_shift.sdc \
+	  --work $(FLOW_BUILD)/flowcheck-tests
+
+# the four tools of the flow must be installed; CI stops here when one is missing
+tools-present:
+	@for tool in $(SYNTH_EXE) $(OPENROAD_EXE) poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
