@@ -203,7 +203,8 @@ A word is taken on a rising clk_us edge with us_valid high; the other inputs are
 interval runs from a us_start word to a us_end word of the same allocation, both inclusive, and the framer keeps
 intervals on word boundaries (every grant is a whole number of words). Words outside intervals are not counted.
 us_sof marks the first word of a frame, and ends the previous one. Words are ignored while rst_us_n or rst_core_n
-is low and in the first two clk_us edges after rst_us_n rises.
+is low, from the third clk_us edge after rst_us_n falls, where its synchronizer acts, to the third clk_us edge
+after it rises.
 
 .. list-table:: Outcomes at the upstream port
    :header-rows: 1
@@ -245,8 +246,9 @@ cycles neither loses nor repeats a structure.
        structures already inside the map builder follow it; the rest of the frame is not sent, and the next map
        starts with map_first
    * - rst_map_n during a map
-     - map_valid falls at once; the map is abandoned and counted; the next map starts with map_first and holds
-       only its own frame's grants
+     - map_valid falls at the third clk_map edge after rst_map_n falls, where its synchronizer acts (a structure
+       taken before that edge counts as sent); the map is abandoned and counted; the next map starts with
+       map_first and holds only its own frame's grants
    * - floors that do not fit
      - the map stops before the first allocation that would pass the frame's end; that one and every later one
        are dropped and counted, and the frame is counted as overfull
@@ -265,9 +267,23 @@ acknowledge. The AHB side starts a request only after it has seen the acknowledg
 unchanged while the request is high. A transfer therefore takes a few wait states (about eight hclk cycles).
 
 ERROR is the AHB-Lite two-cycle response: hreadyout low with hresp high, then hreadyout high with hresp high.
-It is given for an hsize other than 2, an address with haddr[1:0] not 0, an address outside the map, a write to
-grant state or history while the engine is not stopped, and any access while the core is in reset or clearing
-its tables (then at once, without a request).
+
+.. list-table:: Responses
+   :header-rows: 1
+
+   * - access
+     - response
+   * - IDLE or BUSY transfer
+     - OKAY with no wait state; SEQ is served like NONSEQ
+   * - hsize other than 2, or haddr[1:0] not 0
+     - one wait state, then ERROR, with no request to the core
+   * - any access while the core is in reset or clearing its tables
+     - two wait states, then ERROR, with no request to the core
+   * - address outside the map, or a write to grant state or history while the engine is not stopped
+     - ERROR after the handshake, since the core decodes these; the engine state is taken once, when the
+       core decodes the access
+   * - any other access
+     - OKAY after the handshake; hrdata is valid in the last cycle of a read that ends OKAY
 
 Register map
 ------------
@@ -345,12 +361,12 @@ Register map
      - LATENCY_LAST
      - R
      - 0
-     - clk_core cycles from the last frame start to the hand-over of its last grant
+     - bits 15:0, clk_core cycles from the last frame start to the hand-over of its last grant
    * - 0x2030
      - LATENCY_MAX
      - R, write clears
      - 0
-     - the largest LATENCY_LAST since it was cleared
+     - bits 15:0, the largest LATENCY_LAST since it was cleared
    * - 0x2040
      - FRAMES
      - R, write clears
@@ -429,11 +445,12 @@ Requests that meet
    * - frame_sync when the divider count is not 0
      - the count is held at 0 for the missing cycles, counted as a realignment; no crossing enable repeats
    * - rst_core_n with a bus request in flight
-     - the AHB side answers ERROR at once and lowers its request; the core, out of reset, acts only on a new
-       rising request, so the access is neither performed nor replayed
+     - if the AHB side has already seen the acknowledge, the transfer ends OKAY with the core's data; otherwise
+       the AHB side answers ERROR and lowers its request, and the core, out of reset, acts only on a new rising
+       request, so the access is neither performed nor replayed
    * - hresetn with a bus request in flight
-     - the request level falls; a write that the core had taken stays, one that it had not is never performed,
-       and no access is replayed or invented
+     - the request level falls; a write that the core had taken stays (the core completes it without an
+       acknowledge), one that it had not is never performed, and no access is replayed or invented
    * - each reset together with the others
      - each side behaves as for its own reset; the engine resumes when the last one has ended and the divider
        has seen frame_sync

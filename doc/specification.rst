@@ -33,7 +33,12 @@ the only quantities kept in bytes.
    * - byte counters in the usage table
      - 15 bits, saturating at 32,767
    * - candidates per search pass (``CANDIDATES``)
-     - 16; the RTL accepts 8, 16 and 32
+     - 32; the RTL accepts 8, 16 and 32
+
+The number of candidates was chosen after trial synthesis and placement of the whole block, to come nearest
+the planned 34,000 placed cells (without taps, fill and decaps). The run record of that choice gives the
+counts: 21,677 placed cells with 8 candidates, 25,062 with 16 and 32,604 with 32. With 32 candidates the search
+still takes three passes, so the latency is the same as with 16.
 
 Frame of work
 -------------
@@ -51,7 +56,7 @@ upstream frame reaches the core (the *frame start* below).
 5. Final sweep. Grants are capped at the level, written back, and handed to the map builder in index order.
    The map builder sends one structure per clk_map cycle while map_ready is high.
 
-With 16 candidates there are three passes, of which the first is folded into the update sweep. The frame
+With 16 or 32 candidates there are three passes, of which the first is folded into the update sweep. The frame
 latency is measured from the clk_us edge that samples the first word of the next frame (us_valid and us_sof
 high) to the clk_map edge at which the last structure of the map is accepted. It is at most 2,400 clk_core
 cycles with map_ready held high and the register interface busy. The sequencer gives the register interface at
@@ -116,8 +121,9 @@ Level search
   The 12 bits of ``L`` are decided most significant first, ``k = log2(CANDIDATES)`` bits per pass (the last
   pass takes what is left). In a pass that decides ``b`` bits below position ``p``, the candidates are
   ``c_j = base + j * 2**p`` for ``j = 0 .. 2**b - 1``, and ``base`` becomes the largest ``c_j`` with
-  ``S(c_j) <= C``. ``base`` starts at 0 and is the level after the last pass. With 16 candidates the passes
-  decide bits 11 to 8, 7 to 4 and 3 to 0.
+  ``S(c_j) <= C``. ``base`` starts at 0 and is the level after the last pass. With 32 candidates the passes
+  decide bits 11 to 7, 6 to 2 and 1 to 0; with 16 they decide bits 11 to 8, 7 to 4 and 3 to 0; with 8 there
+  are four passes of three bits.
 
 Final grant
   ``grant = floor + min(demand - floor, L)`` for an enabled allocation and 0 for a disabled one. It is written
@@ -319,9 +325,10 @@ never shortens one. Every crossing enable decodes a count other than 0, qualifie
 repeats.
 
 All transfers among clk_core, clk_map and clk_us are flop to flop and are timed at their nearest edges, with no
-false or multicycle path. The receiving side captures on an enable decoded from the divider count: the core
-captures from clk_us in the cycle after clk_us rises, and the grant crossing launches toward clk_map in the cycle
-before clk_map rises. hclk is the only asynchronous clock. The register interface crosses it by a four-phase
+false or multicycle path. Both sides of a crossing act on an enable decoded from the divider count: the core
+captures from clk_us and from clk_map in the cycle after the divided clock rises, and the grant crossing launches
+toward clk_map at the end of that same cycle, at a clk_core edge on which clk_map does not rise. No transfer
+among the three clocks therefore changes at an edge that its receiver samples. hclk is the only asynchronous clock. The register interface crosses it by a four-phase
 request and acknowledge handshake (see doc/interface.rst).
 
 Modes
@@ -370,10 +377,11 @@ What each reset alone does:
 
 * rst_core_n: the engine stops, the tables are cleared after release, settings and counters return to their
   reset values, and the AHB side answers every access with ERROR at once until the clearing ends.
-* rst_us_n: the monitor drops the interval in progress and every record of the interrupted frame. The next frame
-  end carries the held mark, so that frame's grants are held. Words are taken again from the third clk_us edge
-  after release.
-* rst_map_n: map_valid is low from the first clk_map edge of the reset. The map in progress is abandoned as
+* rst_us_n: from the third clk_us edge after rst_us_n falls, where the synchronized reset acts, the monitor
+  drops the interval in progress and every record of the interrupted frame. The next frame end carries the held
+  mark, so that frame's grants are held. Words are taken again from the third clk_us edge after release.
+* rst_map_n: map_valid is low from the third clk_map edge after rst_map_n falls, where the synchronized reset
+  acts, until the third clk_map edge after release. The map in progress is abandoned as
   described above, and the next map starts with map_first. Structures are offered again from the third clk_map
   edge after release.
 * hresetn: a bus request in flight is cancelled on the AHB side and never replayed. A write that the core had
