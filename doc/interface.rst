@@ -225,6 +225,10 @@ after it rises.
      - the allocation counts as wholly idle and steps down
    * - first frame end after rst_us_n or rst_core_n
      - held: the frame's records are discarded and its grants are held
+   * - us_end with no open interval (an interval that began before rst_us_n)
+     - no record; it may or may not count as a protocol error
+   * - words at the first two clk_us edges after rst_us_n falls
+     - may or may not be taken, since the reset is still in its synchronizer
 
 Map port
 --------
@@ -247,8 +251,9 @@ cycles neither loses nor repeats a structure.
        starts with map_first
    * - rst_map_n during a map
      - map_valid falls at the third clk_map edge after rst_map_n falls, where its synchronizer acts (a structure
-       taken before that edge counts as sent); the map is abandoned and counted; the next map starts with
-       map_first and holds only its own frame's grants
+       taken before that edge counts as sent) and stays low until the third clk_map edge after release; if
+       grants of the map were still to be handed over, the map is abandoned and counted; the next map starts
+       with map_first and holds only its own frame's grants
    * - floors that do not fit
      - the map stops before the first allocation that would pass the frame's end; that one and every later one
        are dropped and counted, and the frame is counted as overfull

@@ -265,22 +265,39 @@ Frame sequencing and its exceptions
 -----------------------------------
 
 Missing frame ends
-  After the first frame start since rst_core_n, the sequencer counts clk_core cycles from each frame start. If
-  no frame-end record has arrived after 10,240 cycles (about 5% over a frame), it makes a held frame start on
-  its own and counts a missed frame end. A long rst_us_n therefore still gives one map with held grants in
-  every frame.
+  After the first frame start since rst_core_n, the sequencer counts clk_core cycles from each frame start,
+  held ones included. If no frame start has followed after 10,240 cycles (about 5% over a frame), it makes a
+  held frame start on its own, which flips the usage tables like any other, and counts a missed frame end. A
+  frame end ignored as an overrun does not restart the count. A long rst_us_n therefore still gives one map
+  with held grants in every frame.
+
+  A usage table is therefore current for at most 10,240 cycles (2,560 upstream words), so no allocation can
+  collect more than 20,480 bytes of one class in it. The saturation at 32,767 bytes cannot be reached from the
+  ports and is kept only as a guard.
 
 Frame end during a computation
-  A frame-end record that arrives while a computation is still running is counted as an overrun and otherwise
-  ignored: the tables do not flip, and the records of the next frame add to the same table.
+  A frame-end record that arrives while a computation is still running, or while a frame with ENABLE low is
+  still clearing its measured table (about 520 cycles), is counted as an overrun and otherwise ignored: the
+  tables do not flip, and the records of the next frame add to the same table. Records and frame ends that
+  arrive while the tables are cleared after rst_core_n are dropped without a count.
 
 Abandoned maps
-  If the final sweep has not handed over its last grant 8,192 cycles after the frame start, or the map side
-  is in reset (rst_map_n) during the final sweep, the map is abandoned: the core hands over nothing more of that
-  frame, empties its side of the grant crossing, and finishes the capped write-back of every remaining
-  allocation at full speed. The abandonment is counted. A structure already offered on the map port stays
-  offered until it is accepted. The next map starts with map_first, and a framer that sees map_first before
-  map_last drops the unfinished map.
+  If the final sweep has not handed over its last grant 8,192 cycles after the frame start, or the core sees
+  the map side in reset (rst_map_n) while grants of the map remain to be handed over, the map is abandoned: the
+  core hands over nothing more of that frame, empties its side of the grant crossing, and finishes the capped
+  write-back of every remaining allocation at full speed. The abandonment is counted, and DROPPED counts no
+  further allocation of that frame. A reset of the map side after the last hand-over is not counted as an
+  abandonment. A structure already offered on the map port stays offered until it is accepted. The next map
+  starts with map_first, and a framer that sees map_first before map_last drops the unfinished map.
+
+Status of a frame
+  STATUS bit 0 is high from the start of a frame whose snapshot has ENABLE high until its work ends, and the
+  engine is *stopped* (bit 5) when the snapshot has ENABLE low and no computation runs. LEVEL, BURSTS and STATUS
+  bits 1 and 2 change when the search of a computed frame ends, and a frame with ENABLE low leaves them as they
+  were. A frame is overfull when its floors exceed its capacity, which are exactly the frames in which the map
+  drops an allocation, and it is counted even if its map is later abandoned. LATENCY_LAST counts from the cycle
+  in which the core takes the frame end (or makes the missing-frame start) to the hand-over of the last grant
+  into the grant crossing. A frame with no structure, or an abandoned map, leaves it unchanged.
 
 Clocks
 ------
@@ -317,7 +334,10 @@ The divider is two flops clocked from the root of the clk_core tree. Read togeth
 down 3, 2, 1, 0, so clk_map rises on the edges into 3 and 1 and clk_us on the edge into 3, and both rise together
 with clk_core. Each divided clock is buffered after its flop, and the generated clock is defined on that buffer.
 
-After rst_core_n the divider stays stopped with both clocks low until the first frame_sync. frame_sync is a
+After rst_core_n the divider stays stopped with both clocks low until the first frame_sync that comes at
+least 14 clk_core cycles after rst_core_n rises; one in the first 14 cycles may or may not start it. The
+clk_us and clk_map domains leave reset at the second edge of their own clock after the divider starts, so the
+framer must not start an interval or a frame in the first eight clk_us cycles. frame_sync is a
 one-cycle pulse at 8 kHz, sampled by clk_core: the count is 0 in the cycle in which the sampled pulse is seen,
 so clk_us rises on the next clk_core edge. A later frame_sync that finds the count at another value ``c`` is
 counted as a realignment and holds the count at 0 for ``4 - c`` extra cycles, which lengthens a low phase and

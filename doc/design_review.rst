@@ -1,0 +1,144 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had no part in it and worked only
+from the requirements and the plan. Each finding below is a case that fails on the plan as first written,
+with the fix that the specification now carries and the bench run or layout run that covers it. A second
+reading of the plan gave the cases S1 to S6. Bench runs are named by their plusargs (``+test=NAME``).
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With a 2-bit frame tag in each ping-pong usage table, allocation 40 records 9,000 bytes in frame 100 and
+       goes dark; frame 104 reads the stale entry as current and multiplies its grant. 19,000 bytes in each of
+       two frames wrap a 15-bit count to 5,232.
+     - high
+     - The measured table is cleared through port 0 while the passes run, so no tag is needed. Counts
+       saturate, and a seen flag marks an allocation without a record.
+     - RUN_R1
+   * - R2
+     - 128 allocations assured 60 and 384 best-effort ones with a 48-word minimum: the search finds L = 24, but
+       the floors need 26,112 bytes against 18,416, and about 150 allocations are dropped every frame.
+     - high
+     - The floor, max(assured, minimum, 1 word), is formed once and used in the candidate sums, the fit test
+       and the final cap.
+     - RUN_R2
+   * - R3
+     - A bus write raises allocation 37's assured rate during pass 2, and the final cap grants 4,000 bytes more
+       than the capacity. A bus write to grant state between a lane's read and its write-back is lost.
+     - high
+     - SLA words are read once, in the update sweep, and demand and floor are kept in grant state. Grant state
+       and history are written by the bus only while the engine is stopped (ERROR otherwise).
+     - RUN_R3
+   * - R4
+     - A steady 400-byte source with 500 bytes in force and 1,000 just computed is multiplied to 2,000 because
+       its idle share was taken against the new grant, and the grant oscillates.
+     - medium
+     - The idle share is taken against received plus idle bytes of the allocation's own intervals in the
+       measured frame, and the step-down target leaves about a fifth of the window idle.
+     - RUN_R4
+   * - R5
+     - With every input registered, an AHB read completes with stale hrdata, and map_ready low for single
+       cycles loses one structure and repeats the next. A registered ready halves the map rate (latency about
+       2,950 cycles).
+     - high
+     - map_ready drives the map output registers' load enable, and hsel, htrans and hready reach the
+       hreadyout flop through a small decode.
+     - RUN_R5, workload (map_latency_cycles)
+   * - R6
+     - Toggle handshakes lose parity on a one-side reset: rst_core_n alone replays the last write, hresetn
+       alone invents an access.
+     - high
+     - Four-phase level handshake, each reset forcing only its own level low; the AHB side waits for the
+       acknowledge low, the core acts only on a rising request, ERROR while the core is in reset or clearing.
+     - resets
+   * - R7
+     - rst_map_n after 200 structures leaves the framer with an open map while the core resumes at about
+       allocation 210, and two ONUs transmit at once.
+     - high
+     - map_first marks each map's first structure, a framer drops a map that sees map_first before map_last,
+       the core abandons the rest of the frame, and the builder starts a map only on an entry marked first.
+     - resets, RUN_R7
+   * - R8
+     - A frame_sync at count 3 holds the enable "count = 3" for three cycles with no clk_us edge, so one
+       record is added three times or one frame end flips the tables three times.
+     - medium
+     - The divider starts at the first frame_sync, realigns by holding the count at 0, which no enable
+       decodes, and records carry a sequence bit.
+     - RUN_R8
+   * - R9
+     - rst_us_n falling in the setup window of the core's capture credits a record to the wrong allocation;
+       hresetn clearing the address register while the core copies it lands a write on another entry.
+     - medium
+     - Launching registers are reset synchronously on their own clock, the AHB holding registers have no
+       reset, and each receiver ignores a crossing while the sender is in reset.
+     - resets
+   * - R10
+     - A dout pin facing the edge channel sees 98 to 140 fF against its 27.6 fF limit, and blocked channels
+       leave no room for address drivers near their 0.04 ns pins.
+     - high
+     - Channels and gaps are placeable, halos stay under 10 um, capture flops lie within 100 um of each dout
+       pin and drivers within 70 um of each address and mask pin; those pins are held to the SDC's
+       transition.
+     - floorplan check in CI (pin distances, halos, channels); sign-off electrical at ss
+   * - R11
+     - In shift, test_clk reaches the divided muxes without the divider's clock-to-output and buffer (1.07 ns
+       at ss), so crossing skew in shift exceeds 0.7 ns.
+     - medium
+     - The divider is clocked from the root, and the test path into each divided and hclk mux carries a
+       matched delay (three delay buffers, 1.02 ns at ss and 0.35 ns at ff).
+     - clock measurement script on the routed layout, both modes and corners
+   * - R12
+     - About 36,000 tap cells roughly equal the cell estimate, so placed instances would be 62,000 to 69,000
+       against "about 34,000 as placed".
+     - medium
+     - The 34,000 counts placed cells without taps, fill and decaps (sign-off's placed_cells); the limits'
+       ceiling applies to the synthesized netlist.
+     - runs table (placed_cells and taps apart)
+   * - S1
+     - Allocations 10 and 11 of one ONU touch with grants of 100 and 60 bytes, so one upstream word holds
+       bytes of both, and the port cannot describe it.
+     - high
+     - Every grant quantity is a whole number of 8-byte words, so every interval starts and ends on a word
+       boundary.
+     - RUN_S1
+   * - S2
+     - Software moves allocation 21 to another ONU after the update sweep; rereading the SLA in the final
+       sweep would build three bursts against a capacity computed for one.
+     - high
+     - The update sweep stores "enabled" and "starts a new burst" in grant state, and the map builder uses
+       only those.
+     - RUN_S2
+   * - S3
+     - A framer reset holds map_ready low for 200 us; the next frame end finds uncapped demands in grant
+       state.
+     - high
+     - The map is abandoned 8,192 cycles after the frame start, the capped write-back completes without
+       hand-over, and the offered structure stays until accepted.
+     - RUN_S3
+   * - S4
+     - rst_us_n low for 1 ms stops every map, because the frame start comes from the monitor's frame-end
+       record.
+     - high
+     - The sequencer makes a held frame start when no frame end arrives within 10,240 cycles, and the first
+       frame end after rst_us_n is marked held.
+     - RUN_S4
+   * - S5
+     - rst_map_n with both grant crossing entries full leaves two old grants that the next map sends first.
+     - high
+     - While the core sees the map side in reset it empties the crossing and returns its position to reset.
+     - RUN_S5
+   * - S6
+     - rst_us_n asserted just before a clk_us edge changes the launching registers' inputs in their setup
+       window, and a mixed record can read as a frame end.
+     - medium
+     - rst_us_n and rst_map_n are synchronized at assertion too; the launching registers clear and the
+       in-reset flag rises in the same clock cycle.
+     - resets
