@@ -443,5 +443,4 @@ Test
 Every register except the divider flops is replaced by a scan flop after the floorplan. The chains are stitched
 by placement after global placement, one functional clock domain per chain, at most 600 flops each, and never
 ending on a synchronizer's first stage. The RTL declares twelve chains (scan_in and scan_out, 12 bits each, the
-outputs tied low until stitching). Clock gates are the kit's sdlclkp behind a wrapper, with the test enable on
-scan_en.
+outputs tied low until stitching). The block has no clock gates.
