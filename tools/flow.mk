@@ -51,7 +51,6 @@ views: $(VIEWS_DIR)/views.done
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(DEFS)/2_floorplan.def
 place: $(DEFS)/3_place.def
-report: $(REPORTS)/place_slow.txt $(REPORTS)/place_fast.txt
 image: $(IMAGES)/3_place_placement.png
 
 # views
@@ -96,22 +95,39 @@ $(DEFS)/2_floorplan.def: $(STAMPS)/floorplan.sum | $(RESULTS)/1_synth.odb
 
 # placement: global, pins, global, repair, detailed
 $(STAMPS)/place.sum: $(STAMPS)/floorplan.sum FORCE
-	$(call digest,$(STAMPS)/floorplan.sum $(PRE_IO_PLACEMENT_TCL) $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(POST_RESIZE_TCL) $(PRE_DETAIL_PLACE_TCL),$(MAKEOVERRIDES))
+	$(call digest,$(STAMPS)/floorplan.sum $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(PRE_IO_PLACEMENT_TCL) $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(PRE_RESIZE_TCL) $(POST_RESIZE_TCL) $(PRE_DETAIL_PLACE_TCL),$(MAKEOVERRIDES))
 
 $(DEFS)/3_place.def: $(STAMPS)/place.sum | $(DEFS)/2_floorplan.def
 	$(ORFS) do-place
 	$(call write_defs,$(PLACE_STEPS))
 	cp $(DEFS)/3_5_place_dp.def $@
 
-# timing after placement, one corner a session
-$(STAMPS)/report.sum: $(STAMPS)/place.sum FORCE
-	$(call digest,$(STAMPS)/place.sum $(SDC_FILE) $(DBA_ROOT)/flow/report_place.tcl,)
+# timing after each stage, one mode and one corner a session
+# The main mode's reports carry no mode in their name.
+MODE_SDC_FILES = $(foreach entry,$(MODE_SDCS),$(lastword $(subst =, ,$(entry))))
+REPORT_MODES = $(foreach entry,$(MODE_SDCS),$(firstword $(subst =, ,$(entry))))
+MAIN_MODE = $(firstword $(REPORT_MODES))
+REPORT_INPUTS = $(DBA_ROOT)/flow/report_stage.tcl $(MODE_SDC_FILES)
 
-$(REPORTS)/place_%.txt: $(STAMPS)/report.sum | $(DEFS)/3_place.def
-	@mkdir -p $(REPORTS)
-	REPORT_CORNER=$* ODB_FILE=$(RESULTS)/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYOUT) $(DBA_ROOT)/flow/report_place.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
-	grep -E '^[a-z0-9_]+ -?[0-9.]+$$|^corner ' $@.log > $@
+# $(1) stage, $(2) database, $(3) clock tree built, $(4) parasitics, $(5) corners, $(6) DEF
+define stage_reports
+$(1)_REPORTS = $$(foreach mode,$$(REPORT_MODES),$$(foreach corner,$(5),$$(REPORTS)/$(1)_$$(if $$(filter $$(MAIN_MODE),$$(mode)),,$$(mode)_)$$(corner).txt))
+
+$$(REPORTS)/$(1)_%.txt: $$(STAMPS)/report_$(1).sum | $$(DEFS)/$(6).def
+	@mkdir -p $$(REPORTS)
+	corner=$$(lastword $$(subst _, ,$$*)); mode=$$(if $$(findstring _,$$*),$$(firstword $$(subst _, ,$$*)),$$(MAIN_MODE)); \
+	REPORT_CORNER=$$$$corner REPORT_MODE=$$$$mode REPORT_TREE=$(3) REPORT_PARASITICS=$(4) \
+	  ODB_FILE=$$(RESULTS)/$(2).odb PLATFORM_DIR=$$(PLATFORM_DIR) \
+	  $$(LAYOUT) $$(DBA_ROOT)/flow/report_stage.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	grep -E '^[a-z0-9_]+( -?[0-9.]+)+$$$$|^(corner|mode) ' $$@.log > $$@
+endef
+
+$(STAMPS)/report_place.sum: $(STAMPS)/place.sum FORCE
+	$(call digest,$(STAMPS)/place.sum $(REPORT_INPUTS),)
+
+$(eval $(call stage_reports,place,3_place,0,placement,slow fast,3_place))
+
+report: $(place_REPORTS)
 
 # pictures of the placed layout
 $(STAMPS)/image.sum: $(STAMPS)/place.sum FORCE
@@ -126,13 +142,114 @@ $(IMAGES)/3_place_placement.png: $(STAMPS)/image.sum | $(DEFS)/3_place.def
 	  || { tail -20 $(IMAGES)/image.log; exit 1; }
 	test -s $@ || { grep -i warn $(IMAGES)/image.log; exit 1; }
 
+# clock tree, then setup and hold repair in both modes
+CTS_INPUTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(DBA_ROOT)/flow/modes.tcl $(DBA_ROOT)/flow/padding.tcl $(MODE_SDC_FILES)
+
+$(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
+	$(call digest,$(STAMPS)/place.sum $(CTS_INPUTS),$(MAKEOVERRIDES))
+
+$(DEFS)/4_cts.def: $(STAMPS)/cts.sum | $(DEFS)/3_place.def
+	$(ORFS) do-cts
+	$(call write_defs,4_1_cts)
+	cp $(DEFS)/4_1_cts.def $@
+
+$(STAMPS)/report_cts.sum: $(STAMPS)/cts.sum FORCE
+	$(call digest,$(STAMPS)/cts.sum $(REPORT_INPUTS),)
+
+$(eval $(call stage_reports,cts,4_cts,1,placement,slow fast typ,4_cts))
+
+# global route with antenna repair, then detailed route and filler cells
+ROUTE_INPUTS = $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(DBA_ROOT)/flow/modes.tcl $(DBA_ROOT)/flow/padding.tcl
+
+$(STAMPS)/grt.sum: $(STAMPS)/cts.sum FORCE
+	$(call digest,$(STAMPS)/cts.sum $(ROUTE_INPUTS),$(MAKEOVERRIDES))
+
+# The router writes a congestion report only where it leaves overflow, and
+# says so in the log; detailed routing starts only without either.
+GRT_LOG = $(WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_1_grt.log
+GRT_REPORTS = $(WORK)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+
+$(DEFS)/5_1_grt.def: $(STAMPS)/grt.sum | $(DEFS)/4_cts.def
+	rm -f $(GRT_REPORTS)/congestion*.rpt
+	$(ORFS) do-5_1_grt
+	$(call write_defs,5_1_grt)
+	@! grep -E 'GRT-9010|left an overflow' $(GRT_LOG) || { echo "global route left overflow"; exit 1; }
+	@! ls $(GRT_REPORTS)/congestion*.rpt 2> /dev/null || { echo "global route left overflow"; exit 1; }
+
+$(STAMPS)/report_grt.sum: $(STAMPS)/grt.sum FORCE
+	$(call digest,$(STAMPS)/grt.sum $(REPORT_INPUTS),)
+
+$(eval $(call stage_reports,grt,5_1_grt,1,global_routing,slow fast,5_1_grt))
+
+$(STAMPS)/route.sum: $(STAMPS)/grt.sum FORCE
+	$(call digest,$(STAMPS)/grt.sum,$(MAKEOVERRIDES))
+
+$(DEFS)/5_route.def: $(STAMPS)/route.sum | $(DEFS)/5_1_grt.def
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_defs,5_2_route 5_route)
+
+# final database, DEF, netlist and GDS
+# The merged GDS has the pin shapes on datatype 16 only; they are copied to
+# the drawing datatype 20, or the wires of the chip stop short of them.
+KLAYOUT ?= klayout
+FINAL = $(FLOW_BUILD)/final
+GDS = $(FLOW_BUILD)/gds/$(DESIGN_NAME).gds
+
+$(STAMPS)/final.sum: $(STAMPS)/route.sum FORCE
+	$(call digest,$(STAMPS)/route.sum $(DBA_ROOT)/flow/pin_shapes.py,$(MAKEOVERRIDES))
+
+$(DEFS)/6_final.def: $(STAMPS)/final.sum | $(DEFS)/5_route.def
+	$(ORFS) do-finish
+	@mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.v $(FINAL)/$(DESIGN_NAME).v
+	cp $(RESULTS)/6_final.def $@
+
+$(GDS): $(DEFS)/6_final.def
+	$(ORFS) do-gds
+	@mkdir -p $(dir $@)
+	$(KLAYOUT) -zz -r $(DBA_ROOT)/flow/pin_shapes.py -rd input=$(RESULTS)/6_final.gds -rd output=$@ \
+	  > $(FINAL)/pin_shapes.log 2>&1 || { tail -20 $(FINAL)/pin_shapes.log; exit 1; }
+	cat $(FINAL)/pin_shapes.log
+
+$(STAMPS)/report_final.sum: $(STAMPS)/final.sum FORCE
+	$(call digest,$(STAMPS)/final.sum $(REPORT_INPUTS),)
+
+$(eval $(call stage_reports,final,6_final,1,extraction,slow fast typ,6_final))
+
+# picture of the routed layout
+$(STAMPS)/image_final.sum: $(STAMPS)/final.sum FORCE
+	$(call digest,$(STAMPS)/final.sum $(DBA_ROOT)/flow/route_image.tcl,)
+
+$(IMAGES)/6_final_routing.png: $(STAMPS)/image_final.sum | $(DEFS)/6_final.def
+	@mkdir -p $(IMAGES)
+	rm -f $(IMAGES)/6_final_*.png
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(DEFS)/6_final.def IMAGE_STEM=$(IMAGES)/6_final \
+	  IMAGE_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  $(IMAGE_EXE) -exit $(DBA_ROOT)/flow/route_image.tcl > $(IMAGES)/image_final.log 2>&1 \
+	  || { tail -20 $(IMAGES)/image_final.log; exit 1; }
+	test -s $@ || { grep -i warn $(IMAGES)/image_final.log; exit 1; }
+
+# the chains of the final database against the chain list
+CHAIN_ODB ?= $(RESULTS)/6_final.odb
+
+chains: $(DEFS)/6_final.def
+	CHECK_ODB=$(CHAIN_ODB) SCAN_CHAIN_FILE=$(SCAN_CHAIN_FILE) $(LAYOUT) $(DBA_ROOT)/flow/check_chains.tcl
+
+.PHONY: cts grt route final image-final chains
+
+cts: $(DEFS)/4_cts.def $(cts_REPORTS)
+grt: $(DEFS)/5_1_grt.def $(grt_REPORTS)
+route: $(DEFS)/5_route.def $(grt_REPORTS)
+final: $(DEFS)/6_final.def $(GDS) $(final_REPORTS)
+image-final: $(IMAGES)/6_final_routing.png
+
 check:
 	$(PYTHON) $(DBA_ROOT)/scripts/check_floorplan.py --config $(DBA_ROOT)/flow/config.mk \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --floorplan $(DEFS)/2_floorplan.def --placed $(DEFS)/3_place.def
 
 clean:
-	rm -rf $(WORK) $(STAMPS) $(DEFS) $(REPORTS) $(IMAGES) $(dir $(NETLIST))
+	rm -rf $(WORK) $(STAMPS) $(DEFS) $(REPORTS) $(IMAGES) $(dir $(NETLIST)) $(FINAL) $(dir $(GDS)) $(dir $(SCAN_CHAIN_FILE))
 
 # equivalence of the placed netlist with the RTL
 EQUIV_EXE ?= eqcheck
@@ -211,3 +328,111 @@ flowcheck-tests: $(DEFS)/3_place.def
 tools-present:
 	@for tool in $(SYNTH_EXE) $(OPENROAD_EXE) poppy eqcheck; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# scan shift and unknown outputs after reset
+SIM_EXE ?= poppy
+DFT_BUILD ?= $(DBA_ROOT)/build/dft
+DFT_THREADS ?= 4
+DFT_SEED ?= 1
+DFT_TIMEOUT ?= 1800
+CELL_MODEL_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+DFT_MODELS = $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v $(foreach m,$(SRAMS),$(DBA_ROOT)/tb/sram/$(m).v)
+ROUTED_NETLIST = $(patsubst $(RESULTS)/%.odb,$(DFT_BUILD)/%.v,$(wildcard $(RESULTS)/5_route.odb))
+SCAN_NETLIST ?= $(firstword $(wildcard $(FINAL)/$(DESIGN_NAME).v) $(ROUTED_NETLIST) $(DFT_BUILD)/3_place.v)
+WRITTEN_NETLIST = $(filter $(DFT_BUILD)/3_place.v $(DFT_BUILD)/5_route.v,$(SCAN_NETLIST))
+XCHECK = $(DFT_BUILD)/xcheck
+
+# Flops get 1 ns from clock to output and gates no delay, so that the
+# zero-delay clock tree cannot race the scan and data paths.
+GATE_SIM = $(SIM_EXE) sim --threads $(DFT_THREADS) --seed $(DFT_SEED) -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify
+
+.PHONY: scan-shift scan-shift-tests xcheck xcheck-tests
+
+# netlist of a flow database, written again whenever the database is newer
+$(DFT_BUILD)/3_place.v $(DFT_BUILD)/5_route.v: FORCE
+	@test -f $(RESULTS)/$(basename $(@F)).odb || { echo "FAIL: no database $(RESULTS)/$(basename $(@F)).odb"; exit 1; }
+	@mkdir -p $(@D)
+	@test $@ -nt $(RESULTS)/$(basename $(@F)).odb || \
+	  ODB_FILE=$(RESULTS)/$(basename $(@F)).odb NETLIST_FILE=$@ PHYSICAL_CELLS="$(PHYSICAL_CELLS)" \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(DFT_THREADS) $(DBA_ROOT)/tools/equiv/netlist.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; rm -f $@; exit 1; }
+
+scan-shift: $(WRITTEN_NETLIST)
+	$(PYTHON) $(DBA_ROOT)/scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_FILE) \
+	  --work $(DFT_BUILD)/scan-shift --sources "$(DFT_MODELS)" --seed $(DFT_SEED) --timeout $(DFT_TIMEOUT) \
+	  --simulate "$(GATE_SIM) --top scan_shift_tb -f"
+
+scan-shift-tests: $(WRITTEN_NETLIST)
+	$(PYTHON) $(DBA_ROOT)/tests/scan/run.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_FILE) \
+	  --work $(DFT_BUILD)/scan-shift-tests --sources "$(DFT_MODELS)" --seed $(DFT_SEED) \
+	  --simulate "$(GATE_SIM) --top scan_shift_tb -f"
+
+# $(1) run, $(2) design sources and plusargs, status=1 on a failure
+define xcheck_run
+	( cd $(XCHECK) && timeout $(DFT_TIMEOUT) $(GATE_SIM) --top xcheck_tb $(DFT_MODELS) $(2) \
+	    $(DBA_ROOT)/scripts/xcheck_tb.sv > $(1).log 2>&1 ); code=$$?; \
+	grep -E ' unknown at | never judged|^released:|^activity:|^the run did not|^cannot read' $(XCHECK)/$(1).log; \
+	if [ $$code -eq 0 ] && grep -q '^xcheck: PASS' $(XCHECK)/$(1).log; then echo "$(1): PASS"; \
+	else echo "$(1): FAIL, exit $$code, log $(XCHECK)/$(1).log"; status=1; fi
+endef
+
+# Both runs go ahead, and the target fails if either failed.
+xcheck: $(WRITTEN_NETLIST)
+	@mkdir -p $(XCHECK)
+	@status=0; \
+	echo "rtl:"; \
+	$(call xcheck_run,rtl,$(VERILOG_FILES)); \
+	echo "netlist $(SCAN_NETLIST):"; \
+	$(call xcheck_run,netlist,$(SCAN_NETLIST) +chains=$(SCAN_CHAIN_FILE)); \
+	if [ $$status -eq 0 ]; then echo "xcheck: PASS"; else echo "xcheck: FAIL"; fi; \
+	exit $$status
+
+xcheck-tests:
+	$(PYTHON) $(DBA_ROOT)/tests/xcheck/run.py --rtl "$(VERILOG_FILES)" --sources "$(DFT_MODELS)" \
+	  --simulate "$(GATE_SIM) --top xcheck_tb" --work $(DFT_BUILD)/xcheck-tests
+
+# clock trees and clock pairs of a laid-out database, one mode and corner a session
+# Without a SPEF for a corner, the router's estimate stands in, and the
+# reports say which. clock-spef extracts both at the kit's RC corners.
+CLOCKS = $(FLOW_BUILD)/clocks
+CLOCK_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_DEF ?=
+CLOCK_SPEF_SLOW ?=
+CLOCK_SPEF_FAST ?=
+CLOCK_LIMITS ?=
+CLOCK_PAIRS_DOC ?= $(DBA_ROOT)/doc/clock_pairs.rst
+RC_RULES_SLOW ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RC_RULES_FAST ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+CLOCK_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+CLOCK_INPUTS = --odb "$(CLOCK_ODB)" --def "$(CLOCK_DEF)" --lefs "$(CLOCK_LEFS)" \
+  --spef-slow "$(CLOCK_SPEF_SLOW)" --spef-fast "$(CLOCK_SPEF_FAST)"
+
+.PHONY: clocks clock-pairs clock-spef clocks-tests
+
+clocks:
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) $(DBA_ROOT)/scripts/clock_tree.py --layout "$(LAYOUT)" \
+	  $(CLOCK_INPUTS) $(if $(CLOCK_LIMITS),--limit "$(CLOCK_LIMITS)") --out $(CLOCKS)
+
+clock-pairs:
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) $(DBA_ROOT)/scripts/clock_pairs.py --layout "$(LAYOUT)" \
+	  $(CLOCK_INPUTS) --doc $(CLOCK_PAIRS_DOC) --out $(CLOCKS)
+
+# $(1) corner, $(2) RC rules
+define extract_spef
+	CLOCK_ODB="$(CLOCK_ODB)" CLOCK_DEF="$(CLOCK_DEF)" CLOCK_LEFS="$(CLOCK_LEFS)" CLOCK_RC_RULES=$(2) \
+	  CLOCK_SPEF=$(CLOCKS)/$(1).spef $(LAYOUT) $(DBA_ROOT)/scripts/clock_spef.tcl > $(CLOCKS)/spef_$(1).log 2>&1 \
+	  || { tail -20 $(CLOCKS)/spef_$(1).log; exit 1; }
+endef
+
+clock-spef:
+	@mkdir -p $(CLOCKS)
+	$(call extract_spef,slow,$(RC_RULES_SLOW))
+	$(call extract_spef,fast,$(RC_RULES_FAST))
+
+# the tests move a sink, so they take the tree before global routing
+CLOCK_TEST_TREE ?= $(RESULTS)/4_cts.odb
+CLOCK_TEST_PLACED ?= $(RESULTS)/3_place.odb
+
+clocks-tests:
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) $(DBA_ROOT)/tests/clocks/run.py --layout "$(LAYOUT)" \
+	  --tree-odb $(CLOCK_TEST_TREE) --placed-odb $(CLOCK_TEST_PLACED) --work $(CLOCKS)-tests
