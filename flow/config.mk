@@ -20,12 +20,14 @@ export NUM_CORES ?= 8
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach m,$(SRAMS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(foreach m,$(SRAMS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
+export TYP_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(foreach m,$(SRAMS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
 export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
 export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(VIEWS_DIR)/$(m).lef)
 export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(DBA_ROOT)/flow/floorplan.tcl
+export KEEP_CELLS = u_clocks.u_*_mux.u_cell u_clocks.u_*_buffer.u_cell u_clocks.u_*_delay.u_stage*
 export POST_FLOORPLAN_TCL = $(DBA_ROOT)/flow/scan.tcl
 export FLOORPLAN_UTILIZATION = 48
 export FLOORPLAN_ASPECT_RANGE = 1.0 1.5
@@ -49,10 +51,27 @@ export MAX_ROUTING_LAYER = met4
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
+# scan chains and the clock root
+# The chains are stitched by location after the first global placement, one
+# clock domain each. The root cells sit in a fence in the middle of the band.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DBA_ROOT)/flow/clock_root.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DBA_ROOT)/flow/scan_chains.tcl
+export CLOCK_ROOT_CELLS = u_clocks.u_*_mux.u_cell u_clocks.u_divider.u_*_flop u_clocks.u_*_buffer.u_cell u_clocks.u_*_delay.u_stage*
+export CLOCK_ROOT_SIZE = 30
+export SCAN_DOMAINS = clk_core=u_clocks.u_core_mux.u_cell clk_map=u_clocks.u_map_mux.u_cell clk_us=u_clocks.u_us_mux.u_cell hclk=u_clocks.u_hclk_mux.u_cell
+export SCAN_CHAIN_LIMIT = 600
+export SCAN_SYNC_FIRST = *.first_stage*
+export SCAN_CHAIN_FILE = $(FLOW_BUILD)/scan/chains.txt
+export TEST_PORTS = scan_en test_mode
+export TEST_PORT_BUFFER = sky130_fd_sc_hd__buf_8
+export PORT_BUFFER = sky130_fd_sc_hd__buf_4
+export PORT_BUFFER_SKIP = clk_core hclk test_clk
+
 # placement
 export PRE_IO_PLACEMENT_TCL = $(DBA_ROOT)/flow/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(DBA_ROOT)/flow/fences.tcl
 export POST_GLOBAL_PLACE_TCL = $(DBA_ROOT)/flow/fence_members.tcl
+export PRE_RESIZE_TCL = $(DBA_ROOT)/flow/port_buffers.tcl
 export POST_RESIZE_TCL = $(DBA_ROOT)/flow/repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(DBA_ROOT)/flow/padding.tcl
 export PLACE_DENSITY = 0.45
@@ -62,3 +81,24 @@ export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 export OR_SEED = 1
+
+# clock tree
+# Both modes are loaded before the tree, and the SDCs are read again once it
+# stands, so that port budgets follow the mean arrival.
+export MODE_SDCS = func=$(DBA_ROOT)/constraints/dba_func.sdc shift=$(DBA_ROOT)/constraints/dba_shift.sdc
+export PRE_CTS_TCL = $(DBA_ROOT)/flow/cts_setup.tcl
+export POST_CTS_TCL = $(DBA_ROOT)/flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_ROOT_DRIVER = u_clocks.u_core_mux.u_cell
+export CLOCK_ROOT_LOADS = u_clocks.u_divider.u_*_flop
+export CLOCK_TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export CROSSING_CLOCKS = clk_core clk_map clk_core clk_us
+export CTS_ARGS = -tree_buf sky130_fd_sc_hd__clkbuf_16 -root_buf sky130_fd_sc_hd__clkbuf_16 -distance_between_buffers 1000
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(DBA_ROOT)/flow/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DBA_ROOT)/flow/antennas.tcl
+export ROUTE_LAYER_ADJUSTMENTS = met1=0.4 met2=0.25 met3=0 met4=0
+export SKIP_ANTENNA_REPAIR = 1
+export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose

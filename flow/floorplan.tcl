@@ -1,3 +1,13 @@
+# hand-made clock cells
+# Timing repair would take out the delay lines as buffers and resize the
+# muxes and divider buffers, whose delays the test clock paths are matched
+# to. Flops stay free, because the tree builder stops on a fixed one.
+foreach pattern $::env(KEEP_CELLS) {
+  foreach inst [get_cells $pattern] {
+    set_dont_touch $inst
+  }
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]

@@ -1,0 +1,14 @@
+source [file join [file dirname [info script]] padding.tcl]
+source [file join [file dirname [info script]] modes.tcl]
+
+# repair after global routing sees both modes, with the tree's port budgets
+set ::clock_tree_built 1
+load_modes
+
+# layer capacity
+# Set here and not at the floorplan, because the placer reads them too and
+# would inflate the cells of the flat block.
+foreach entry $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  lassign [split $entry =] layer adjustment
+  set_global_routing_layer_adjustment $layer $adjustment
+}
