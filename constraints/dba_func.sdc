@@ -65,12 +65,24 @@ set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 5.1 [get_ports frame_sync]
 set_input_delay {*}$outside -min 0.0 [get_ports frame_sync]
 
-# the last flop of each chain still toggles in functional mode, so the scan ports keep the default budget of
-# 40% of clk_core
+# the last flop of each chain still toggles in functional mode, so each scan output keeps the default budget of
+# 40% of the clock of its chain: chains 0 to 8 are on clk_core, 9 on clk_map, 10 on clk_us and 11 on hclk
 set_input_delay {*}$outside -max 5.144 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max 5.144 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]
+set_output_delay {*}$outside -max 5.144 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+
+set outside [at_mean_arrival clk_map]
+set_output_delay {*}$outside -max 10.288 [get_ports scan_out[9]]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out[9]]
+
+set outside [at_mean_arrival clk_us]
+set_output_delay {*}$outside -max 20.576 [get_ports scan_out[10]]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out[10]]
+
+set outside [at_mean_arrival hclk]
+set_output_delay {*}$outside -max 8.0 [get_ports scan_out[11]]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out[11]]
 
 # ahb slave
 set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]

@@ -22,28 +22,28 @@ reading of the plan gave the cases S1 to S6. Bench runs are named by their plusa
      - high
      - The measured table is cleared through port 0 while the passes run, so no tag is needed. Counts
        saturate, and a seen flag marks an allocation without a record.
-     - RUN_R1
+     - ``usage`` (allocation 40 silent for eight frames); the saturation itself cannot be reached from the ports (specification, section Missing frame ends) and is not tested
    * - R2
      - 128 allocations assured 60 and 384 best-effort ones with a 48-word minimum: the search finds L = 24, but
        the floors need 26,112 bytes against 18,416, and about 150 allocations are dropped every frame.
      - high
      - The floor, max(assured, minimum, 1 word), is formed once and used in the candidate sums, the fit test
        and the final cap.
-     - RUN_R2
+     - ``floors``, ``workload``
    * - R3
      - A bus write raises allocation 37's assured rate during pass 2, and the final cap grants 4,000 bytes more
        than the capacity. A bus write to grant state between a lane's read and its write-back is lost.
      - high
      - SLA words are read once, in the update sweep, and demand and floor are kept in grant state. Grant state
        and history are written by the bus only while the engine is stopped (ERROR otherwise).
-     - RUN_R3
+     - ``provision``, ``bus``
    * - R4
      - A steady 400-byte source with 500 bytes in force and 1,000 just computed is multiplied to 2,000 because
        its idle share was taken against the new grant, and the grant oscillates.
      - medium
      - The idle share is taken against received plus idle bytes of the allocation's own intervals in the
        measured frame, and the step-down target leaves about a fifth of the window idle.
-     - RUN_R4
+     - ``usage`` (steady 400-byte source)
    * - R5
      - With every input registered, an AHB read completes with stale hrdata, and map_ready low for single
        cycles loses one structure and repeats the next. A registered ready halves the map rate (latency about
@@ -51,35 +51,35 @@ reading of the plan gave the cases S1 to S6. Bench runs are named by their plusa
      - high
      - map_ready drives the map output registers' load enable, and hsel, htrans and hready reach the
        hreadyout flop through a small decode.
-     - RUN_R5, workload (map_latency_cycles)
+     - ``map``, ``bus``, ``workload`` (map_latency_cycles)
    * - R6
      - Toggle handshakes lose parity on a one-side reset: rst_core_n alone replays the last write, hresetn
        alone invents an access.
      - high
      - Four-phase level handshake, each reset forcing only its own level low; the AHB side waits for the
        acknowledge low, the core acts only on a rising request, ERROR while the core is in reset or clearing.
-     - resets
+     - ``resets``
    * - R7
      - rst_map_n after 200 structures leaves the framer with an open map while the core resumes at about
        allocation 210, and two ONUs transmit at once.
      - high
      - map_first marks each map's first structure, a framer drops a map that sees map_first before map_last,
        the core abandons the rest of the frame, and the builder starts a map only on an entry marked first.
-     - resets, RUN_R7
+     - ``resets``, ``map``
    * - R8
      - A frame_sync at count 3 holds the enable "count = 3" for three cycles with no clk_us edge, so one
        record is added three times or one frame end flips the tables three times.
      - medium
      - The divider starts at the first frame_sync, realigns by holding the count at 0, which no enable
        decodes, and records carry a sequence bit.
-     - RUN_R8
+     - ``realign``
    * - R9
      - rst_us_n falling in the setup window of the core's capture credits a record to the wrong allocation;
        hresetn clearing the address register while the core copies it lands a write on another entry.
      - medium
      - Launching registers are reset synchronously on their own clock, the AHB holding registers have no
        reset, and each receiver ignores a crossing while the sender is in reset.
-     - resets
+     - ``upstream_reset``, ``resets``
    * - R10
      - A dout pin facing the edge channel sees 98 to 140 fF against its 27.6 fF limit, and blocked channels
        leave no room for address drivers near their 0.04 ns pins.
@@ -87,14 +87,14 @@ reading of the plan gave the cases S1 to S6. Bench runs are named by their plusa
      - Channels and gaps are placeable, halos stay under 10 um, capture flops lie within 100 um of each dout
        pin and drivers within 70 um of each address and mask pin; those pins are held to the SDC's
        transition.
-     - floorplan check in CI (pin distances, halos, channels); sign-off electrical at ss
+     - floorplan check in CI (pin distances, halos, channels); sign-off's electrical check at ss
    * - R11
      - In shift, test_clk reaches the divided muxes without the divider's clock-to-output and buffer (1.07 ns
        at ss), so crossing skew in shift exceeds 0.7 ns.
      - medium
      - The divider is clocked from the root, and the test path into each divided and hclk mux carries a
        matched delay (three delay buffers, 1.02 ns at ss and 0.35 ns at ff).
-     - clock measurement script on the routed layout, both modes and corners
+     - ``make clocks`` on the routed layout, both modes at both corners (crossing skew and shift skew)
    * - R12
      - About 36,000 tap cells roughly equal the cell estimate, so placed instances would be 62,000 to 69,000
        against "about 34,000 as placed".
@@ -108,37 +108,38 @@ reading of the plan gave the cases S1 to S6. Bench runs are named by their plusa
      - high
      - Every grant quantity is a whole number of 8-byte words, so every interval starts and ends on a word
        boundary.
-     - RUN_S1
+     - ``usage`` (touching intervals of one ONU)
    * - S2
      - Software moves allocation 21 to another ONU after the update sweep; rereading the SLA in the final
        sweep would build three bursts against a capacity computed for one.
      - high
      - The update sweep stores "enabled" and "starts a new burst" in grant state, and the map builder uses
        only those.
-     - RUN_S2
+     - ``provision`` (ONU change after the update sweep)
    * - S3
      - A framer reset holds map_ready low for 200 us; the next frame end finds uncapped demands in grant
        state.
      - high
      - The map is abandoned 8,192 cycles after the frame start, the capped write-back completes without
        hand-over, and the offered structure stays until accepted.
-     - RUN_S3
+     - ``stall``
    * - S4
      - rst_us_n low for 1 ms stops every map, because the frame start comes from the monitor's frame-end
        record.
      - high
      - The sequencer makes a held frame start when no frame end arrives within 10,240 cycles, and the first
        frame end after rst_us_n is marked held.
-     - RUN_S4
+     - ``upstream_reset`` (1 ms reset, and a minimum-length reset over us_sof)
    * - S5
      - rst_map_n with both grant crossing entries full leaves two old grants that the next map sends first.
      - high
      - While the core sees the map side in reset it empties the crossing and returns its position to reset.
-     - RUN_S5
+     - ``map`` (reset with both crossing entries full)
    * - S6
      - rst_us_n asserted just before a clk_us edge changes the launching registers' inputs in their setup
        window, and a mixed record can read as a frame end.
      - medium
      - rst_us_n and rst_map_n are synchronized at assertion too; the launching registers clear and the
        in-reset flag rises in the same clock cycle.
-     - resets
+     - ``upstream_reset`` (minimum-length reset 0.1 ns before a clk_us edge and in each cycle of a record
+       transfer)

@@ -443,4 +443,5 @@ Test
 Every register except the divider flops is replaced by a scan flop after the floorplan. The chains are stitched
 by placement after global placement, one functional clock domain per chain, at most 600 flops each, and never
 ending on a synchronizer's first stage. The RTL declares twelve chains (scan_in and scan_out, 12 bits each, the
-outputs tied low until stitching). The block has no clock gates.
+outputs tied low until stitching). Chains 0 to 8 hold the clk_core registers, chain 9 the clk_map registers,
+chain 10 the clk_us registers and chain 11 the hclk registers. The block has no clock gates.

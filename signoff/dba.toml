@@ -1,10 +1,13 @@
 include = "signoff/dba.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/dba.v"
-def = "build/flow/def/6_final.def"
-gds = "build/flow/gds/dba.gds"
+synth = "$layout/synth/dba.v"
+def = "$layout/def/6_final.def"
+gds = "$layout/gds/dba.gds"
 
 [[mode]]
 name = "func"
@@ -16,10 +19,12 @@ sdc = ["constraints/dba_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/sram/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]

@@ -1,0 +1,259 @@
+#!/usr/bin/env python3
+"""Measure the clock trees of the layout in every mode and corner and hold them to their limits."""
+
+import argparse
+import csv
+import os
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+LIMITS = {
+    "insertion_clk_core": 3.5,
+    "insertion_clk_map": 4.0,
+    "insertion_clk_us": 4.0,
+    "skew": 0.6,
+    "crossing_skew": 0.7,
+    "shift_skew": 0.6,
+}
+MAIN_MODE = "func"
+JUDGED_CORNER = "slow"
+SESSION_SCRIPT = Path(__file__).with_name("clock_tree.tcl")
+
+
+def parse_limits(entries):
+    limits = dict(LIMITS)
+    for entry in entries:
+        name, _, value = entry.partition("=")
+        if name not in LIMITS and name != "slew":
+            raise SystemExit(f"unknown limit {name}; known: {', '.join(sorted(LIMITS))}, slew")
+        limits[name] = float(value)
+    return limits
+
+
+def check_inputs(args):
+    problems = []
+    database = args.def_file or args.odb
+    if not database:
+        problems.append("no database or DEF given")
+    elif not Path(database).is_file():
+        problems.append(f"database {database} does not exist")
+    for corner in args.corners:
+        spef = getattr(args, f"spef_{corner}", "")
+        if spef and not Path(spef).is_file():
+            problems.append(f"SPEF {spef} for the {corner} corner does not exist")
+    for name in ("MODE_SDCS", "PLATFORM_DIR", "CLOCK_ROOT_LOADS", "CROSSING_CLOCKS"):
+        if not os.environ.get(name):
+            problems.append(f"{name} is not set")
+    return problems
+
+
+def run_session(args, script, mode, corner, log):
+    env = dict(os.environ)
+    env.update(
+        CLOCK_MODE=mode,
+        CLOCK_CORNER=corner,
+        CLOCK_ODB=args.odb or "",
+        CLOCK_DEF=args.def_file or "",
+        CLOCK_LEFS=args.lefs,
+        CLOCK_SPEF=getattr(args, f"spef_{corner}", "") or "",
+    )
+    with open(log, "w") as out:
+        status = subprocess.run(shlex.split(args.layout) + [str(script)], env=env,
+                                stdout=out, stderr=subprocess.STDOUT).returncode
+    lines = [line.rstrip("\n").split("\t") for line in open(log)]
+    if status != 0 or ["end"] not in lines:
+        tail = "".join(open(log).readlines()[-5:])
+        return None, f"session {mode} {corner} stopped (exit {status}), see {log}:\n{tail}"
+    return lines, None
+
+
+def read_session(lines):
+    session = {"clocks": {}, "sinks": {}, "unclocked": [], "unannotated": [], "crossings": {}, "pairs": {},
+               "slews": []}
+    for fields in lines:
+        kind = fields[0]
+        if kind == "session":
+            session["parasitics"] = fields[3]
+        elif kind == "clock":
+            session["clocks"][fields[1]] = fields[2] == "1"
+        elif kind == "sink":
+            clock, role, pin, tree, early, late, mean = fields[1:8]
+            session["sinks"].setdefault(clock, []).append(
+                {"role": role, "pin": pin, "tree": tree == "1", "early": float(early),
+                 "late": float(late), "mean": float(mean)})
+        elif kind == "unclocked":
+            session["unclocked"].append((fields[1], fields[2]))
+        elif kind == "unannotated":
+            session["unannotated"].append(fields[1])
+        elif kind == "crossing":
+            session["crossings"][(fields[1], fields[2])] = int(fields[4])
+        elif kind == "pair":
+            session["pairs"].setdefault((fields[1], fields[2]), []).append((fields[3], fields[4]))
+        elif kind == "slew":
+            session["slews"].append((fields[1], float(fields[2]), float(fields[3])))
+    return session
+
+
+def spread(values):
+    return max(values) - min(values)
+
+
+def judge(mode, corner, session, limits):
+    rows = []
+
+    def row(figure, value, limit=None, passed=None):
+        result = "info" if passed is None else ("PASS" if passed else "FAIL")
+        limit_text = "" if limit is None else f"{limit:.3f}"
+        rows.append([mode, corner, figure, value, limit_text, result])
+
+    if session["unannotated"]:
+        names = session["unannotated"]
+        row(f"clock net drivers without parasitics, {len(names)}", ", ".join(names[:3]), passed=False)
+
+    arrival = {}
+    for clock, propagated in session["clocks"].items():
+        sinks = session["sinks"].get(clock, [])
+        flops = [sink for sink in sinks if sink["role"] == "flop"]
+        macros = [sink for sink in sinks if sink["role"] == "macro"]
+        roots = [sink for sink in sinks if sink["role"] == "root"]
+        on_tree = sum(sink["tree"] for sink in flops + macros)
+        for sink in sinks:
+            arrival[sink["pin"]] = sink["mean"]
+
+        # a clock without a tree gives no insertion or skew to pass
+        if not propagated or on_tree == 0:
+            state = "ideal" if not propagated else "no tree nets"
+            row(f"{clock} tree", f"{state}, {len(flops) + len(macros)} sinks", passed=False)
+            continue
+        row(f"{clock} tree", f"{on_tree} of {len(flops) + len(macros)} sinks on tree nets",
+            passed=on_tree == len(flops) + len(macros))
+        if not flops:
+            row(f"{clock} sinks", "no register", passed=False)
+            continue
+
+        means = [sink["mean"] for sink in flops + macros]
+        late = max(sink["late"] for sink in flops + macros)
+        value = f"{min(means):.3f} to {max(means):.3f} (late {late:.3f})"
+        limit = limits.get(f"insertion_{clock}")
+        judged = mode == MAIN_MODE and corner == JUDGED_CORNER and limit is not None
+        counted = f"{len(flops)} flops" + (f", {len(macros)} macro pins" if macros else "")
+        row(f"{clock} insertion, {counted}", value,
+            limit if judged else None, max(means) <= limit if judged else None)
+
+        skew = spread([sink["mean"] for sink in flops])
+        limit = limits["skew"] if mode == MAIN_MODE else limits["shift_skew"]
+        label = "skew" if mode == MAIN_MODE else "skew across all sinks"
+        row(f"{clock} {label}, {len(flops)} flops", f"{skew:.3f}", limit, skew <= limit)
+
+        if macros:
+            flop_mean = sum(sink["mean"] for sink in flops) / len(flops)
+            offsets = [sink["mean"] - flop_mean for sink in macros]
+            row(f"{clock} macro pins against the flop mean",
+                f"{min(offsets):+.3f} to {max(offsets):+.3f}")
+        for sink in roots:
+            row(f"{clock} root load {sink['pin']}", f"{sink['mean']:.3f}")
+
+    for clock, pin in session["unclocked"]:
+        row(f"{clock} sink without arrival", pin, passed=False)
+
+    # crossings, each pair of registers on either end of a path
+    for launch, capture in session["crossings"]:
+        pairs = sorted(set(session["pairs"].get((launch, capture), [])))
+        if not pairs:
+            row(f"{launch} to {capture} crossing", "no register pair")
+            continue
+        worst = max(pairs, key=lambda pair: abs(arrival[pair[1]] - arrival[pair[0]]))
+        skew = arrival[worst[1]] - arrival[worst[0]]
+        limit = limits["crossing_skew"]
+        row(f"{launch} to {capture} crossing skew, {len(pairs)} pairs",
+            f"{skew:+.3f} at {worst[1]}", limit, abs(skew) <= limit)
+    if mode == MAIN_MODE:
+        crossing_clocks = os.environ["CROSSING_CLOCKS"].split()
+        for launch, capture in zip(crossing_clocks[0::2], crossing_clocks[1::2]):
+            if not session["pairs"].get((launch, capture)) and not session["pairs"].get((capture, launch)):
+                row(f"{launch} and {capture} crossing", "no register pair in either direction", passed=False)
+
+    # clock network slew, which an ideal clock does not have
+    ideal = [clock for clock, propagated in session["clocks"].items() if not propagated]
+    if ideal:
+        row("clock slew", f"not measured, {', '.join(ideal)} ideal", passed=False)
+    elif session["slews"]:
+        cap = limits.get("slew", float("inf"))
+        pins = [(min(limit, cap) - slew, pin, min(limit, cap), slew) for pin, limit, slew in session["slews"]]
+        margin, pin, limit, slew = min(pins)
+        over = sum(entry[0] < 0 for entry in pins)
+        row(f"clock slew, {len(pins)} pins, {over} over", f"{slew:.3f} at {pin}", limit, over == 0)
+    else:
+        row("clock slew", "no clock net", passed=False)
+    return rows
+
+
+def format_table(rows):
+    header = ["mode", "corner", "figure (ns)", "value", "limit", "result"]
+    widths = [max(len(str(line[i])) for line in rows + [header]) for i in range(len(header))]
+    lines = ["  ".join(str(cell).ljust(width) for cell, width in zip(line, widths)).rstrip()
+             for line in [header] + rows]
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--layout", required=True, help="command that runs a Tcl script in the layout tool")
+    parser.add_argument("--odb", default="")
+    parser.add_argument("--def", dest="def_file", default="")
+    parser.add_argument("--lefs", default="", help="LEF files for a DEF, in reading order")
+    parser.add_argument("--spef-slow", default="")
+    parser.add_argument("--spef-fast", default="")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--limit", action="append", default=[], help="NAME=VALUE in ns")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--script", default=str(SESSION_SCRIPT))
+    args = parser.parse_args()
+    limits = parse_limits(" ".join(args.limit).split())
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    problems = check_inputs(args)
+    if problems:
+        for problem in problems:
+            print(f"FAIL {problem}")
+        return 1
+
+    rows = []
+    notes = [f"database: {args.def_file or args.odb}"]
+    failed = False
+    for mode in args.modes:
+        for corner in args.corners:
+            lines, error = run_session(args, args.script, mode, corner, out / f"{mode}_{corner}.log")
+            if error:
+                print(f"FAIL {error}")
+                rows.append([mode, corner, "session", "stopped", "", "FAIL"])
+                failed = True
+                continue
+            session = read_session(lines)
+            notes.append(f"{mode} {corner}: parasitics {session['parasitics']}")
+            rows += judge(mode, corner, session, limits)
+            with open(out / f"sinks_{mode}_{corner}.csv", "w", newline="") as handle:
+                writer = csv.writer(handle)
+                writer.writerow(["clock", "role", "pin", "early", "late", "mean"])
+                for clock, sinks in session["sinks"].items():
+                    for sink in sinks:
+                        writer.writerow([clock, sink["role"], sink["pin"], sink["early"], sink["late"],
+                                         sink["mean"]])
+
+    table = "\n".join(notes) + "\n\n" + format_table(rows) + "\n"
+    (out / "clock_tree.txt").write_text(table)
+    print(table)
+    failures = [line for line in rows if line[5] == "FAIL"]
+    if failures or failed:
+        print(f"{len(failures)} of {len(rows)} figures over their limits or not measured")
+    else:
+        print(f"all {len(rows)} figures within their limits")
+    return 1 if failures or failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
