@@ -436,3 +436,87 @@ CLOCK_TEST_PLACED ?= $(RESULTS)/3_place.odb
 clocks-tests:
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) $(DBA_ROOT)/tests/clocks/run.py --layout "$(LAYOUT)" \
 	  --tree-odb $(CLOCK_TEST_TREE) --placed-odb $(CLOCK_TEST_PLACED) --work $(CLOCKS)-tests
+
+# hand-off views of the final layout, one mode and corner a session
+HANDOFF ?= $(DBA_ROOT)/build/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_LAYOUT = $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
+HANDOFF_ODB = $(RESULTS)/6_final.odb
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_REPORTS = $(HANDOFF)/reports
+HANDOFF_LIBS_ss = $(SLOW_LIB_FILES)
+HANDOFF_LIBS_tt = $(TYP_LIB_FILES)
+HANDOFF_LIBS_ff = $(FAST_LIB_FILES)
+HANDOFF_RC_ss = $(RC_RULES_SLOW)
+RC_RULES_TYP ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+HANDOFF_RC_tt = $(RC_RULES_TYP)
+HANDOFF_RC_ff = $(RC_RULES_FAST)
+HANDOFF_FILES = $(HANDOFF)/$(DESIGN_NAME).gds $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME).v \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(DESIGN_NAME)_$(mode).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(DESIGN_NAME)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(DESIGN_NAME)_$(mode)_$(corner).lib))
+HANDOFF_INPUTS = $(HANDOFF_ODB) $(GDS) $(FINAL)/$(DESIGN_NAME).v $(MODE_SDC_FILES) \
+  $(wildcard $(DBA_ROOT)/flow/handoff_*) $(sort $(SLOW_LIB_FILES) $(TYP_LIB_FILES) $(FAST_LIB_FILES)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RC_$(corner)))
+
+.PHONY: handoff handoff-views handoff-check handoff-tests
+
+# The layout is brought up to date first, then the views follow its content.
+handoff: final
+	$(MAKE) --no-print-directory -f $(DBA_ROOT)/tools/flow.mk handoff-check
+
+handoff-views: $(HANDOFF_FILES)
+
+$(HANDOFF_WORK)/inputs.sum: FORCE
+	$(call digest,$(HANDOFF_INPUTS),$(HANDOFF_MODES) $(HANDOFF_CORNERS))
+
+$(HANDOFF)/$(DESIGN_NAME).gds: $(HANDOFF_WORK)/inputs.sum
+	cp $(GDS) $@
+
+$(HANDOFF)/$(DESIGN_NAME).v: $(HANDOFF_WORK)/inputs.sum
+	cp $(FINAL)/$(DESIGN_NAME).v $@
+
+$(HANDOFF)/$(DESIGN_NAME).lef: $(HANDOFF_WORK)/inputs.sum
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_LEF=$(HANDOFF_WORK)/abstract.lef \
+	  $(HANDOFF_LAYOUT) $(DBA_ROOT)/flow/handoff_lef.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+	$(PYTHON) $(DBA_ROOT)/flow/handoff_lef.py $(HANDOFF_WORK)/abstract.lef $@
+
+$(HANDOFF)/sdc/$(DESIGN_NAME)_%.sdc: $(HANDOFF_WORK)/inputs.sum
+	@mkdir -p $(@D)
+	tclsh $(DBA_ROOT)/flow/handoff_sdc.tcl $(lastword $(subst =, ,$(filter $*=%,$(MODE_SDCS)))) $@
+
+$(HANDOFF)/spef/$(DESIGN_NAME)_%.spef: $(HANDOFF_WORK)/inputs.sum
+	@mkdir -p $(@D)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_RC_RULES=$(HANDOFF_RC_$*) HANDOFF_SPEF=$@ \
+	  $(HANDOFF_LAYOUT) $(DBA_ROOT)/flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/spef_$*.log; rm -f $@; exit 1; }
+
+# $(1) mode, $(2) corner
+define handoff_model
+$$(HANDOFF)/lib/$$(DESIGN_NAME)_$(1)_$(2).lib: $$(HANDOFF)/spef/$$(DESIGN_NAME)_$(2).spef $$(HANDOFF)/sdc/$$(DESIGN_NAME)_$(1).sdc
+	@mkdir -p $$(@D) $$(HANDOFF_REPORTS)
+	HANDOFF_LIBS="$$(HANDOFF_LIBS_$(2))" HANDOFF_ODB=$$(HANDOFF_ODB) HANDOFF_SDC=$$(word 2,$$^) HANDOFF_SPEF=$$< \
+	  HANDOFF_LIB=$$@ HANDOFF_LIBRARY=$$(DESIGN_NAME)_$(1)_$(2) \
+	  $$(HANDOFF_LAYOUT) $$(DBA_ROOT)/flow/handoff_model.tcl > $$(HANDOFF_WORK)/model_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $$(HANDOFF_WORK)/model_$(1)_$(2).log; rm -f $$@; exit 1; }
+	grep -E '^(insertion_|setup_wns_ns|hold_worst_ns)' $$(HANDOFF_WORK)/model_$(1)_$(2).log \
+	  > $$(HANDOFF_REPORTS)/model_$(1)_$(2).txt
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
+
+handoff-check: $(HANDOFF_FILES)
+	@mkdir -p $(HANDOFF_REPORTS)
+	@$(PYTHON) $(DBA_ROOT)/scripts/check_handoff.py --dir $(HANDOFF) --def $(DEFS)/6_final.def \
+	  --name $(DESIGN_NAME) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+	  > $(HANDOFF_REPORTS)/check.txt; status=$$?; cat $(HANDOFF_REPORTS)/check.txt; exit $$status
+
+# bad inputs for the hand-off check, and a trial route of the abstract in a top
+handoff-tests: $(HANDOFF_FILES)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) $(DBA_ROOT)/tests/handoff/run.py --handoff $(HANDOFF) \
+	  --def $(DEFS)/6_final.def --name $(DESIGN_NAME) --abstract $(HANDOFF_WORK)/abstract.lef \
+	  --merged-gds $(RESULTS)/6_final.gds --constraints $(firstword $(MODE_SDC_FILES)) \
+	  --layout "$(HANDOFF_LAYOUT)" --lefs "$(TECH_LEF) $(SC_LEF)" --work $(HANDOFF)-tests
