@@ -1,0 +1,554 @@
+DBA engine integration
+======================
+
+The DBA engine ``dba`` is handed to the chip as one hard block, laid out flat in sky130hd with its eight SRAMs,
+and placed four times on the OLT chip, once for each GPON port. Every copy is the same GDS cell, abstract and
+set of timing views. Each copy has its own clock, reset, frame_sync, AHB, upstream, map and scan connections,
+and its supply is taken from the ends of its met5 straps on the west and east edges.
+
+The figures of the *hand-off run* come from ``make -f tools/flow.mk handoff-check`` on the final layout of the
+run record First route to GDS (34,083 placed cells, ``6_final.def`` of sha256 24dbc7c5f120, GDS of sha256
+c89de1119a9b). The flow's figures come from the stage reports of the same layout
+(``build/flow/reports/final_*.txt``).
+
+Placement on the chip
+---------------------
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - outline (LEF ``SIZE``, GDS cell box, DEF die)
+     - 2,442.6 x 1,727.2 um, 4.22 mm2
+   * - four copies, outlines only
+     - 16.88 mm2
+   * - core inside the outline
+     - 2,438.00 x 1,721.76 um, 2.3 um margin at the west and east edges, 2.72 um at the north and south edges
+   * - site and row height
+     - ``unithd``, 0.46 x 2.72 um
+
+A copy may be placed in R0, MX, MY or R180. It must not be turned by 90 degrees, because its signal pins on
+met2 and met3 and its met5 straps would then run across the chip's preferred directions. MY swaps the west and
+east edges, so the upstream port faces east, and MX swaps the north and south edges.
+
+Each copy's origin must lie on a multiple of 0.92 um in x and 2.72 um in y. The block's tracks start at the
+platform's offsets from its own origin (met2 at 0.23 um with a pitch of 0.46 um, met4 at 0.46 um with 0.92 um,
+met1 at 0.17 um with 0.34 um, met3 at 0.34 um with 0.68 um), so on that grid every pin lies on a track of the
+chip. The outline is 2,655 times 0.92 um wide and 635 rows high, so mirrored copies stay on the same tracks.
+
+Pins
+----
+
+Signal pins lie on the outline, on met2 at the north and south edges and on met3 at the west and east edges.
+Within each span the order is that of the pin placer and not that of the names. The abstract gives every pin's
+rectangle.
+
+.. list-table:: Signal pins in R0, positions from the block's origin, abstract of the hand-off run
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - span (um)
+     - pins
+     - ports
+   * - west
+     - met3
+     - y 483.0 to 524.1
+     - 29
+     - ``us_alloc``, ``us_class``, ``us_start``, ``us_end``, ``us_sof``, ``us_valid``
+   * - east
+     - met3
+     - y 483.0 to 574.4
+     - 68
+     - ``map_data`` (483.0 to 568.7), then ``map_first``, ``map_last``, ``map_ready``, ``map_valid``
+   * - south
+     - met2
+     - x 1,174.1 to 1,472.3
+     - 90
+     - AHB (``h*`` but ``hclk``), ``frame_sync``
+   * - north
+     - met2
+     - x 1,223.8 to 1,422.6
+     - 32
+     - ``clk_core``, ``hclk``, ``test_clk``, the resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+Pins on met3 are 0.8 um deep and 0.3 um wide, and pins on met2 are 0.485 um deep and 0.14 um wide. The
+clock pins sit near the middle of the north edge (clk_core at x 1,309.4 um, test_clk at 1,313.0 um, hclk at
+1,313.9 um), above the gap in the north SRAM row that leads to the block's clock root.
+
+Power
+-----
+
+The block's grid has met1 rails, met4 straps and met5 straps. Only met5 reaches the outline, and its
+horizontal straps end on the west and east edges, where the chip's met5 rings join them. Those strap ends are
+the block's only supply pins.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - net
+     - strap ends
+     - y of the lower edge of the straps (um, R0)
+     - size
+   * - VDD
+     - 63 on the west edge, 63 on the east edge
+     - 29.12 + 27.2 k, k = 0 to 62
+     - 1.6 x 1.6 um on met5
+   * - VSS
+     - 63 on the west edge, 63 on the east edge
+     - 15.52 + 27.2 k, k = 0 to 62
+     - 1.6 x 1.6 um on met5
+
+The chip must join every strap end of both edges. The block's drop is held to its limit with the feed at all
+252 ends (the specification, section Floorplan), so a strap end left open moves its current onto its
+neighbours. The signal pins of the west and east edges lie on met3 between y 483 and 575 um, so the chip's ring
+must leave met3 free in front of them for the port wires.
+
+Static IR drop is limited to 3% of the supply on each rail (54 mV at 1.80 V), and that limit covers the whole
+path from the chip's supply to the cells inside each copy. The block's own part is its drop from the strap ends,
+with 4 mW in each SRAM. The chip may use on each rail what the block leaves of the 3%, from its supply to every
+strap end of every copy. The block's drop has not been measured on the current layout, since the sign-off
+``power`` and ``ir`` checks were not run (section Status), so the chip's share is not yet known.
+
+Keep-outs
+---------
+
+The abstract obstructs li1, met1 to met5, nwell and pwell over the whole outline, less the pin shapes. The chip
+routes nothing across a copy, so the wires between copies, ports and framers run in channels around them.
+
+The chip's rows must stop at least one row height (2.72 um) from every edge of a copy. A cell in a row that
+touches the north or south edge reaches 0.24 um into the block with its rails. In the trial route of the
+hand-off tests, antenna diodes that the router put against the edges gave 24 violations with the obstructions
+without the halo, and none with it.
+
+Clocks
+------
+
+The chip drives three clocks into each copy. The block makes clk_map and clk_us itself by dividing clk_core by 2
+and 4, so the chip supplies no divided clock.
+
+.. list-table:: Clock pins, capacitance from the ss views of the hand-off run
+   :header-rows: 1
+
+   * - pin
+     - frequency
+     - period
+     - capacitance
+     - notes
+   * - clk_core
+     - 77.76 MHz
+     - 12.86 ns
+     - 9.3 fF
+     - from the chip's PON clock synthesizer
+   * - hclk
+     - 50 MHz
+     - 20.0 ns
+     - 9.4 fF
+     - asynchronous to clk_core
+   * - test_clk
+     - 20 MHz
+     - 50.0 ns
+     - 10.1 fF
+     - scan shift only
+
+Each clock pin must be driven from one of the chip's clock buffers. The block was closed with a ``clkbuf_8``
+driving each clock pin and a transition limit of 0.40 ns at every pin, and the views carry the same limit.
+
+The dividers start at the first frame_sync that comes at least 14 clk_core cycles after rst_core_n rises, and
+a later frame_sync realigns them (the specification, section Clocks). frame_sync is a one-cycle pulse at 8 kHz,
+sampled by clk_core, and the count is 0 in the cycle in which the sampled pulse is seen. The chip's upstream
+and downstream framers must keep a copy of the same divider, started and realigned by the same pulse in the
+same clk_core cycle, because the upstream and map ports are timed on clk_us and clk_map. The pulse must reach
+all four copies and the framers' dividers in the same clk_core cycle.
+
+.. list-table:: Insertion from the clock pin in the hand-off run, earliest, mean and latest (ns)
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - ss
+     - tt
+     - ff
+   * - clk_core
+     - func
+     - 3.518, 3.702, 3.813
+     - 1.926, 2.025, 2.084
+     - 1.286, 1.354, 1.394
+   * - clk_map
+     - func
+     - 3.641, 3.691, 3.709
+     - 1.915, 1.951, 1.965
+     - 1.255, 1.285, 1.295
+   * - clk_us
+     - func
+     - 3.609, 3.708, 3.726
+     - 1.890, 1.958, 1.968
+     - 1.236, 1.290, 1.297
+   * - hclk
+     - func
+     - 2.048, 2.062, 2.093
+     - 1.119, 1.125, 1.138
+     - 0.746, 0.752, 0.759
+   * - test_clk
+     - shift
+     - 3.946, 4.136, 4.384
+     - 2.156, 2.257, 2.376
+     - 1.433, 1.504, 1.578
+
+These figures are mid arrivals at the registers, counted from a sharp edge at the pin with each corner's SPEF. They
+leave out the two divider flops and the SRAM clock pins. clk_map and clk_us include the divider flop and its
+buffer. The flow puts clk_core at 3.425 to 3.727 ns at ss with the platform's extraction rules and the ``clkbuf_8``
+at the pin, and sign-off put its mean arrival at 3.87 ns (run record First route to GDS). clk_core misses the
+insertion target of 3.5 ns.
+
+The chip must balance the flops that drive and receive each copy's ports against these figures, that is to
+the arrival at the block's clock pin plus the mean insertion of the port's clock. The views ask for hold times
+at the pins of up to 2.85 ns at ss after the clk_core edge at the pin, because the block's own registers see
+that edge about 3.7 ns later. A chip flop clocked much earlier than the block's registers misses hold at these
+pins.
+
+The timing views have no clk_map or clk_us of their own, so every upstream and map pin is related to clk_core.
+At the chip the framers' divided clocks are generated clocks of clk_core, and these paths need the multicycles
+of the clock that captures or launches them inside the block.
+
+.. list-table:: Multicycles of the port paths at the chip
+   :header-rows: 1
+
+   * - pins
+     - from
+     - to
+     - setup
+     - hold
+   * - ``us_*``
+     - the framer's clk_us
+     - clk_core
+     - ``set_multicycle_path 4 -setup -end``
+     - ``set_multicycle_path 3 -hold -end``
+   * - map_ready
+     - the framer's clk_map
+     - clk_core
+     - ``set_multicycle_path 2 -setup -end``
+     - ``set_multicycle_path 1 -hold -end``
+   * - ``map_valid``, ``map_data``, ``map_first``, ``map_last``
+     - clk_core
+     - the framer's clk_map
+     - ``set_multicycle_path 2 -setup -start``
+     - ``set_multicycle_path 1 -hold -start``
+
+Without them the chip would time the upstream port against one clk_core period, and the map port against a
+clk_core edge on which clk_map does not rise.
+
+.. list-table:: Checks and delays at the pins in func, hand-off run (ns)
+   :header-rows: 1
+
+   * - pins
+     - related pin
+     - setup, hold at ss
+     - setup, hold at ff
+     - clock to output at ss
+     - clock to output at ff
+   * - ``us_*``
+     - clk_core
+     - -1.32, 2.85
+     - -0.44, 1.03
+     -
+     -
+   * - map_ready
+     - clk_core
+     - 1.94, 2.79
+     - 0.61, 1.01
+     -
+     -
+   * - ``map_valid``, ``map_data``, ``map_first``, ``map_last``
+     - clk_core
+     -
+     -
+     - 4.81 to 5.21
+     - 1.64 to 1.77
+   * - frame_sync
+     - clk_core
+     - -1.44, 2.54
+     - -0.64, 0.97
+     -
+     -
+   * - AHB inputs
+     - hclk
+     - 0.46, 1.44
+     - 0.14, 0.49
+     -
+     -
+   * - hrdata, hreadyout, hresp
+     - hclk
+     -
+     -
+     - 3.00 to 3.62
+     - 1.05 to 1.25
+
+The table gives the worst pin of each group at the first entry of each table of the views, with a sharp edge and
+the pin's own load. In shift every port is related to test_clk. The delay arcs of the views do not carry the SDC's
+derates of 5%, while their setup and hold checks do. Clock to output in the views is therefore shorter than in the
+block's own derated timing by about the late derate, and the chip must apply its own derates to the block's arcs.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - scope
+     - assertion and release
+     - minimum low time
+   * - rst_core_n
+     - clk_core, the dividers, clk_map and clk_us
+     - asynchronous assertion, released through two flops on clk_core, the divided clocks stop low while it is
+       low
+     - 2 clk_core cycles (25.7 ns)
+   * - rst_us_n
+     - burst monitor and the sending side of the record crossing
+     - synchronized on clk_us in both directions
+     - 3 clk_us cycles (154.3 ns)
+   * - rst_map_n
+     - map builder and the receiving side of the grant crossing
+     - synchronized on clk_map in both directions
+     - 3 clk_map cycles (77.2 ns)
+   * - hresetn
+     - AHB side of the register interface
+     - asynchronous assertion, released on an hclk edge as AHB-Lite requires
+     - 1 hclk cycle (20.0 ns)
+
+The divided clocks count from the first frame_sync after rst_core_n, so rst_us_n and rst_map_n must be counted
+in cycles of the running divided clocks. The framer must not start an interval or a frame in the first eight
+clk_us cycles after the divider starts. rst_core_n, rst_us_n and rst_map_n need no clock relation at the chip.
+Inside the block the path from each of these pins to its synchronizers is held to one clk_core period. hresetn
+is an AHB input and has the AHB budget. In shift mode test_mode holds every asynchronous reset inactive. What
+each reset does alone and together is given in the specification, section Resets, and in the interface
+description, section Requests that meet.
+
+Port budgets
+------------
+
+The block's SDCs give the chip a share of each period at every port, counted from the mean arrival of the
+port's clock at the block's registers. An input may arrive at the pin up to its input delay after that edge, and
+an output leaves the chip its output delay before the next one. Every minimum is 0, so no input may change
+before the clock edge at the block's registers.
+
+.. list-table:: Budgets of the chip in func
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock, period
+     - input delay
+     - output delay
+   * - upstream (west)
+     - ``us_valid``, ``us_class[15:0]``, ``us_alloc[8:0]``, ``us_start``, ``us_end``, ``us_sof``
+     - clk_us, 51.44 ns
+     - 23.1 ns
+     -
+   * - map (east)
+     - ``map_ready`` in, ``map_valid``, ``map_data[63:0]``, ``map_first``, ``map_last`` out
+     - clk_map, 25.72 ns
+     - 12.9 ns
+     - 12.9 ns
+   * - frame sync (south)
+     - ``frame_sync``
+     - clk_core, 12.86 ns
+     - 5.1 ns
+     -
+   * - AHB-Lite (south)
+     - ``hresetn``, ``hsel``, ``haddr[13:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``,
+       ``hready`` in, ``hrdata[31:0]``, ``hreadyout``, ``hresp`` out
+     - hclk, 20.0 ns
+     - 8.0 ns
+     - 9.0 ns
+   * - scan (north)
+     - ``scan_in[11:0]``, ``scan_out[8:0]``
+     - clk_core, 12.86 ns
+     - 5.144 ns
+     - 5.144 ns
+   * - scan (north)
+     - ``scan_out[9]``, ``scan_out[10]``, ``scan_out[11]``
+     - clk_map, clk_us, hclk
+     -
+     - 10.288, 20.576, 8.0 ns
+
+In shift every port has 20.0 ns of the 50.0 ns test_clk period, in and out. The block was closed with a
+``buf_4`` driving each data input, a ``clkbuf_8`` at each clock pin and 20 fF on each output, so the chip's
+drivers must be as strong and its loads no larger, and every pin must see 0.40 ns of transition at most.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks
+   * - func
+     - 0
+     - 0
+     - clk_core with the divided clk_map and clk_us, and hclk
+   * - shift
+     - 1
+     - 1
+     - test_clk on all four trees, the dividers bypassed, the asynchronous resets held inactive
+
+test_mode is static and is held by the chip for the whole of a mode. Each copy has twelve chains (scan_in and
+scan_out 0 to 11). Chains 0 to 8 hold the clk_core registers (563 or 564 flops each), chain 9 the clk_map
+registers (116), chain 10 the clk_us registers (163) and chain 11 the hclk registers (140), so the four copies
+bring 48 chains to the chip's test controller. test_mode high with scan_en low is neither timed nor modelled
+(Verification, section Open items).
+
+Hand-off views
+--------------
+
+``make handoff`` brings the layout up to date (``final``) and then builds and checks the views in
+``build/handoff``. ``make -f tools/flow.mk handoff-views`` builds the views from the layout as it stands, and
+``handoff-check`` builds them and runs the check. The views are rebuilt when the content of the final
+database, GDS or netlist, of the mode SDCs, of the Liberty files, of the RC rules or of the hand-off scripts
+changes. The tools that run each step are listed in Tools, sections Steps and Make targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``dba.gds``
+     - the flow's merged GDS, with the pin shapes copied from datatype 16 to the drawing datatype 20
+   * - ``dba.lef``
+     - abstract, ``CLASS BLOCK``, pins with antenna data, obstructions over the outline less the pin shapes
+   * - ``dba.v``
+     - final netlist without physical cells
+   * - ``lib/dba_MODE_CORNER.lib``
+     - timing model of mode func or shift at corner ss, tt or ff, cell ``dba``, library ``dba_MODE_CORNER``
+   * - ``sdc/dba_MODE.sdc``
+     - the mode's SDC without its ``set_driving_cell`` lines, as the models read it
+   * - ``spef/dba_CORNER.spef``
+     - parasitics of the final layout at the corner's RC
+   * - ``reports/model_MODE_CORNER.txt``, ``reports/check.txt``
+     - insertion and slack of each model's session, and the check's result
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - RC
+   * - ss
+     - ``sky130_fd_sc_hd__ss_100C_1v60``
+     - the kit's maximum rules
+   * - tt
+     - ``sky130_fd_sc_hd__tt_025C_1v80``
+     - the kit's nominal rules
+   * - ff
+     - ``sky130_fd_sc_hd__ff_n40C_1v95``
+     - the kit's minimum rules
+
+Each SPEF is extracted in a session of its own, and each model is written in a session that loads only its
+corner's Liberty and reads that corner's SPEF. With several corners loaded, every model would get the slow
+clock to output, which hides hold at the chip. The SRAMs have only a typical view, which every corner reads
+with twice the cell derate.
+
+The models come from SDCs without ``set_driving_cell``, because a driving cell at the clock pins would be
+counted into every arc. The hand-off SDCs still source the sign-off procedures for the port budgets, so they
+read only where those are installed, and the budgets follow the mean arrival only with ``::clock_tree_built``
+set to 1 and the clocks propagated. No source latency is set in the model sessions, because a source latency of
+0 on the generated clocks would drop the divider path from clk_map and clk_us.
+
+``scripts/check_handoff.py`` passes when every rule below holds, and prints one line a rule. In the hand-off
+run it gave 11 passed, 0 failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - fails when
+   * - every file present and non-empty
+     - a file of the table above is missing or empty
+   * - LEF pins equal the netlist ports
+     - a port of ``dba.v`` has no LEF pin, a signal pin has no port, or their directions differ
+   * - LEF size equals the die
+     - ``SIZE`` differs from ``DIEAREA`` of ``6_final.def``
+   * - LEF signal pins on met1 to met4 at the outline
+     - a signal pin shape lies on another layer or off the outline
+   * - LEF supply pins on met5 at the west and east edges
+     - VDD or VSS is missing, has the wrong ``USE``, has a shape off met5 or off those edges, or lacks strap
+       ends on one of them
+   * - LEF obstructions cover the outline but the pins
+     - an obstruction overlaps a pin of its layer, or obstructions and pins leave part of the outline open on
+       a layer that has obstructions
+   * - each Liberty has every port with its direction
+     - a model lacks the cell, a port or a direction of the netlist, has a pin more, or shares its library name
+   * - each Liberty is of its corner
+     - a model's nominal voltage or temperature is not that of its corner
+   * - each SPEF has every port with its direction
+     - a SPEF names another design, or its ports differ from the netlist's
+   * - no SDC sets a driving cell, each creates a clock
+     - a hand-off SDC has ``set_driving_cell`` or no ``create_clock``
+   * - GDS top cell, outline and pin shapes on the drawing datatype
+     - the top cell is not ``dba`` alone, its box is not the die, or a pin shape on datatype 16 of li1 to met5
+       has no drawing shape under it
+
+``make -f tools/flow.mk handoff-tests`` runs ``tests/handoff/run.py``. It links the hand-off views into a
+folder for each case, replaces one file, runs the check and passes when the expected rules fail, or when
+nothing fails for the unedited set. It then places the abstract in a small top and routes every pin to a port
+of its own. The runner ends with ``N passed, N failed``, and gave 13 passed, 0 failed on the hand-off run.
+
+.. list-table:: Cases of the hand-off tests
+   :header-rows: 1
+
+   * - input
+     - rules that failed
+   * - views as built
+     - none
+   * - LEF without the pin map_ready
+     - LEF pins, LEF obstructions
+   * - LEF one site wider than the die
+     - LEF size
+   * - LEF without the strap ends of VSS on the east edge
+     - LEF supply pins, LEF obstructions
+   * - abstract as first written, pins under the obstructions
+     - LEF obstructions
+   * - func Liberty at ss with hresp an input
+     - Liberty ports
+   * - tt Liberty in place of the ff one
+     - Liberty ports (library name), Liberty corner
+   * - func SDC with its driving cells
+     - SDC
+   * - empty SPEF at tt
+     - files, SPEF
+   * - merged GDS before the pin shapes are copied
+     - GDS (the pin shapes of met2 and met3 have no drawing copy)
+   * - abstract in R0 and in MX, row halo of 2.72 um
+     - 219 of 219 nets routed, no violation
+   * - abstract in R0 without a row halo
+     - 219 of 219 nets routed, 24 violations at the block's edge, as expected
+
+Status
+------
+
+The design is not signed off. The open items that touch the chip are these:
+
+* clk_core misses its insertion target of 3.5 ns at ss (3.87 ns mean at sign-off, run record First route to
+  GDS, and 3.70 ns mean in the hand-off run).
+* The sign-off ``power`` and ``ir`` checks were not run, so neither the block's power nor its share of the IR
+  drop is known (section Power).
+* The RTL check of the final netlist and the density rules were not run, and no metal fill was added. The
+  decks and the ``crossings``, ``sdc``, ``constrained``, ``exceptions`` and ``equiv`` checks passed on the
+  layout before this one (run record First route to GDS).
+* The unknown-output check fails on the final netlist. scan_out bits 1 to 5 and 7 stay unknown for 12 to 38 us
+  after reset in func, so the chip must not read scan_out outside shift (Verification, section Project
+  checks). Gate-level simulation has not been run.
+
+The hand-off views themselves have these limits:
+
+* Sign-off does not compare a block's timing views with its layout, and no flat timing of a top with the block's
+  netlist and SPEF has been run against them.
+* The delay arcs carry no derate (section Clocks).
+* The multicycles of the upstream and map ports have not been used in a chip SDC.
+* The abstract was routed only in a small top with one copy, and the met5 strap ends were not joined there.
+* The Liberty ``area`` of the cell is its cells' area (2.09 mm2), not that of the outline.

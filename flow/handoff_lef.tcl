@@ -1,0 +1,3 @@
+# abstract of the final layout, every layer in use obstructed over the die
+read_db $::env(HANDOFF_ODB)
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)

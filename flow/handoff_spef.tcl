@@ -1,0 +1,4 @@
+# parasitics of the final layout at one RC corner
+read_db $::env(HANDOFF_ODB)
+extract_parasitics -ext_model_file $::env(HANDOFF_RC_RULES)
+write_spef $::env(HANDOFF_SPEF)
