@@ -29,6 +29,23 @@ proc scan_loads { net parity } {
   return $found
 }
 
+# A flop whose reset or set pin is tied off never starts known.
+proc has_async_reset { inst } {
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if { [$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1" } {
+        return 0
+      }
+    }
+    return 1
+  }
+  return 0
+}
+
 # the chain file spells names as the netlist does, without escapes
 set flops [dict create]
 foreach inst [$block getInsts] {
@@ -79,6 +96,15 @@ foreach chain $chains {
       set net [[[dict get $flops $name] findITerm Q] getNet]
     }
   }
+  # last flop
+  set last [lindex $members($index) end]
+  if { [dict exists $flops $last] && ![has_async_reset [dict get $flops $last]] } {
+    lappend problems "ends on $last, which has no asynchronous reset"
+  }
+  if { [string match $::env(SCAN_SYNC_FIRST) $last] } {
+    lappend problems "ends on the synchronizer first stage $last"
+  }
+
   if { $problems eq {} } {
     puts "PASS chain $index on $clock: $scan_in, [llength $members($index)] flops, $scan_out"
   } else {

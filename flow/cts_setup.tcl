@@ -27,8 +27,27 @@ foreach iterm [$root_net getITerms] {
 }
 set dbu [$block getDbUnitsPerMicron]
 lassign [$mux getLocation] x y
+set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 set trunk [insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -load_pins $loads \
-  -buffer_name clk_core_trunk -net_name clk_core_trunk -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+  -buffer_name clk_core_trunk -net_name clk_core_trunk -location $location]
 set_dont_touch $trunk
-utl::report "clock root: [get_full_name $trunk] takes [llength $loads] loads, $kept divider flops stay on [$root_net getName]"
+utl::report "clock root: [get_full_name $trunk] takes [llength $loads] loads,\
+  $kept divider flops stay on [$root_net getName]"
 
+# buffers on clock port nets
+# With inverters in the tree the builder can leave a port net unbuffered. hclk
+# then ran 850 um from its pin to its mux, at 0.40 ns of slew in sign-off's
+# extraction. The buffer goes midway, at the mouth of the clock gap. At the pin
+# it left one gcell edge at the AHB gap a track over in global routing.
+foreach port $::env(CLOCK_PORT_BUFFERS) {
+  set bterm [$block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set load [lindex [[$bterm getNet] getITerms] 0]
+  lassign [$load getAvgXY] -> x y
+  set location [list [expr {([$box xMin] + [$box xMax] + 2 * $x) / 4.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax] + 2 * $y) / 4.0 / $dbu}]]
+  set buffer [insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -net [get_nets $port] \
+    -buffer_name ${port}_pin -net_name ${port}_pin -location $location]
+  set_dont_touch $buffer
+  utl::report "clock root: [get_full_name $buffer] on the net of $port"
+}

@@ -21,7 +21,8 @@ proc load_modes { } {
     read_sdc $sdc
   }
   set_mode $main
-  utl::report "modes: [lmap mode [get_modes] { get_name $mode }], scenes [lmap scene [get_scenes] { get_name $scene }]"
+  set modes [lmap mode [get_modes] { get_name $mode }]
+  utl::report "modes: $modes, scenes [lmap scene [get_scenes] { get_name $scene }]"
 }
 
 # worst slacks over all scenes, one line for the log

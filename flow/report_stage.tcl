@@ -99,7 +99,9 @@ if { $::clock_tree_built } {
     if { [dict exists $spans $from] && [dict exists $spans $to] } {
       set a [dict get $spans $from]
       set b [dict get $spans $to]
-      set spread [expr {max([tcl::mathfunc::max {*}$b] - [tcl::mathfunc::min {*}$a], [tcl::mathfunc::max {*}$a] - [tcl::mathfunc::min {*}$b])}]
+      set late [expr {[tcl::mathfunc::max {*}$b] - [tcl::mathfunc::min {*}$a]}]
+      set early [expr {[tcl::mathfunc::max {*}$a] - [tcl::mathfunc::min {*}$b]}]
+      set spread [expr {max($late, $early)}]
       puts [format "skew_%s_%s_ns %.3f" $from $to $spread]
     }
   }

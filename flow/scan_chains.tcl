@@ -51,6 +51,23 @@ proc clock_domain { inst } {
   return ""
 }
 
+# A flop whose reset or set pin is tied off never starts known.
+proc has_async_reset { inst } {
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if { [$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1" } {
+        return 0
+      }
+    }
+    return 1
+  }
+  return 0
+}
+
 proc center { inst } {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -160,6 +177,26 @@ for { set spare [expr {$ports - $needed}] } { $spare > 0 } { incr spare -1 } {
   dict incr chains $longest
 }
 
+# chain end
+# scan_out must be known from the domain's reset on, so the last flop with an
+# asynchronous reset or set moves to the end, with its first stage when it is
+# the second stage of a synchronizer. The rest keeps the order of the curve.
+proc end_on_reset { chain clock second_of is_second } {
+  for { set index [expr {[llength $chain] - 1}] } { $index >= 0 } { incr index -1 } {
+    set inst [lindex $chain $index]
+    if { [dict exists $second_of [$inst getName]] || ![has_async_reset $inst] } {
+      continue
+    }
+    set first $index
+    if { [dict exists $is_second [$inst getName]] } {
+      incr first -1
+    }
+    set tail [lrange $chain $first $index]
+    return [concat [lreplace $chain $first $index] $tail]
+  }
+  utl::error FLW 945 "a chain of $clock holds no flop with an asynchronous reset"
+}
+
 # order and cut
 set stitched {}
 foreach clock $domains {
@@ -182,7 +219,7 @@ foreach clock $domains {
     if { $end < $count && [dict exists $second_of [[lindex $ordered [expr {$end - 1}]] getName]] } {
       incr end
     }
-    set chain [lrange $ordered $start [expr {$end - 1}]]
+    set chain [end_on_reset [lrange $ordered $start [expr {$end - 1}]] $clock $second_of $is_second]
     if { [llength $chain] > $limit } {
       utl::error FLW 943 "a chain of $clock holds [llength $chain] flops, over the limit of $limit"
     }

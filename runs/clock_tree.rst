@@ -28,7 +28,7 @@ three arrived together. The settings below were tried on the same placement, bef
    * - ``clkbuf_16`` and 1,000 um between buffers
      - 9 to 11
      - 3.50 to 3.65 ns
-     - yes
+     - no
    * - the same, with clusters of 48 sinks over 250 um
      - 9 to 10
      - 3.47 to 3.63 ns, leaves at 262 ps
@@ -45,13 +45,19 @@ three arrived together. The settings below were tried on the same placement, bef
      - 
      - 4.09 to 4.39 ns
      - no
+   * - ``clkinv_16``, ``clkinv_8``, ``clkbuf_16`` and ``clkbuf_8`` as the cell list, 1,000 um between cells
+     - 8 to 9
+     - 2.98 to 3.18 ns
+     - yes
+
+The last row was run later, on the placement of the first routed layout.
 
 Leaving the divided branches unbalanced brought clk_core under 3.5 ns, but left 0.79 ns between clk_core and
 clk_us and about 1.0 ns across all registers in shift, over both skew targets. An own chain of buffers towards
-the clusters of the divided clocks added levels, since the builder still put a root buffer at each mux and
-three levels after the chain. The clock root itself was kept: the trunk buffer after the core mux holds the
-dividers on the mux output, which is the same latency as the builder's own first level but leaves the divider
-on the root net.
+the clusters of the divided clocks added levels, since the builder still put a root buffer at each mux and three
+levels after the chain. The clock root itself was kept. The trunk buffer after the core mux holds the dividers
+on the mux output, which is the same latency as the builder's own first level but leaves the divider on the root
+net.
 
 With only the functional SDC loaded, the builder left test_clk to repair, and the trees were balanced for the
 functional clocks alone. Loading both modes before the tree made it build the test_clk net too, with delay on
@@ -90,12 +96,17 @@ bound in func. ``modes.tcl`` now makes a mode's scenes before it reads the mode'
      - -0.08 ns
      - +0.15 ns
 
-The tree of the final layout meets every skew target and the clock-pin slew, and the divided clocks arrive
-within 4.0 ns. clk_core misses 3.5 ns, by 0.15 to 0.27 ns in the flow's extraction and by 0.42 ns at sign-off
-(mean arrival 3.92 ns). It was not mended. The divided clocks spend about 2.0 ns reaching their own muxes
-and 1.7 ns more reaching the band ends, and clk_core is balanced to them. Meeting both targets needs clk_core
-to lead the divided clocks by some 0.4 ns, within the 0.7 ns allowed between them but close to the 0.6 ns
-allowed across all registers in shift, or a faster divider path.
+The tree of the final layout meets every target of the specification (section Floorplan). clk_core arrives at
+2.96 to 3.26 ns at ss in the flow's extraction and at a mean of 3.23 ns at sign-off, and the divided clocks
+within 3.28 ns. The crossing skew is at most 0.20 ns, and the skew across all registers in shift 0.38 ns.
 
-Not checked here: the skew of the crossing flops alone (the reports take all registers of both clocks), and
-latency at the fast corner against any target.
+Three changes were tried against the clk_core miss of 0.37 ns. Shortening the delay lines, so that clk_core
+would lead the divided clocks, changed nothing in func, because the builder balances the functional trees first
+and takes up the difference on the test_clk branches (run record Shorter delay lines). Stronger cells on the
+divider path were slower or at most 8 ps faster, and only a ``mux2_8`` as core mux gained 0.05 ns (run record
+Divider path cells). Both left the cause in place, which was the number of ``clkbuf_16`` stages in every tree.
+Allowing inverters in the tree took all trees about 0.6 ns shorter, and the builder still balances the divided
+trees with clk_core, so the delay lines stay matched (run record Inverters in the clock tree). That tree needed
+a buffer on the hclk port net, which the builder had left without one.
+
+The crossing skew is now judged at the registers on either end of each crossing path, at ss and ff.

@@ -1,0 +1,130 @@
+Runs
+====
+
+Each row is a run of the layout flow that decided something. Setup is the worst slack at ss in mode func, hold
+the worst slack at ff over both modes, area the cell area without taps and fill. Placement rows are timed with
+ideal clocks, later rows with the tree. The record named in the last column gives the cause and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - placed cells
+     - area (um2)
+     - record
+   * - 8 candidates
+     - detailed placement
+     - +0.662
+     - 0
+     - -0.024
+     -
+     -
+     - 21,677
+     - 244,364
+     - candidates.rst
+   * - 16 candidates
+     - detailed placement
+     - +0.666
+     - 0
+     - -0.060
+     -
+     -
+     - 25,062
+     - 277,386
+     - candidates.rst
+   * - 32 candidates
+     - detailed placement
+     - +0.964
+     - 0
+     - +0.041
+     -
+     -
+     - 32,604
+     - 353,110
+     - candidates.rst
+   * - first global route
+     - global route
+     - +0.671
+     - 0
+     - +0.153
+     - 9 edges, then 0
+     -
+     - 34,627
+     - 369,752
+     - global_route.rst
+   * - first route to GDS
+     - GDS, sign-off without function checks
+     - +0.936
+     - 0
+     - +0.152
+     - 0
+     - 0
+     - 34,677
+     - 369,901
+     - first_route.rst
+   * - tree built for both modes
+     - GDS, sign-off layout, timing and decks
+     - +0.850
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 34,083
+     - 371,863
+     - clock_tree.rst
+   * - delay lines of two stages
+     - clock tree
+     - +0.910
+     - 0
+     - +0.150
+     -
+     -
+     - 33,688
+     - 367,843
+     - delay_line_trim.rst
+   * - inverters in the tree
+     - clock tree
+     - +0.980
+     - 0
+     - +0.150
+     -
+     -
+     - 33,546
+     - 366,146
+     - inverter_tree.rst
+   * - inverters, chains ending on a reset
+     - GDS, sign-off timing
+     - +0.962
+     - 0
+     - +0.143
+     - 0
+     - 0
+     - 34,322
+     - 369,459
+     - inverter_tree.rst, chain_ends.rst
+   * - hclk port buffer at the pin
+     - global route
+     - +0.908
+     - 0
+     - +0.150
+     - 1 edge
+     -
+     -
+     -
+     - inverter_tree.rst
+   * - hclk port buffer midway
+     - GDS, sign-off layout, logic and timing
+     - +0.961
+     - 0
+     - +0.144
+     - 0
+     - 0
+     - 34,337
+     - 369,531
+     - inverter_tree.rst, chain_ends.rst
