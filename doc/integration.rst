@@ -108,8 +108,9 @@ must leave met3 free in front of them for the port wires.
 Static IR drop is limited to 3% of the supply on each rail (54 mV at 1.80 V), and that limit covers the whole
 path from the chip's supply to the cells inside each copy. The block's own part is its drop from the strap ends,
 with 4 mW in each SRAM. The chip may use on each rail what the block leaves of the 3%, from its supply to every
-strap end of every copy. The block's drop has not been measured on the current layout, since the sign-off
-``power`` and ``ir`` checks were not run (section Status), so the chip's share is not yet known.
+strap end of every copy. Sign-off run snap3 measured the block's own drop at 4.3 mV (0.24%) on each rail with
+88.0 mW of power from the workload, so the chip may use about 2.76% (49.7 mV) from its supply to the strap ends.
+The SRAM views are typical only, so the power and the drop are estimates.
 
 Keep-outs
 ---------
@@ -172,40 +173,40 @@ all four copies and the framers' dividers in the same clk_core cycle.
      - ff
    * - clk_core
      - func
-     - 3.518, 3.702, 3.813
-     - 1.926, 2.025, 2.084
-     - 1.286, 1.354, 1.394
+     - 2.838, 2.986, 3.100
+     - 1.579, 1.660, 1.717
+     - 1.083, 1.136, 1.168
    * - clk_map
      - func
-     - 3.641, 3.691, 3.709
-     - 1.915, 1.951, 1.965
-     - 1.255, 1.285, 1.295
+     - 2.878, 2.903, 2.976
+     - 1.505, 1.522, 1.560
+     - 0.994, 1.008, 1.034
    * - clk_us
      - func
-     - 3.609, 3.708, 3.726
-     - 1.890, 1.958, 1.968
-     - 1.236, 1.290, 1.297
+     - 2.942, 3.089, 3.125
+     - 1.546, 1.640, 1.650
+     - 1.022, 1.095, 1.102
    * - hclk
      - func
-     - 2.048, 2.062, 2.093
-     - 1.119, 1.125, 1.138
-     - 0.746, 0.752, 0.759
+     - 1.571, 1.581, 1.606
+     - 0.856, 0.862, 0.867
+     - 0.583, 0.587, 0.591
    * - test_clk
      - shift
-     - 3.946, 4.136, 4.384
-     - 2.156, 2.257, 2.376
-     - 1.433, 1.504, 1.578
+     - 3.425, 3.584, 3.804
+     - 1.900, 1.984, 2.056
+     - 1.270, 1.347, 1.379
 
-These figures are mid arrivals at the registers, counted from a sharp edge at the pin with each corner's SPEF. They
-leave out the two divider flops and the SRAM clock pins. clk_map and clk_us include the divider flop and its
-buffer. The flow puts clk_core at 3.425 to 3.727 ns at ss with the platform's extraction rules and the ``clkbuf_8``
-at the pin, and sign-off put its mean arrival at 3.87 ns (run record First route to GDS). clk_core misses the
-insertion target of 3.5 ns.
+These figures are mid arrivals at the registers, counted from a sharp edge at the pin with each corner's SPEF, on
+the layout of sign-off run snap3. They leave out the two divider flops and the SRAM clock pins. clk_map and
+clk_us include the divider flop and its buffer. The project's clock measurement, which counts the SRAM clock pins
+too, gives clk_core 2.956 to 3.255 ns at ss, within the insertion target of 3.5 ns, and sign-off gives a mean
+arrival of 3.23 ns.
 
 The chip must balance the flops that drive and receive each copy's ports against these figures, that is to
 the arrival at the block's clock pin plus the mean insertion of the port's clock. The views ask for hold times
-at the pins of up to 2.85 ns at ss after the clk_core edge at the pin, because the block's own registers see
-that edge about 3.7 ns later. A chip flop clocked much earlier than the block's registers misses hold at these
+at the pins of up to several nanoseconds at ss after the clk_core edge at the pin, because the block's own registers see
+that edge about 3.0 ns later. A chip flop clocked much earlier than the block's registers misses hold at these
 pins.
 
 The timing views have no clk_map or clk_us of their own, so every upstream and map pin is related to clk_core.
@@ -531,18 +532,14 @@ of its own. The runner ends with ``N passed, N failed``, and gave 13 passed, 0 f
 Status
 ------
 
-The design is not signed off. The open items that touch the chip are these:
+The design is not signed off. Sign-off run snap3 gave SIGNOFF PASS on the layout that these views come from,
+but it was not started by ``make signoff`` from a clean checkout. The open items that touch the chip are these:
 
-* clk_core misses its insertion target of 3.5 ns at ss (3.87 ns mean at sign-off, run record First route to
-  GDS, and 3.70 ns mean in the hand-off run).
-* The sign-off ``power`` and ``ir`` checks were not run, so neither the block's power nor its share of the IR
-  drop is known (section Power).
-* The RTL check of the final netlist and the density rules were not run, and no metal fill was added. The
-  decks and the ``crossings``, ``sdc``, ``constrained``, ``exceptions`` and ``equiv`` checks passed on the
-  layout before this one (run record First route to GDS).
-* The unknown-output check fails on the final netlist. scan_out bits 1 to 5 and 7 stay unknown for 12 to 38 us
-  after reset in func, so the chip must not read scan_out outside shift (Verification, section Project
-  checks). Gate-level simulation has not been run.
+* The outline stands at 50.6% utilization after repair and the clock tree. It is to be fixed from the measured
+  placed area at 48%, which gives a core of about 2,438 x 1,818 um, so the outline of the four copies may grow by
+  about 96 um in height.
+* The density rules were not run, and no metal fill was added.
+* Paths through the SRAM pins, the power and the IR drop rest on the SRAMs' typical views and are estimates.
 
 The hand-off views themselves have these limits:
 

@@ -442,6 +442,14 @@ Test
 
 Every register except the divider flops is replaced by a scan flop after the floorplan. The chains are stitched
 by placement after global placement, one functional clock domain per chain, at most 600 flops each, and never
-ending on a synchronizer's first stage. The RTL declares twelve chains (scan_in and scan_out, 12 bits each, the
+ending on a synchronizer's first stage. Every chain ends on a flop with an asynchronous reset or set, so that
+no scan output is unknown after reset in functional mode. The RTL declares twelve chains (scan_in and scan_out, 12 bits each, the
 outputs tied low until stitching). Chains 0 to 8 hold the clk_core registers, chain 9 the clk_map registers,
 chain 10 the clk_us registers and chain 11 the hclk registers. The block has no clock gates.
+
+RTL freeze
+----------
+
+The RTL was frozen after the first full sign-off run, whose layout gave SIGNOFF PASS. Its files last changed in
+commit 827ee71, and the freeze is declared in the commit that records that run. A later change to the RTL needs a
+reason from a report, a review or a failing test.

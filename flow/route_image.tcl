@@ -6,7 +6,8 @@ read_def $::env(IMAGE_DEF)
 # the display controls work only inside the viewer, which runs the views and quits
 proc save_views { } {
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  set resolution [expr {$height / 1600.0}]
+  set pixels [expr {[info exists ::env(IMAGE_PIXELS)] ? $::env(IMAGE_PIXELS) : 1600}]
+  set resolution [expr {$height / double($pixels)}]
   set stem $::env(IMAGE_STEM)
 
   gui::fit

@@ -119,7 +119,7 @@ ideal clocks, later rows with the tree. The record named in the last column give
      -
      - inverter_tree.rst
    * - hclk port buffer midway
-     - GDS, sign-off layout, logic and timing
+     - GDS, sign-off layout, logic, timing and decks
      - +0.961
      - 0
      - +0.144

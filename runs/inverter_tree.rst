@@ -163,6 +163,9 @@ clk_core has 0.24 ns in hand in the flow and 0.27 ns at sign-off. Earlier runs m
 between placements that differed only a little, so the margin covers one such swing and not much more. The
 clock-pin slew at typical kept 18 ps in the flow and 29 ps at sign-off.
 
-Sign-off was run for ``clocks``, ``electrical``, ``slack`` and ``parasitics`` only. The decks, ``power``,
-``ir`` and the gate-level simulation were not run on this layout, and the power of the inverter tree was not
+Sign-off passed on the final layout in three partial runs: the timing checks (``parasitics``, ``slack``,
+``clocks``, ``electrical``, ``sdc``, ``constrained``, ``exceptions``), the layout checks (``placement``,
+``antenna``, ``grid``, ``macros``, ``routing``, ``corners``), ``structure``, ``equiv``, ``crossings`` and the
+decks (``lvs`` in 712 s, ``drc`` in 1,325 s, density not checked). The function checks, ``size``, ``rtl``,
+``gatesim``, ``power`` and ``ir`` were not run on this layout, and the power of the inverter tree was not
 compared with that of the buffer tree.
