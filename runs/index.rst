@@ -128,3 +128,13 @@ ideal clocks, later rows with the tree. The record named in the last column give
      - 34,337
      - 369,531
      - inverter_tree.rst, chain_ends.rst
+   * - make signoff from a clean checkout (commit 9c00ae2)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +1.012
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 34,337
+     - 369,531
+     - signoff_first.rst

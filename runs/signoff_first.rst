@@ -80,3 +80,10 @@ the verification document, section Mutant survivors.
 Run snap2 failed only ``record``, because ``runs/signoff.csv`` did not exist yet. Its clock tree missed the
 project's insertion target for clk_core, which the sign-off command does not judge. The design is one flat
 level, so flat timing across a hierarchy does not apply.
+
+``make signoff`` then ran from a clean checkout of commit 9c00ae2. It rebuilt the layout to the same DEF, passed
+the project's own checks and gave the same verdict with ``record`` compared as well::
+
+    own checks passed: clocks clock-pairs scan-shift xcheck check
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dba: 30 passed; not applicable: frozen, rebuilt, levels, faults
