@@ -515,24 +515,176 @@ ending on a synchronizer's first stage. Each chain reaches its scan_out port thr
 so the scan outputs stay low in functional mode as in the RTL and show nothing of the last flop, which may hold
 unknown data after reset. The RTL declares twelve chains (scan_in and scan_out, 12 bits each, the
 outputs tied low until stitching). Chains 0 to 8 hold the clk_core registers, chain 9 the clk_map registers,
-chain 10 the clk_us registers and chain 11 the hclk registers. The block has no clock gates (section Power and
-clock gating).
+chain 10 the clk_us registers and chain 11 the hclk registers. The registers behind the four clock gates shift
+through their gates, whose test enable is scan_en (section Power and clock gating).
 
 Power and clock gating
 ----------------------
 
-The power figures come from the sign-off run of ``make signoff`` at commit fd29545, the release run
-(``runs/signoff_release.rst``). That run simulates the workload in mode func and prices its activity on the
-final layout at tt 1.80 V 25 C with extracted parasitics. ``scripts/power_breakdown.py`` reads the per-instance
-power table of the run together with the final netlist and the tt Liberty files, and sorts every instance into
-one group. It fails on a missing file or a statement that it cannot read. The clock network contains every cell
-that drives a net between a clock port and the clock pins of the registers and SRAMs: the tree's buffers and
-inverters, the port buffers, the test muxes, the delay lines and the two divider flops. The registers are the
-other flip-flops, and the logic is every other standard cell. The figure of each group is its internal and
-switching power, and leakage is summed apart over all cells and macros. Glitch power is left out, because the
-activity comes from a simulation without delays.
+Release 1.1 stops the clocks of three register groups whenever they have no work, using the kit's
+integrated clock gate ``sdlclkp`` behind the wrapper ``dba_clock_gate``. The gate latches its enable while the
+clock is low and passes the next rising edge only if the enable (or the test enable, scan_en) was high. Gating
+changes no cycle at any port or table pin. Every gated register loads on every edge while its gate is open, so
+a gated register differs from its ungated twin only in holding a value that nothing reads.
 
-.. list-table:: Power of the workload, release sign-off run
+.. list-table:: Gated groups
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable
+   * - ``u_core.u_search_gate``
+     - the level search, 2,100
+     - ``compute_clock_en``
+   * - ``u_core.g_lane[0].u_gate``, ``u_core.g_lane[1].u_gate``
+     - each grant lane, 405 and 406
+     - ``compute_clock_en``
+   * - ``u_registers.u_counter_gate``
+     - the nine event counters, 288
+     - any counter event or counter write in the cycle
+
+Compute enable
+~~~~~~~~~~~~~~
+
+The sequencer decodes ``compute_clock_en = ((state != CLEAR) && (state != IDLE)) || frame_start``, where
+``frame_start`` is the idle sequencer's frame-end record or timeout of the same cycle. The enable therefore opens
+in the cycle in which the frame start is decoded, so the edge at its end, at which the sequencer leaves IDLE and
+the search clears its pass, level and overfull registers, reaches the search. A decode of the sequencer state
+alone would open one edge late: with 32 candidates, a computed frame followed by a congested one would then run
+a fourth pass on the old level. The enable stays high through DRAIN, the sweeps, the passes, FINAL and FINISH,
+and falls in the first cycle back in IDLE. The last edge passed is the one into IDLE. By then the lanes have
+drained (FINAL ends only when no step is in flight and the last grant is handed over) and every pulse of the
+search (pass_done, search_done, the drain line) has been low for more than 256 cycles, so every gated register
+holds the value that its ungated twin would reload.
+
+The enable is combinational from the sequencer state, the record crossing's output registers and the frame
+timer. It is timed as a clock-gating check at each gate, and has most of a cycle in hand because the gates sit
+at the root of the tree (section Clocks and gates below).
+
+Special cases, each of which must leave no gated register without an edge that it needs:
+
+* rst_core_n clears the sequencer to CLEAR and every reset register of the groups at once, without a clock. The
+  enable is low through the 512 clearing cycles and opens with the first frame start. The registers without
+  reset (candidates, caps, sums, fit flags, the lane stages) are loaded before they are read, as in release 1.0.
+* rst_us_n and rst_map_n change no core state directly. A map side in reset abandons the final sweep, which
+  ends FINAL through FINISH to IDLE with the gate open all the way.
+* A missing frame end starts the frame from the timer, which is part of ``frame_start``.
+* A frame end that arrives in the middle of a sweep is an overrun and starts nothing, so the gates stay open
+  until the running frame is finished.
+* With the snapshot's ENABLE low the sequencer passes DRAIN and FINISH only, and the gates open for those few
+  cycles.
+
+The counter enable is the OR of the nine counter events and the nine counter writes, which is exactly the
+condition under which a counter register can change, so the gated counters are the same registers as before
+with their enable moved into the clock.
+
+Groups left ungated
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Registers left on the free clock, release run
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - power (mW)
+     - reason
+   * - sequencer
+     - 465
+     - 1.742
+     - the frame timer counts in every cycle, and the settings snapshot, status and map hand-over are spread
+       over the frame
+   * - register interface, apart from the counters
+     - 169
+     - 0.64
+     - the bus handshake and read data run at every access; the settings registers (67) would save about
+       0.2 mW against the complexity of a second bus-driven enable
+   * - SRAM wrappers
+     - 882
+     - 2.770
+     - each wrapper's pin drivers and read capture serve the bus, the accumulator, the clearing and the lanes;
+       eight gates at the macro faces, each with its enable from the port selects of the same cycle, are left
+       for a later release
+   * - accumulator
+     - 171
+     - 0.544
+     - it takes a record in any clk_us cycle, and its enable would have to come from the crossing a cycle
+       earlier than the record itself
+   * - map builder
+     - 107
+     - 0.167
+     - a clk_map register group whose saving is under 0.15 mW, while a gate in the clk_map tree would move the
+       crossing skew
+   * - crossings, monitor, AHB side, reset synchronizers, the core's table access
+     - 499
+     - 1.189
+     - they take transfers or accesses in any cycle of their own clock, in small groups spread over the die
+
+Clocks and gates
+~~~~~~~~~~~~~~~~
+
+The kit's gate takes 0.35 to 0.42 ns from CLK to GCLK at ss, and clk_core insertion at ss in release 1.0 was
+2.955 to 3.296 ns against the 3.5 ns target. A gate added below the tree would push every register behind it
+past that target, and the tree builder balances the rest against the latest branch. The gates are therefore
+placed in the clock root fence beside the core test mux, on the mux output net with the two divider flops, ahead
+of the trunk buffer. Each gate drives a subtree of its own that the tree builder builds and balances against
+the trunk's subtree. A gate then takes the place of the trunk buffer for its registers, and its delay is spent
+where the ungated registers spend the trunk's.
+
+.. list-table:: Insertion budget at ss, clk_core, from the pin
+   :header-rows: 1
+
+   * - stage
+     - ungated registers
+     - gated registers
+   * - pin to core mux output (release run, arrival at the divider flops)
+     - 0.74 ns
+     - 0.74 ns
+   * - trunk buffer or gate
+     - about 0.3 ns (clkbuf_16)
+     - 0.35 to 0.5 ns (sdlclkp_4)
+   * - subtree to the register pins
+     - the rest
+     - the rest
+   * - target at the tree stage, placement wires
+     - 3.25 ns
+     - 3.25 ns
+   * - target on the routed and extracted layout
+     - 3.5 ns
+     - 3.5 ns
+
+The search lies in the middle of the band around the root, so its subtree is shallower than the trunk's, which
+reaches both ends of the die. The lanes and the counters spread over widths like the trunk's, and their
+subtrees are built to the same depth. The tree stage holds every register to 3.25 ns, since in release 1.0
+the tree read 3.042 ns at that stage, 3.213 ns routed on the same placement and 3.296 ns in the release run.
+
+The enable of each gate is launched by registers of the clk_core tree at about 3 ns and must settle before the
+next rising edge at the gate's clock pin, which is at the root (about 0.74 ns), so it has 12.86 + 0.74 - 3 ns
+less its logic and wire. Hold at the gate is met by the same latency difference.
+
+Test
+~~~~
+
+Each gate's test enable is scan_en, so in mode shift every gated register is clocked by test_clk through its
+gate and shifts like the rest. The gate's latch is not a scan element. In capture (test_mode high, scan_en low)
+a gate follows its functional enable, so a gated register captures only when the loaded state has the
+sequencer in a computing state, a frame start decoded, or a counter event. After rst_core_n every enable is
+known (the sequencer is in CLEAR, the counter events are reset registers), so the gates' outputs are known
+from the first low phase of clk_core and the four-state check holds.
+
+Power
+~~~~~
+
+The figures come from the release run of release 1.0 (``runs/signoff_release.rst``). That run simulates the
+workload in mode func and prices its activity on the final layout at tt 1.80 V 25 C with extracted
+parasitics. ``scripts/power_breakdown.py`` reads the per-instance power table of the run together with the
+final netlist and the tt Liberty files, and sorts every instance into one group. The clock network contains
+every cell that drives a net between a clock port and the clock pins of the registers and SRAMs, apart from
+the clock gates, which form a group of their own. The registers are the other flip-flops, and the logic is
+every other standard cell. The figure of each group is its internal and switching power, and leakage is summed
+apart. Glitch power is left out, because the activity comes from a simulation without delays. The script fails
+on a missing file or a statement that it cannot read.
+
+.. list-table:: Power of the workload, release 1.0 sign-off run
    :header-rows: 1
 
    * - group
@@ -543,6 +695,10 @@ activity comes from a simulation without delays.
      - 384
      - 11.225
      - 12.7%
+   * - gates
+     - 0
+     - 0
+     - 0%
    * - registers
      - 5,492
      - 17.548
@@ -565,25 +721,49 @@ activity comes from a simulation without delays.
      - 100%
 
 The SRAM figure is the 26.493 mW of the macros' Liberty views plus the 4 mW a macro that the limits state for
-them (32 mW), so it is an estimate. The total equals the power figure of the run.
+them (32 mW), so it is an estimate.
 
-The engine is busy (STATUS bit 0 high) for 19.0% of each frame, from the line ``workload: engine busy`` of the
-workload run in the same sign-off run (5 frames, 772 STATUS samples). The verification document, section
-Comparison, says what the figure covers.
+The engine is busy (STATUS bit 0 high) for 19.0% of each frame in the workload, from the line ``workload:
+engine busy`` of the workload run. The saving is estimated from the same table by counting only what stops: the
+gated registers, and the cells of the release tree whose whole fan-out is gated registers, each over the share
+of the workload in which its gate is closed. The trunk, the root levels and every tree cell that also clocks an
+ungated register keep running. Each gate runs in every cycle and draws about 4.8 uW at tt (internal power of
+``sdlclkp_4`` with a 60 fF load, from the tt Liberty).
 
-The block has no clock gates in this release. A gate in the clk_core tree adds its own delay to the insertion of
-every sink behind it. clk_core insertion at ss is 2.955 to 3.296 ns in the release run, which leaves about
-0.2 ns against the 3.5 ns target (section Floorplan). The kit's sdlclkp_4 alone takes 0.35 to 0.42 ns from
-CLK to GCLK at ss with a 0.22 ns input slew and 7 to 24 fF of load, which is more than that margin.
+.. list-table:: Saving estimated from the release 1.0 power table
+   :header-rows: 1
 
-Clock gating is planned as power recovery after the release, once the clk_core tree has the margin. It would
-stop the registers that work only while the engine computes: the level search (``u_core.u_search``, 2,100
-registers, 6.892 mW) and the two grant lanes (``u_core.g_lane``, 811 registers, 2.545 mW). With their share of
-the clock network, taken in proportion to the registers it clocks (5.949 mW), they draw about 15.4 mW. A stopped
-flop keeps only its leakage, so gating them for the idle 81% of each frame saves about 12.5 mW, 14% of the
-88.334 mW, less the power of the gates and their enables. The sequencer, the accumulator, the register
-interface and the table ports keep working between computations (frame timer, records and bus accesses) and are
-not counted. The gates will be the kit's sdlclkp behind a wrapper, with the test enable on scan_en.
+   * - gated group
+     - closed share
+     - registers (mW)
+     - tree cells with wholly gated fan-out (mW)
+     - gates (mW)
+     - saving (mW)
+   * - search and lanes
+     - 81%
+     - 9.437 (2,911)
+     - 3.049 (85 cells)
+     - 0.014
+     - 10.10
+   * - counters
+     - about 95%
+     - 1.057 (288)
+     - 0.072 (2 cells)
+     - 0.005
+     - 1.07
+   * - total
+     -
+     -
+     -
+     -
+     - 11.17
+
+The estimate gives 77.2 mW against the goal of 80.0 mW. It is high in one way and low in another. The register
+figure includes the data activity of the computing cycles, which gating does not remove (about 0.4 mW, judged
+from flops of the same cells that seldom change). The release tree mixed gated and ungated registers under most
+leaf cells, so only 85 of its cells count, while the gated subtrees of release 1.1 stop every cell below each
+gate. The goal of release 1.1 is 80.0 mW of workload power at tt in the sign-off run, a goal of the project's
+sign-off configuration.
 
 RTL freeze
 ----------

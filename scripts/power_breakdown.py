@@ -2,6 +2,7 @@
 """Split the per-instance power table of a sign-off run into clock network, registers, logic and SRAMs."""
 
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -11,7 +12,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
-GROUPS = ["clock network", "registers", "logic", "SRAMs"]
+GROUPS = ["clock network", "gates", "registers", "logic", "SRAMs"]
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\[[^\]]*\]|[(){},.;:]|[^\s]")
 
 
@@ -33,14 +34,17 @@ def read_liberty(path, cells):
             stack.append((kind, name))
             opens -= 1
             if kind == "cell" and len(stack) == 2:
-                cell = cells.setdefault(name, {"pins": {}, "clocks": set(), "storage": False})
+                cell = cells.setdefault(name, {"pins": {}, "clocks": set(), "storage": False, "gate": False})
             elif len(stack) == 3 and stack[1][0] == "cell":
-                if kind in ("ff", "latch", "statetable"):
+                if kind in ("ff", "latch", "statetable") and not cell["gate"]:
                     cell["storage"] = True
                 elif kind in ("pin", "bus"):
                     cell["pins"].setdefault(name, "")
         else:
             attribute = re.match(r"\s*(\w+)\s*:\s*\"?([^\";]*)\"?\s*;", line)
+            if attribute and len(stack) == 2 and stack[1][0] == "cell" and attribute.group(1) == "clock_gating_integrated_cell":
+                cell["gate"] = True
+                cell["storage"] = False
             if attribute and len(stack) == 3 and stack[1][0] == "cell" and stack[2][0] in ("pin", "bus"):
                 key, value = attribute.groups()
                 if key == "direction":
@@ -174,7 +178,37 @@ def clock_network(inputs, instances, cells, clock_ports, macros):
             pending += outputs
 
     tree = clocked & reaching
-    return {driver for net, driver in drivers.items() if net in tree}
+    return {driver for net, driver in drivers.items() if net in tree}, drivers, loads, tree
+
+
+def sinks_below(network, instances, cells, loads, tree):
+    """Registers and macros clocked through each cell of the clock network."""
+    below = {}
+
+    def visit(instance):
+        if instance in below:
+            return below[instance]
+        below[instance] = set()
+        cell, connections = instances[instance]
+        sinks = set()
+        for pin, nets in connections.items():
+            if cells[cell]["pins"].get(pin) != "output":
+                continue
+            for net in nets:
+                if net not in tree:
+                    continue
+                for load, load_pin in loads[net]:
+                    if load in network and not cells[instances[load][0]]["storage"]:
+                        sinks |= visit(load)
+                    elif load_pin in cells[instances[load][0]]["clocks"] or instances[load][0] not in cells \
+                            or not cells[instances[load][0]]["storage"]:
+                        sinks.add(load)
+        below[instance] = sinks
+        return sinks
+
+    for instance in network:
+        visit(instance)
+    return below
 
 
 def unit(instance):
@@ -191,7 +225,14 @@ def main():
     parser.add_argument("--design", default=str(ROOT / "design.json"), help="design.json, for clocks and SRAMs")
     parser.add_argument("--limits", default=str(ROOT / "signoff" / "dba.limits.toml"),
                         help="limits file whose [power] macro_mw gives the stated power of each macro")
+    parser.add_argument("--gated", nargs="*", default=[],
+                        help="instance patterns of the registers to price as gated, for an estimate of the saving")
+    parser.add_argument("--closed", type=float, help="share of the workload in which the gated clocks stop")
+    parser.add_argument("--gate-uw", type=float, default=0.0, help="power of one clock gate that runs, in uW")
+    parser.add_argument("--gate-count", type=int, default=0, help="number of clock gates in the estimate")
     args = parser.parse_args()
+    if args.gated and args.closed is None:
+        parser.error("--gated needs --closed")
 
     run = Path(args.run)
     table = Path(args.table or run / "power" / "instances.tsv")
@@ -228,7 +269,7 @@ def main():
                  if instance not in instances and (dynamic or leakage)]
         if extra:
             raise Failure(f"{len(extra)} instances with power are not in the netlist, such as {extra[0]}")
-        tree = clock_network(inputs, instances, cells, clock_ports, macros)
+        tree, drivers, loads, tree_nets = clock_network(inputs, instances, cells, clock_ports, macros)
     except (Failure, KeyError, json.JSONDecodeError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL {error}")
         return 1
@@ -242,7 +283,9 @@ def main():
         leakage += leak
         if instance not in instances:
             continue
-        if instance in tree:
+        if cells[cell]["gate"]:
+            group = "gates"
+        elif instance in tree:
             group = "clock network"
         elif cell in macros:
             group = "SRAMs"
@@ -281,6 +324,28 @@ def main():
     print(f"{'unit':32} {'registers':>9} {'mW':>9}")
     for unit_name, (count, power) in sorted(registers.items(), key=lambda item: -item[1][1]):
         print(f"{unit_name:32} {count:9d} {power * 1e3:9.3f}")
+
+    if args.gated:
+        gated = lambda instance: any(fnmatch.fnmatchcase(instance, pattern) for pattern in args.gated)
+        below = sinks_below(tree, instances, cells, loads, tree_nets)
+        gated_registers = [instance for instance, (cell, _) in instances.items()
+                           if cells[cell]["storage"] and instance not in tree and gated(instance)]
+        if not gated_registers:
+            print(f"FAIL no register matches {' '.join(args.gated)}")
+            return 1
+        gated_cells = [instance for instance in tree if below[instance] and all(gated(sink) for sink in below[instance])]
+        register_power = sum(rows[instance][1] for instance in gated_registers)
+        cell_power = sum(rows[instance][1] for instance in gated_cells)
+        gate_power = args.gate_count * args.gate_uw * 1e-6
+        saving = args.closed * (register_power + cell_power) - gate_power
+        print()
+        print(f"estimate for clocks stopped in {args.closed:.1%} of the workload")
+        print(f"{'item':44} {'count':>7} {'mW':>9}")
+        print(f"{'registers behind the gates':44} {len(gated_registers):7d} {register_power * 1e3:9.3f}")
+        print(f"{'clock cells whose whole fan-out is gated':44} {len(gated_cells):7d} {cell_power * 1e3:9.3f}")
+        print(f"{'clock gates, always running':44} {args.gate_count:7d} {gate_power * 1e3:9.3f}")
+        print(f"{'saving':44} {'':7} {saving * 1e3:9.3f}")
+        print(f"{'power after':44} {'':7} {(total - saving) * 1e3:9.3f}")
     return 0
 
 
