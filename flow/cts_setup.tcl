@@ -19,7 +19,13 @@ foreach iterm [$root_net getITerms] {
     continue
   }
   set inst [$iterm getInst]
-  if { [string match $::env(CLOCK_ROOT_LOADS) [$inst getName]] } {
+  set stays 0
+  foreach pattern [concat $::env(CLOCK_ROOT_LOADS) $::env(CLOCK_GATE_CELLS)] {
+    if { [string match $pattern [$inst getName]] } {
+      set stays 1
+    }
+  }
+  if { $stays } {
     incr kept
     continue
   }
@@ -32,7 +38,7 @@ set trunk [insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -load_pins $loa
   -buffer_name clk_core_trunk -net_name clk_core_trunk -location $location]
 set_dont_touch $trunk
 utl::report "clock root: [get_full_name $trunk] takes [llength $loads] loads,\
-  $kept divider flops stay on [$root_net getName]"
+  $kept divider flops and clock gates stay on [$root_net getName]"
 
 # buffers on clock port nets
 # With inverters in the tree the builder can leave a port net unbuffered. hclk

@@ -10,7 +10,9 @@ set row_y [lindex [$row getOrigin] 1]
 # the SRAM faces, so that each lies close to its pin. Pins are taken in
 # groups no wider than this, each with a fence of its own. The fences are
 # filled to 30% at most, because repair later resizes their cells and adds
-# buffers to them.
+# buffers to them. A fence is at least four rows deep: one of three rows
+# for a single address pin had no room left once repair made its flop a
+# sdfxtp_4 and added an inverter.
 set group_span [expr {round(30 * $dbu)}]
 set group_margin [expr {round(8 * $dbu)}]
 set fill 0.3
@@ -145,7 +147,7 @@ foreach macro [$block getInsts] {
 
       # fence box beside the halo, on whole rows and sites
       if { $face in {north south} } {
-        set depth [expr {max(3, int(ceil($depth / $row_height))) * $row_height}]
+        set depth [expr {max(4, int(ceil($depth / $row_height))) * $row_height}]
         set x1 [on_grid $low [$core xMin] $site_width]
         set x2 [on_grid $high [$core xMin] $site_width]
         if { $face eq "south" } {

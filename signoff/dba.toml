@@ -71,3 +71,8 @@ reason = "AHB-Lite treats SEQ like NONSEQ for a slave without bursts, so only ht
 
 [decks]
 density = true
+
+# release 1.1: workload power at tt with the compute and counter clocks gated
+[[goal]]
+figure = "power_mw"
+max = 80.0
