@@ -30,7 +30,10 @@ FLOORPLAN_STEPS = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_fl
 PLACE_STEPS = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
 # A stage reruns when the digest of its inputs changes: the stamp file is
-# rewritten, and so made newer, only when the digest differs.
+# rewritten, and so made newer, only when the digest differs. Command-line
+# settings count too, apart from those that name the inputs and outputs of
+# the checks and hand-off steps, which do not change the layout.
+LAYOUT_OVERRIDES = $(filter-out CLOCK_% HANDOFF% CHIP_% SCAN_NETLIST=% WRITTEN_NETLIST=% DFT_% GATING_%,$(MAKEOVERRIDES))
 define digest
 	@mkdir -p $(@D)
 	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
@@ -86,7 +89,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.sum $(DBA_ROOT)/flow/config.mk $(DBA_ROOT)/to
   $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(MACRO_PLACEMENT_TCL) $(TAPCELL_TCL) $(PDN_TCL) $(POST_PDN_TCL)
 
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum FORCE
-	$(call digest,$(FLOORPLAN_INPUTS),$(MAKEOVERRIDES))
+	$(call digest,$(FLOORPLAN_INPUTS),$(LAYOUT_OVERRIDES))
 
 $(DEFS)/2_floorplan.def: $(STAMPS)/floorplan.sum | $(RESULTS)/1_synth.odb
 	$(ORFS) do-floorplan
@@ -95,7 +98,7 @@ $(DEFS)/2_floorplan.def: $(STAMPS)/floorplan.sum | $(RESULTS)/1_synth.odb
 
 # placement: global, pins, global, repair, detailed
 $(STAMPS)/place.sum: $(STAMPS)/floorplan.sum FORCE
-	$(call digest,$(STAMPS)/floorplan.sum $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(PRE_IO_PLACEMENT_TCL) $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(PRE_RESIZE_TCL) $(POST_RESIZE_TCL) $(PRE_DETAIL_PLACE_TCL),$(MAKEOVERRIDES))
+	$(call digest,$(STAMPS)/floorplan.sum $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(PRE_IO_PLACEMENT_TCL) $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(PRE_RESIZE_TCL) $(POST_RESIZE_TCL) $(PRE_DETAIL_PLACE_TCL),$(LAYOUT_OVERRIDES))
 
 $(DEFS)/3_place.def: $(STAMPS)/place.sum | $(DEFS)/2_floorplan.def
 	$(ORFS) do-place
@@ -146,7 +149,7 @@ $(IMAGES)/3_place_placement.png: $(STAMPS)/image.sum | $(DEFS)/3_place.def
 CTS_INPUTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(DBA_ROOT)/flow/modes.tcl $(DBA_ROOT)/flow/padding.tcl $(MODE_SDC_FILES)
 
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
-	$(call digest,$(STAMPS)/place.sum $(CTS_INPUTS),$(MAKEOVERRIDES))
+	$(call digest,$(STAMPS)/place.sum $(CTS_INPUTS),$(LAYOUT_OVERRIDES))
 
 $(DEFS)/4_cts.def: $(STAMPS)/cts.sum | $(DEFS)/3_place.def
 	$(ORFS) do-cts
@@ -162,7 +165,7 @@ $(eval $(call stage_reports,cts,4_cts,1,placement,slow fast typ,4_cts))
 ROUTE_INPUTS = $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(DBA_ROOT)/flow/modes.tcl $(DBA_ROOT)/flow/padding.tcl
 
 $(STAMPS)/grt.sum: $(STAMPS)/cts.sum FORCE
-	$(call digest,$(STAMPS)/cts.sum $(ROUTE_INPUTS),$(MAKEOVERRIDES))
+	$(call digest,$(STAMPS)/cts.sum $(ROUTE_INPUTS),$(LAYOUT_OVERRIDES))
 
 # The router writes a congestion report only where it leaves overflow, and
 # says so in the log; detailed routing starts only without either.
@@ -182,7 +185,7 @@ $(STAMPS)/report_grt.sum: $(STAMPS)/grt.sum FORCE
 $(eval $(call stage_reports,grt,5_1_grt,1,global_routing,slow fast,5_1_grt))
 
 $(STAMPS)/route.sum: $(STAMPS)/grt.sum FORCE
-	$(call digest,$(STAMPS)/grt.sum,$(MAKEOVERRIDES))
+	$(call digest,$(STAMPS)/grt.sum,$(LAYOUT_OVERRIDES))
 
 $(DEFS)/5_route.def: $(STAMPS)/route.sum | $(DEFS)/5_1_grt.def
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -196,7 +199,7 @@ FINAL = $(FLOW_BUILD)/final
 GDS = $(FLOW_BUILD)/gds/$(DESIGN_NAME).gds
 
 $(STAMPS)/final.sum: $(STAMPS)/route.sum FORCE
-	$(call digest,$(STAMPS)/route.sum $(DBA_ROOT)/flow/pin_shapes.py,$(MAKEOVERRIDES))
+	$(call digest,$(STAMPS)/route.sum $(DBA_ROOT)/flow/pin_shapes.py,$(LAYOUT_OVERRIDES))
 
 $(DEFS)/6_final.def: $(STAMPS)/final.sum | $(DEFS)/5_route.def
 	$(ORFS) do-finish
