@@ -6,6 +6,8 @@ OUT = build/signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 CLOCK_SPEFS = CLOCK_SPEF_SLOW=build/flow/clocks/slow.spef CLOCK_SPEF_FAST=build/flow/clocks/fast.spef
+# the clock measurement and the clock-pair table of make signoff read the sign-off run's own extraction
+SIGNOFF_SPEFS = CLOCK_SPEF_SLOW=$(OUT)/dba/parasitics/ss_100C_1v60.spef CLOCK_SPEF_FAST=$(OUT)/dba/parasitics/ff_n40C_1v95.spef
 
 .PHONY: ci function function-ci synth floorplan place image final flowcheck flowcheck-tests equiv early \
   floorplan-check own-tests tools-present signoff own-checks handoff chip-sta chip-sta-tests clean
@@ -37,11 +39,11 @@ floorplan-check: place
 own-tests:
 	$(FLOW) xcheck-tests
 
-# sign-off: the layout from the RTL to GDS, the project's own checks, then the sign-off command
+# sign-off: the layout from the RTL to GDS, the sign-off command, then the project's own checks on its parasitics
 OWN_CHECKS = clocks clock-pairs chains scan-shift xcheck check-final
 
 own-checks: final
-	$(FLOW) clock-spef
+	$(if $(findstring $(OUT),$(CLOCK_SPEFS)),,$(FLOW) clock-spef)
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  $(FLOW) $$check $(CLOCK_SPEFS) || failed="$$failed $$check"; \
@@ -51,8 +53,8 @@ own-checks: final
 
 signoff: final
 	@status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(OUT)/dba || status=1; \
+	$(MAKE) --no-print-directory own-checks CLOCK_SPEFS="$(SIGNOFF_SPEFS)" || status=1; \
 	exit $$status
 
 # four copies in a small top, timed with the chip SDCs on the hand-off views of the final layout

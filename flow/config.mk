@@ -104,7 +104,9 @@ export CTS_ARGS = -buf_list {$(CTS_BUFFERS)} -distance_between_buffers 1000
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(DBA_ROOT)/flow/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DBA_ROOT)/flow/antennas.tcl
-export ROUTE_LAYER_ADJUSTMENTS = met1=0.4 met2=0.25 met3=0 met4=0
+# met1 keeps 35% back. At 40%, the subtrees of the clock gates left one met1
+# edge at the corner of the AHB gap mouth over by one track.
+export ROUTE_LAYER_ADJUSTMENTS = met1=0.35 met2=0.25 met3=0 met4=0
 export SKIP_ANTENNA_REPAIR = 1
 export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
