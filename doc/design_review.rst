@@ -144,3 +144,97 @@ reading of the plan gave the cases S1 to S6. Bench runs are named by their plusa
        in-reset flag rises in the same clock cycle.
      - ``upstream_reset`` (minimum-length reset 0.1 ns before a clk_us edge and in each cycle of a record
        transfer)
+
+Release 1.1
+-----------
+
+The plan of the clock gating (specification, section Power and clock gating) was reviewed in the same way,
+by a reviewer who had no part in it and worked from the requirements, the change request and the
+specification alone. Findings C1 to C8 are that review's. C9 was found by the bench on the first gated RTL,
+before the review, and C10 on the first trial layout. The comparison is the gating comparison of the
+verification document, which runs the gated RTL against the same RTL with every gate held open over all
+twelve bench runs.
+
+.. list-table:: Findings on the clock gating
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Release 1.0's subtree below the trunk took 2.256 ns routed. A gate of 0.5 ns in front of an equally
+       deep subtree gives 0.74 + 0.5 + 2.256 = 3.496 ns, 4 ps inside the target, and the 0.254 ns that
+       release 1.0 grew from the tree stage to the release run would take a tree that just meets 3.25 ns at
+       that stage to 3.504 ns.
+     - medium
+     - The gates sit at the root, and no gated subtree is deeper than the trunk's. The budget gives the gate
+       0.35 to 0.42 ns at its real load, and only the routed, extracted figure counts as an attempt.
+     - run record Clock gates in the tree; the clock measurement of the sign-off run
+   * - C2
+     - The power estimate prices each gate at a 60 fF load, while the budget has it drive a subtree root
+       like the trunk buffer. Either a driver stage follows the gate (0.74 + 0.42 + 0.3 + 2.256 =
+       3.716 ns), or the delay figure does not apply.
+     - medium
+     - The tree builder puts a subtree root behind each gate and balances the branches. The measured gate
+       loads, delays and the gates' own power come from the layout and the sign-off run's power table.
+     - run record Clock gates in the tree; power breakdown of the release 1.1 sign-off run
+   * - C3
+     - With ENABLE low the plan said that the gates opened for "a few cycles" of DRAIN and FINISH, while
+       FINISH waits about 512 cycles for the measured table's clearing.
+     - medium
+     - The compute enable is high only in DRAIN, the sweeps, FINAL and the frame-start cycle, so FINISH is
+       closed. The clearing counter and address are in the sequencer, on the free clock.
+     - gating comparison over all runs; gate activity check
+   * - C4
+     - A GRANT read decoded with the last step of the final sweep takes a bubble that reaches the write-back
+       eight cycles later. If the bubble were held in a gated lane stage, the read would never be served
+       once the gate closed.
+     - medium
+     - No fault in the RTL: the bubble and its slot are held by the core's table access logic on the free
+       clock, and FINAL ends only with nothing in flight. The specification now says so.
+     - gating comparison over the bus run, which accesses the tables during sweeps
+   * - C5
+     - The SRAM figure adds the 4 mW a macro of the limits to the 26.493 mW of their Liberty views, so the
+       percentages of the saving depend on that basis.
+     - low
+     - The specification states that every power figure and the 80.0 mW goal are on the basis of the
+       sign-off command's power figure.
+     - power check of the sign-off run
+   * - C6
+     - The estimate named an over-count of about 0.4 mW from data activity but did not subtract it, and the
+       counters' closed share of "about 95%" could not be checked.
+     - low
+     - The estimate subtracts it (about 76.8 mW). The closed share of each gate is measured in the workload
+       by the gate activity check, against the share that the verification document states.
+     - gate activity check
+   * - C7
+     - Behind the root and a gate of 0.35 to 0.5 ns, the shallow search subtree would arrive more than 0.6 ns
+       before the latest register, so it needs padding.
+     - low
+     - The tree builder puts the delay ahead of the search gate, where it runs in every cycle. The
+       specification says so, and the measured power includes it.
+     - clock measurement (skew within clk_core); power check
+   * - C8
+     - The 67 settings registers were left ungated "against the complexity of a second bus-driven enable",
+       although by the plan's own figures they draw about 0.25 mW and are idle over 99% of the time.
+     - low
+     - The register gate clocks the settings, the counters, the latency maximum and the held request and
+       response (449 registers), on the exact conditions under which they load.
+     - bench runs bus and limits; gating comparison; gate activity check
+   * - C9
+     - The bus run read FACTOR as 0 after reset, not 0x10101010. The synchronized reset starts low without a
+       falling edge in simulation, so the settings behind a closed gate never took their reset values.
+     - high
+     - Every gate is open while rst_core_n holds the domain in reset, so the registers behind it also
+       reset at a clock edge.
+     - bench run bus; gate-level runs of the sign-off command from random and all-ones starts
+   * - C10
+     - With the gates placed next to their registers, the tree builder balanced every register to the
+       latest gated branch, and clk_core insertion read 3.368 to 3.516 ns at the tree stage.
+     - high
+     - The gates moved to the root fence, on the core mux output ahead of the trunk: 2.974 to 3.171 ns at
+       the tree stage on the same flow.
+     - run record Clock gates in the tree

@@ -521,11 +521,11 @@ through their gates, whose test enable is scan_en (section Power and clock gatin
 Power and clock gating
 ----------------------
 
-Release 1.1 stops the clocks of three register groups whenever they have no work, using the kit's
-integrated clock gate ``sdlclkp`` behind the wrapper ``dba_clock_gate``. The gate latches its enable while the
-clock is low and passes the next rising edge only if the enable (or the test enable, scan_en) was high. Gating
-changes no cycle at any port or table pin. Every gated register loads on every edge while its gate is open, so
-a gated register differs from its ungated twin only in holding a value that nothing reads.
+Release 1.1 stops the clocks of four register groups whenever they have no work, using the kit's integrated
+clock gate ``sdlclkp`` behind the wrapper ``dba_clock_gate``. The gate latches its enable while the clock is low
+and passes the next rising edge only if the enable (or the test enable, scan_en) was high. Gating changes no
+cycle at any port or table pin. Every gated register loads on every edge while its gate is open, so a gated
+register differs from its ungated twin only in holding a value that nothing reads.
 
 .. list-table:: Gated groups
    :header-rows: 1
@@ -539,49 +539,63 @@ a gated register differs from its ungated twin only in holding a value that noth
    * - ``u_core.g_lane[0].u_gate``, ``u_core.g_lane[1].u_gate``
      - each grant lane, 405 and 406
      - ``compute_clock_en``
-   * - ``u_registers.u_counter_gate``
-     - the nine event counters, 288
-     - any counter event or counter write in the cycle
+   * - ``u_registers.u_register_gate``
+     - the register interface's held request and response (78), settings (67), nine event counters (288)
+       and latency maximum (16), 449 in all
+     - ``register_clock_en``
+
+Every gate is open while rst_core_n holds the clk_core domain in reset. The reset registers behind a gate clear
+at once without a clock, but they then also take their reset values at a clock edge, as every other register
+of the block does, which simulation at time zero relies on.
 
 Compute enable
 ~~~~~~~~~~~~~~
 
-The sequencer decodes ``compute_clock_en = ((state != CLEAR) && (state != IDLE)) || frame_start``, where
-``frame_start`` is the idle sequencer's frame-end record or timeout of the same cycle. The enable therefore opens
-in the cycle in which the frame start is decoded, so the edge at its end, at which the sequencer leaves IDLE and
-the search clears its pass, level and overfull registers, reaches the search. A decode of the sequencer state
-alone would open one edge late: with 32 candidates, a computed frame followed by a congested one would then run
-a fourth pass on the old level. The enable stays high through DRAIN, the sweeps, the passes, FINAL and FINISH,
-and falls in the first cycle back in IDLE. The last edge passed is the one into IDLE. By then the lanes have
-drained (FINAL ends only when no step is in flight and the last grant is handed over) and every pulse of the
-search (pass_done, search_done, the drain line) has been low for more than 256 cycles, so every gated register
-holds the value that its ungated twin would reload.
+The sequencer decodes ``compute_clock_en``, which is high in the states DRAIN, SWEEP, WAIT and FINAL, in the
+cycle in which ``frame_start`` is decoded (the idle sequencer's frame-end record or timeout of that cycle), and
+in reset. The enable therefore opens in the frame-start cycle, so the edge at its end, at which the sequencer
+leaves IDLE and the search clears its pass, level and overfull registers, reaches the search. A decode of the
+sequencer state alone would open one edge late: with 32 candidates, a computed frame followed by a congested
+one would then run a fourth pass on the old level.
 
-The enable is combinational from the sequencer state, the record crossing's output registers and the frame
-timer. It is timed as a clock-gating check at each gate, and has most of a cycle in hand because the gates sit
-at the root of the tree (section Clocks and gates below).
+The enable falls in the first cycle of FINISH, and the last edge passed is the one into FINISH. FINAL ends only
+when no step is in flight, the last grant has been handed over or abandoned and nothing is pending, so by then
+every valid bit and write strobe of the lanes is low, and every pulse of the search (pass_done, search_done,
+the drain line) has been low since the last pass. Every gated register then holds the value that its ungated
+twin would reload. FINISH waits for the clearing of the measured usage table, whose counter and address are in
+the sequencer and run on the free clock.
+
+The enable is combinational from the sequencer state, the record crossing's output registers, the frame timer
+and the synchronized reset. It is timed as a clock-gating check at each gate.
 
 Special cases, each of which must leave no gated register without an edge that it needs:
 
-* rst_core_n clears the sequencer to CLEAR and every reset register of the groups at once, without a clock. The
-  enable is low through the 512 clearing cycles and opens with the first frame start. The registers without
-  reset (candidates, caps, sums, fit flags, the lane stages) are loaded before they are read, as in release 1.0.
+* rst_core_n clears the sequencer to CLEAR and every reset register of the groups, and the gates stay open
+  while it is asserted. The enable is low through the 512 clearing cycles after release and opens with the
+  first frame start. The registers without reset (candidates, caps, sums, fit flags, the lane stages) are
+  loaded before they are read, as in release 1.0.
 * rst_us_n and rst_map_n change no core state directly. A map side in reset abandons the final sweep, which
-  ends FINAL through FINISH to IDLE with the gate open all the way.
+  ends FINAL once nothing is in flight, with the gates open all the way.
 * A missing frame end starts the frame from the timer, which is part of ``frame_start``.
-* A frame end that arrives in the middle of a sweep is an overrun and starts nothing, so the gates stay open
-  until the running frame is finished.
-* With the snapshot's ENABLE low the sequencer passes DRAIN and FINISH only, and the gates open for those few
-  cycles.
+* A frame end that arrives while the sequencer is not in IDLE is an overrun and starts nothing, so the gates
+  stay as the running frame needs them.
+* With the snapshot's ENABLE low the sequencer passes DRAIN to FINISH, and the gates are open only in the
+  frame-start cycle and DRAIN.
+* A bus access to a table during a sweep takes a bubble in the lanes' issue. The bubble and the slot that it
+  frees are kept by the core's table access logic (``u_core``, free clock), and no gated register carries it.
 
-The counter enable is the OR of the nine counter events and the nine counter writes, which is exactly the
-condition under which a counter register can change, so the gated counters are the same registers as before
-with their enable moved into the clock.
+Register enable
+~~~~~~~~~~~~~~~
+
+``register_clock_en`` is the OR of the take and respond strobes of the core-side access sequence, the register
+write strobe, the nine counter events, the latency event and reset. These are exactly the conditions under
+which a held request, a response, a setting, a counter or the latency maximum can change, so the gated
+registers are the same registers as before with their enables moved into the clock.
 
 Groups left ungated
 ~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Registers left on the free clock, release run
+.. list-table:: Registers left on the free clock, release 1.0 sign-off run
    :header-rows: 1
 
    * - unit
@@ -591,19 +605,18 @@ Groups left ungated
    * - sequencer
      - 465
      - 1.742
-     - the frame timer counts in every cycle, and the settings snapshot, status and map hand-over are spread
+     - the frame timer counts in every cycle, and the snapshot, status, clearing and map hand-over are spread
        over the frame
-   * - register interface, apart from the counters
-     - 169
-     - 0.64
-     - the bus handshake and read data run at every access; the settings registers (67) would save about
-       0.2 mW against the complexity of a second bus-driven enable
+   * - register interface, access state and request synchronizer
+     - 8
+     - 0.03
+     - too few to pay for a gate
    * - SRAM wrappers
      - 882
      - 2.770
-     - each wrapper's pin drivers and read capture serve the bus, the accumulator, the clearing and the lanes;
-       eight gates at the macro faces, each with its enable from the port selects of the same cycle, are left
-       for a later release
+     - each wrapper's pin drivers and read capture serve the bus, the accumulator, the clearing and the lanes.
+       Eight gates at the macro faces, each with an enable from the port selects of the same cycle, are left
+       for a later release.
    * - accumulator
      - 171
      - 0.544
@@ -612,8 +625,8 @@ Groups left ungated
    * - map builder
      - 107
      - 0.167
-     - a clk_map register group whose saving is under 0.15 mW, while a gate in the clk_map tree would move the
-       crossing skew
+     - a clk_map group whose saving is under 0.15 mW, while a gate in the clk_map tree would move the crossing
+       skew
    * - crossings, monitor, AHB side, reset synchronizers, the core's table access
      - 499
      - 1.189
@@ -622,13 +635,13 @@ Groups left ungated
 Clocks and gates
 ~~~~~~~~~~~~~~~~
 
-The kit's gate takes 0.35 to 0.42 ns from CLK to GCLK at ss, and clk_core insertion at ss in release 1.0 was
-2.955 to 3.296 ns against the 3.5 ns target. A gate added below the tree would push every register behind it
-past that target, and the tree builder balances the rest against the latest branch. The gates are therefore
-placed in the clock root fence beside the core test mux, on the mux output net with the two divider flops, ahead
-of the trunk buffer. Each gate drives a subtree of its own that the tree builder builds and balances against
-the trunk's subtree. A gate then takes the place of the trunk buffer for its registers, and its delay is spent
-where the ungated registers spend the trunk's.
+The kit's gate takes 0.35 to 0.42 ns from CLK to GCLK at ss at the loads of a subtree root, and clk_core
+insertion at ss in release 1.0 was 2.955 to 3.296 ns against the 3.5 ns target. A gate added below the tree
+would push every register behind it past that target, and the tree builder balances the rest against the
+latest branch. The four gates are therefore placed in the clock root fence beside the core test mux, on the
+mux output net with the two divider flops, ahead of the trunk buffer. Each gate drives a subtree of its own
+that the tree builder builds and balances against the trunk's subtree, so the gate's delay is spent where the
+ungated registers spend the trunk buffer's and the first levels below it.
 
 .. list-table:: Insertion budget at ss, clk_core, from the pin
    :header-rows: 1
@@ -639,27 +652,30 @@ where the ungated registers spend the trunk's.
    * - pin to core mux output (release run, arrival at the divider flops)
      - 0.74 ns
      - 0.74 ns
-   * - trunk buffer or gate
+   * - trunk buffer, or the balancing delay in front of a gate and the gate
      - about 0.3 ns (clkbuf_16)
-     - 0.35 to 0.5 ns (sdlclkp_4)
+     - 0.35 to 0.42 ns for the gate, and whatever delay the builder puts in front of it
    * - subtree to the register pins
      - the rest
      - the rest
-   * - target at the tree stage, placement wires
+   * - limit at the tree stage, placement wires
      - 3.25 ns
      - 3.25 ns
-   * - target on the routed and extracted layout
+   * - limit on the routed and extracted layout
      - 3.5 ns
      - 3.5 ns
 
-The search lies in the middle of the band around the root, so its subtree is shallower than the trunk's, which
-reaches both ends of the die. The lanes and the counters spread over widths like the trunk's, and their
-subtrees are built to the same depth. The tree stage holds every register to 3.25 ns, since in release 1.0
-the tree read 3.042 ns at that stage, 3.213 ns routed on the same placement and 3.296 ns in the release run.
+Every gated subtree is no deeper than the trunk's subtree, which reaches both ends of the die, so no gated
+register sets the insertion. The search lies in the middle of the band around the root and needs fewer levels,
+and the builder delays the search gate's branch ahead of the gate to keep the search within the 0.6 ns skew
+of the domain. That delay runs in every cycle. The tree stage holds every register to 3.25 ns. In release 1.0
+the tree read 3.042 ns at that stage, 3.213 ns routed on the same placement and 3.296 ns in the release run, so
+a tree that reaches 3.25 ns at that stage can still miss on the routed layout, and only the routed, extracted
+figure counts. The measured structure and figures are in the run record Clock gates in the tree.
 
-The enable of each gate is launched by registers of the clk_core tree at about 3 ns and must settle before the
-next rising edge at the gate's clock pin, which is at the root (about 0.74 ns), so it has 12.86 + 0.74 - 3 ns
-less its logic and wire. Hold at the gate is met by the same latency difference.
+The enable of each gate is launched by clk_core registers at about 3 ns and must settle before the next rising
+edge at the gate's clock pin, which is at 0.74 ns or later, so it has about 12.86 + 0.74 - 3 - 0.39 ns (the
+setup uncertainty) less its logic and wire. Hold at the gate is met by the same latency difference.
 
 Test
 ~~~~
@@ -667,8 +683,8 @@ Test
 Each gate's test enable is scan_en, so in mode shift every gated register is clocked by test_clk through its
 gate and shifts like the rest. The gate's latch is not a scan element. In capture (test_mode high, scan_en low)
 a gate follows its functional enable, so a gated register captures only when the loaded state has the
-sequencer in a computing state, a frame start decoded, or a counter event. After rst_core_n every enable is
-known (the sequencer is in CLEAR, the counter events are reset registers), so the gates' outputs are known
+sequencer in DRAIN, a sweep or FINAL, a frame start decoded, or an access step, a register write or an event. After rst_core_n
+every enable is known (high during reset, then decoded from reset registers), so the gates' outputs are known
 from the first low phase of clk_core and the four-state check holds.
 
 Power
@@ -721,14 +737,20 @@ on a missing file or a statement that it cannot read.
      - 100%
 
 The SRAM figure is the 26.493 mW of the macros' Liberty views plus the 4 mW a macro that the limits state for
-them (32 mW), so it is an estimate.
+them (32 mW), so it is an estimate. The sign-off command adds the stated power to the Liberty figure in the
+same way, and every power figure and share of this section is on that basis, as is the goal below.
 
 The engine is busy (STATUS bit 0 high) for 19.0% of each frame in the workload, from the line ``workload:
-engine busy`` of the workload run. The saving is estimated from the same table by counting only what stops: the
-gated registers, and the cells of the release tree whose whole fan-out is gated registers, each over the share
-of the workload in which its gate is closed. The trunk, the root levels and every tree cell that also clocks an
-ungated register keep running. Each gate runs in every cycle and draws about 4.8 uW at tt (internal power of
-``sdlclkp_4`` with a 60 fF load, from the tt Liberty).
+engine busy`` of the workload run. STATUS bit 0 covers FINISH as well, where the compute gates are closed, so
+the compute gates are closed for at least 81% of the workload's frames. The register gate opens for one or two
+cycles at each record, frame event and bus access, about 5% of the cycles at the workload's record rate.
+
+The saving is estimated from the same table by counting only what stops: the gated registers, and the cells of
+the release tree whose whole fan-out is gated registers, each over the share of the workload in which its gate
+is closed. The trunk, the root levels and every tree cell that also clocks an ungated register keep running.
+Each gate runs in every cycle and draws about 4.8 uW at tt (internal power of ``sdlclkp_4`` with a 60 fF load,
+from the tt Liberty). ``scripts/power_breakdown.py`` makes the estimate with the options ``--gated`` (register
+patterns), ``--closed``, ``--gate-count`` and ``--gate-uw``.
 
 .. list-table:: Saving estimated from the release 1.0 power table
    :header-rows: 1
@@ -745,25 +767,32 @@ ungated register keep running. Each gate runs in every cycle and draws about 4.8
      - 3.049 (85 cells)
      - 0.014
      - 10.10
-   * - counters
-     - about 95%
-     - 1.057 (288)
-     - 0.072 (2 cells)
+   * - register interface
+     - 95%
+     - 1.667 (449)
+     - 0.217 (6 cells)
      - 0.005
-     - 1.07
+     - 1.79
+   * - data activity of the computing cycles, which gating does not remove
+     -
+     -
+     -
+     -
+     - -0.4
    * - total
      -
      -
      -
      -
-     - 11.17
+     - 11.5
 
-The estimate gives 77.2 mW against the goal of 80.0 mW. It is high in one way and low in another. The register
-figure includes the data activity of the computing cycles, which gating does not remove (about 0.4 mW, judged
-from flops of the same cells that seldom change). The release tree mixed gated and ungated registers under most
-leaf cells, so only 85 of its cells count, while the gated subtrees of release 1.1 stop every cell below each
-gate. The goal of release 1.1 is 80.0 mW of workload power at tt in the sign-off run, a goal of the project's
-sign-off configuration.
+The data activity is judged from flops of the same cells that seldom change, which draw about 3.1 uW each at
+the clk_core rate from their clock alone. The estimate gives about 76.8 mW against the goal of 80.0 mW. It is
+low in one respect: the release tree mixed gated and ungated registers under most leaf cells, so only 91 of its
+cells count, while the gated subtrees of release 1.1 stop every cell below each gate. It leaves out the delay
+that the builder puts ahead of a gate, which runs in every cycle. The goal of release 1.1 is 80.0 mW of
+workload power at tt in the sign-off run, a goal of the project's sign-off configuration, and the measured
+breakdown of release 1.1 is in the run record of its sign-off run.
 
 RTL freeze
 ----------
