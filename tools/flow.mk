@@ -560,3 +560,7 @@ handoff-tests: $(HANDOFF_FILES)
 	  --merged-gds $(RESULTS)/6_final.gds --constraints $(firstword $(MODE_SDC_FILES)) \
 	  --layout "$(HANDOFF_LAYOUT)" --lefs "$(TECH_LEF) $(SC_LEF)" --mode-sdcs "$(MODE_SDCS)" \
 	  --timing-lefs "$(HANDOFF_TIMING_LEFS)" $(HANDOFF_TIMING_LIBS) --work $(HANDOFF_TESTS)
+
+# clock gating checks
+include $(DBA_ROOT)/tools/gating.mk
+include $(DBA_ROOT)/tools/gating_checks.mk
