@@ -43,7 +43,7 @@ def check_inputs(args):
         spef = getattr(args, f"spef_{corner}", "")
         if spef and not Path(spef).is_file():
             problems.append(f"SPEF {spef} for the {corner} corner does not exist")
-    for name in ("MODE_SDCS", "PLATFORM_DIR", "CLOCK_ROOT_LOADS", "CROSSING_CLOCKS"):
+    for name in ("MODE_SDCS", "PLATFORM_DIR", "CLOCK_ROOT_LOADS", "CROSSING_CLOCKS", "SCAN_DOMAINS"):
         if not os.environ.get(name):
             problems.append(f"{name} is not set")
     return problems
@@ -71,7 +71,7 @@ def run_session(args, script, mode, corner, log):
 
 def read_session(lines):
     session = {"clocks": {}, "sinks": {}, "unclocked": [], "unannotated": [], "crossings": {}, "pairs": {},
-               "slews": []}
+               "slews": [], "gates": [], "traces": {}}
     for fields in lines:
         kind = fields[0]
         if kind == "session":
@@ -93,7 +93,27 @@ def read_session(lines):
             session["pairs"].setdefault((fields[1], fields[2]), []).append((fields[3], fields[4]))
         elif kind == "slew":
             session["slews"].append((fields[1], float(fields[2]), float(fields[3])))
+        elif kind == "gate":
+            name, master, net, tree, clocks = fields[1:6]
+            session["gates"].append(
+                {"name": name, "master": master, "net": net, "tree": tree == "1",
+                 "clocks": [] if clocks == "-" else clocks.split(","), **walk(fields[6:9])})
+        elif kind == "trace":
+            session["traces"][fields[1]] = walk(fields[2:5])
     return session
+
+
+def walk(fields):
+    gates, root, reason = [None if field == "-" else field for field in fields]
+    return {"gates": gates.split(",") if gates else [], "root": root, "reason": reason}
+
+
+def insertion_range(sinks):
+    means = [sink["mean"] for sink in sinks]
+    flops = sum(sink["role"] == "flop" for sink in sinks)
+    macros = len(sinks) - flops
+    counted = f"{flops} flops" + (f", {macros} macro pins" if macros else "")
+    return counted, f"{min(means):.3f} to {max(means):.3f}"
 
 
 def spread(values):
@@ -111,6 +131,10 @@ def judge(mode, corner, session, limits):
     if session["unannotated"]:
         names = session["unannotated"]
         row(f"clock net drivers without parasitics, {len(names)}", ", ".join(names[:3]), passed=False)
+
+    def gates_of(sink):
+        trace = session["traces"].get(sink["pin"])
+        return trace["gates"] if trace else []
 
     arrival = {}
     for clock, propagated in session["clocks"].items():
@@ -155,8 +179,47 @@ def judge(mode, corner, session, limits):
         for sink in roots:
             row(f"{clock} root load {sink['pin']}", f"{sink['mean']:.3f}")
 
+        # ungated sinks and the sinks behind each gate, for information
+        behind = {}
+        for sink in flops + macros:
+            for gate in gates_of(sink):
+                behind.setdefault(gate, []).append(sink)
+        ungated = [sink for sink in flops + macros if not gates_of(sink)]
+        if ungated:
+            counted, value = insertion_range(ungated)
+            row(f"{clock} ungated insertion, {counted}", value)
+        for gate in sorted(behind):
+            counted, value = insertion_range(behind[gate])
+            row(f"{clock} insertion behind {gate}, {counted}", value)
+
     for clock, pin in session["unclocked"]:
         row(f"{clock} sink without arrival", pin, passed=False)
+
+    # every clock pin walked back to a root
+    traces = session["traces"]
+    if not traces:
+        row("sinks walked to a root", "no clock pin walked", passed=False)
+    unreached = [(pin, trace["reason"]) for pin, trace in traces.items() if trace["reason"]]
+    if unreached:
+        row(f"sinks not reached from a root, {len(unreached)}",
+            "; ".join(f"{pin}: {reason}" for pin, reason in unreached[:3]), passed=False)
+    unwalked = sorted({sink["pin"] for sinks in session["sinks"].values() for sink in sinks} - set(traces))
+    if unwalked:
+        row(f"sinks not walked, {len(unwalked)}", ", ".join(unwalked[:3]), passed=False)
+
+    # clock gates, each on a tree net with a sink of every clock at its clock pin
+    for gate in session["gates"]:
+        name = gate["name"]
+        if gate["reason"]:
+            row(f"clock gate {name} not reached from a root", gate["reason"], passed=False)
+        if not gate["tree"]:
+            row(f"clock gate {name} output", f"{gate['net']} is no tree net", passed=False)
+        if not gate["clocks"]:
+            row(f"clock gate {name}", "no clock at its clock pin", passed=False)
+        for clock in gate["clocks"]:
+            sinks = [sink for sink in session["sinks"].get(clock, []) if name in gates_of(sink)]
+            if not sinks:
+                row(f"{clock} sinks behind {name}", "none", passed=False)
 
     # crossings, each pair of registers on either end of a path
     for launch, capture in session["crossings"]:
@@ -238,11 +301,12 @@ def main():
             rows += judge(mode, corner, session, limits)
             with open(out / f"sinks_{mode}_{corner}.csv", "w", newline="") as handle:
                 writer = csv.writer(handle)
-                writer.writerow(["clock", "role", "pin", "early", "late", "mean"])
+                writer.writerow(["clock", "role", "pin", "early", "late", "mean", "gates"])
                 for clock, sinks in session["sinks"].items():
                     for sink in sinks:
+                        trace = session["traces"].get(sink["pin"], {"gates": []})
                         writer.writerow([clock, sink["role"], sink["pin"], sink["early"], sink["late"],
-                                         sink["mean"]])
+                                         sink["mean"], " ".join(trace["gates"])])
 
     table = "\n".join(notes) + "\n\n" + format_table(rows) + "\n"
     (out / "clock_tree.txt").write_text(table)

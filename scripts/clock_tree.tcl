@@ -5,6 +5,126 @@ set corner $::env(CLOCK_CORNER)
 source [file join [file dirname [info script]] clock_load.tcl]
 puts "session\t$mode\t$corner\t$parasitics"
 
+# tree roots: the test muxes and the divider flops
+set roots {}
+foreach entry $::env(SCAN_DOMAINS) {
+  lappend roots [lindex [split $entry =] 1]
+}
+lappend roots {*}$::env(CLOCK_ROOT_LOADS)
+
+proc is_root { name } {
+  foreach pattern $::roots {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A cell is a clock gate when its Liberty says so, or by the kit's name for
+# cells that the Liberty of the corner leaves out.
+set gate_masters [dict create]
+proc is_clock_gate { master } {
+  if { ![dict exists $::gate_masters $master] } {
+    set gate [regexp {dlclkp} $master]
+    foreach cell [get_lib_cells -quiet */$master] {
+      if { [get_property $cell is_clock_gate] } {
+        set gate 1
+      }
+    }
+    dict set ::gate_masters $master $gate
+  }
+  return [dict get $::gate_masters $master]
+}
+
+# The walk goes back from a clock pin through buffers, inverters, delay
+# cells and clock gates. It gives the gates passed, nearest first, the root
+# it ends at, and why it stopped when it meets no root.
+proc trace_clock { iterm } {
+  set gates {}
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set net [$iterm getNet]
+    if { $net eq "NULL" } {
+      return [list $gates "" "[$iterm getName] unconnected"]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      }
+    }
+    if { $driver eq "" } {
+      if { [llength [$net getBTerms]] > 0 } {
+        return [list $gates "" "net [$net getName] is driven by a port"]
+      }
+      return [list $gates "" "net [$net getName] has no driver"]
+    }
+    set name [get_full_name [sta::db_to_sta_inst $driver]]
+    if { [is_root [$driver getName]] } {
+      return [list $gates $name ""]
+    }
+    set master [[$driver getMaster] getName]
+    if { [is_clock_gate $master] } {
+      lappend gates $name
+      set iterm [$driver findITerm CLK]
+      if { $iterm eq "NULL" } {
+        return [list $gates "" "$name ($master) has no pin CLK"]
+      }
+    } elseif { [regexp {__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)} $master] } {
+      set iterm [$driver findITerm A]
+    } else {
+      return [list $gates "" "$name ($master) is no tree cell"]
+    }
+  }
+  return [list $gates "" "no root within 64 stages"]
+}
+
+# empty fields are written as -
+proc trace_fields { trace } {
+  set fields {}
+  foreach field [list [join [lindex $trace 0] ,] [lindex $trace 1] [lindex $trace 2]] {
+    lappend fields [expr {$field eq "" ? "-" : $field}]
+  }
+  return [join $fields \t]
+}
+
+# clock gates, each with its output net and the clocks at its clock pin
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![is_clock_gate $master] } {
+    continue
+  }
+  set output -
+  set tree 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      set output [[$iterm getNet] getName]
+      set tree [expr {[[$iterm getNet] getSigType] eq "CLOCK"}]
+    }
+  }
+  set clocks {}
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin eq "NULL" } {
+    set trace [list {} "" "no pin CLK"]
+  } else {
+    foreach clock [get_property [sta::db_to_sta_pin $clock_pin] clocks] {
+      lappend clocks [get_name $clock]
+    }
+    set trace [trace_clock $clock_pin]
+  }
+  if { $clocks eq "" } {
+    set clocks -
+  }
+  set name [get_full_name [sta::db_to_sta_inst $inst]]
+  puts [join [list gate $name $master $output $tree [join $clocks ,] [trace_fields $trace]] \t]
+}
+
+# every register and macro clock pin back to its root, clocked or not
+foreach pin [all_registers -clock_pins] {
+  puts "trace\t[get_full_name $pin]\t[trace_fields [trace_clock [sta::sta_to_db_pin $pin]]]"
+}
+
 # sinks
 # Every register clock pin gets the arrival of the rising source edge,
 # early, late and midway. The midway figure is the tree's own delay, since

@@ -19,6 +19,8 @@ PAIRS = SCRIPTS / "clock_pairs.py"
 # specification, so the cases that judge something else loosen them.
 LOOSE = ["--limit", "insertion_clk_core=10 insertion_clk_map=10 insertion_clk_us=10"]
 MOVED_FLOP = "u_map_builder.map_valid*"
+SEARCH_GATE = "u_core.u_search_gate.u_cell"
+LANE_GATE = "u_core.g_lane*.u_gate.u_cell"
 
 
 def layout(args, script, work, **settings):
@@ -34,6 +36,25 @@ def moved_sink(args, work):
     layout(args, HERE / "move_sink.tcl", work, IN_ODB=args.tree_odb, OUT_ODB=str(copy),
            EDIT_PATTERN=MOVED_FLOP)
     return ["--odb", str(copy)]
+
+
+def cut_clock(args, work, gate, cut):
+    copy = work / "cut.odb"
+    layout(args, HERE / "cut_clock.tcl", work, IN_ODB=args.tree_odb, OUT_ODB=str(copy), EDIT_GATE=gate,
+           EDIT_CUT=cut)
+    return ["--odb", str(copy)]
+
+
+def gated_sink_cut_off(args, work):
+    return cut_clock(args, work, SEARCH_GATE, "sink")
+
+
+def gate_without_sinks(args, work):
+    return cut_clock(args, work, SEARCH_GATE, "gate")
+
+
+def gate_output_as_signal(args, work):
+    return cut_clock(args, work, LANE_GATE, "signal")
 
 
 def estimated_spef(args, work, corner="slow"):
@@ -103,6 +124,13 @@ CASES = [
      ["clk_core tree", "clk_map tree", "clk_us tree", "hclk tree", "test_clk tree"]),
     ("measurement with one clk_map flop moved to the die corner", TREE, moved_sink, LOOSE,
      ["clk_map skew"]),
+    ("measurement with a register behind the search gate on a net without a driver", TREE, gated_sink_cut_off,
+     LOOSE, ["sinks not reached from a root, 1"]),
+    ("measurement with the search gate driving a net without loads", TREE, gate_without_sinks, LOOSE,
+     ["clk_core sinks behind u_core.u_search_gate.u_cell", "test_clk sinks behind u_core.u_search_gate.u_cell",
+      "sinks not reached from a root"]),
+    ("measurement with a lane gate's output net marked as a signal net", TREE, gate_output_as_signal, LOOSE,
+     ["is no tree net"]),
     ("measurement with the domain skew limit at 0.01 ns", TREE, tree_odb,
      ["--limit", LOOSE[1] + " skew=0.01"], ["clk_core skew", "clk_map skew", "clk_us skew"]),
     ("measurement with a SPEF that does not exist", TREE, missing_spef, [], ["does not exist"]),
