@@ -9,11 +9,11 @@ CLOCK_SPEFS = CLOCK_SPEF_SLOW=build/flow/clocks/slow.spef CLOCK_SPEF_FAST=build/
 # the clock measurement and the clock-pair table of make signoff read the sign-off run's own extraction
 SIGNOFF_SPEFS = CLOCK_SPEF_SLOW=$(OUT)/dba/parasitics/ss_100C_1v60.spef CLOCK_SPEF_FAST=$(OUT)/dba/parasitics/ff_n40C_1v95.spef
 
-.PHONY: ci function function-ci synth floorplan place image final flowcheck flowcheck-tests equiv early \
+.PHONY: ci gating function function-ci synth floorplan place image final flowcheck flowcheck-tests equiv early \
   floorplan-check own-tests tools-present signoff own-checks handoff chip-sta chip-sta-tests clean
 
 # continuous integration
-ci: function-ci place flowcheck flowcheck-tests equiv early floorplan-check own-tests
+ci: function-ci place flowcheck flowcheck-tests equiv early floorplan-check own-tests gating
 
 function-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(OUT)/function
@@ -39,8 +39,19 @@ floorplan-check: place
 own-tests:
 	$(FLOW) xcheck-tests
 
+# clock gating: the gated RTL against the same RTL with every gate open, the closed share of each gate in the
+# workload, and the negative tests of both
+GATING_CHECKS = gating-compare gating-compare-tests gate-activity gate-activity-tests
+
+gating:
+	@failed=""; \
+	for check in $(GATING_CHECKS); do \
+	  $(FLOW) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "gating checks failed:$$failed"; exit 1; fi
+
 # sign-off: the layout from the RTL to GDS, the sign-off command, then the project's own checks on its parasitics
-OWN_CHECKS = clocks clock-pairs chains scan-shift xcheck check-final
+OWN_CHECKS = clocks clock-pairs gating-checks chains scan-shift xcheck check-final gating-compare gate-activity
 
 own-checks: final
 	$(if $(findstring $(OUT),$(CLOCK_SPEFS)),,$(FLOW) clock-spef)
