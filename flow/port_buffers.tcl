@@ -14,8 +14,8 @@ proc port_buffer { port cell } {
 
 # port buffers
 # Sign-off wants a buffer at every port, and repair takes out or inverts
-# those of port buffering, so each input gets one here and every port
-# buffer is kept from then on. The clock ports get theirs from the tree.
+# those of port buffering, so each input and output gets one here and every
+# port buffer is kept from then on. The clock ports get theirs from the tree.
 set kept 0
 set added {}
 foreach bterm [$block getBTerms] {
@@ -44,8 +44,10 @@ foreach bterm [$block getBTerms] {
   } elseif { $driver ne "" && [is_buffer $driver] && [llength $loads] == 0 } {
     set_dont_touch [get_cells [$driver getName]]
     incr kept
-  } else {
-    utl::warn FLW 960 "output $port has no buffer of its own"
+  } elseif { $driver ne "" } {
+    # an output left to repair lost its buffer where repair found none needed
+    # (scan_out 3 behind its test_mode gate)
+    lappend added [get_full_name [port_buffer $port $::env(PORT_BUFFER)]]
   }
 }
 utl::report "port buffers: $kept kept, [llength $added] added [join $added { }]"
