@@ -32,6 +32,42 @@ proc report_modes { label } {
     [expr {1e9 * [sta::worst_slack_cmd min]}] [expr {1e9 * [sta::total_negative_slack_cmd min]}]]
 }
 
+# buffers of the test controls' fanout, drive 4 at least
+# Sign-off's extraction at the maximum RC read 0.49 ns on a scan_en branch
+# where a buf_1 drove 125 um, which the flow's estimate put at 0.31 ns. The
+# controls are constant in every mode, so a stronger cell costs no timing.
+proc size_test_buffers { } {
+  set pending {}
+  foreach port $::env(TEST_PORTS) {
+    lappend pending [[[ord::get_db_block] findBTerm $port] getNet]
+  }
+  set resized 0
+  while { $pending ne {} } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { ![regexp {^sky130_fd_sc_hd__(buf|inv)_([0-9]+)$} $master -> kind drive] } {
+        continue
+      }
+      if { $drive < 4 } {
+        replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__${kind}_4
+        incr resized
+      }
+      foreach out [$inst getITerms] {
+        if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+  utl::report "test controls: $resized buffers and inverters sized up to drive 4"
+}
+
 # design repair of the test controls' fanout
 # Every mode holds scan_en and test_mode constant, so the timer sees no slew on
 # their nets and timing repair may size their buffers down. Design repair runs
@@ -45,6 +81,7 @@ proc repair_test_nets { } {
   }
   set_mode $main
   repair_design
+  size_test_buffers
   foreach entry $::env(TEST_PORT_LEVELS) {
     lassign [split $entry =] mode level
     set_mode $mode

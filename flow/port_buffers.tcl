@@ -4,10 +4,10 @@ proc is_buffer { inst } {
   return [regexp {^sky130_fd_sc_hd__(clk)?buf_} [[$inst getMaster] getName]]
 }
 
-proc port_buffer { port cell } {
+proc port_buffer { port cell args } {
   set name [regsub -all {\W} $port _]
   set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $port]] \
-    -buffer_name ${name}_port -net_name ${name}_buffered]
+    -buffer_name ${name}_port -net_name ${name}_buffered {*}$args]
   set_dont_touch $buffer
   return $buffer
 }
@@ -45,9 +45,14 @@ foreach bterm [$block getBTerms] {
     set_dont_touch [get_cells [$driver getName]]
     incr kept
   } elseif { $driver ne "" } {
-    # an output left to repair lost its buffer where repair found none needed
-    # (scan_out 3 behind its test_mode gate)
-    lappend added [get_full_name [port_buffer $port $::env(PORT_BUFFER)]]
+    # An output left to repair lost its buffer where repair found none needed
+    # (scan_out 3 behind its test_mode gate). The new one sits at the pin, so
+    # that the long wire is before it, where repair can still buffer it.
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    lappend added [get_full_name [port_buffer $port $::env(PORT_BUFFER) -location $location]]
   }
 }
 utl::report "port buffers: $kept kept, [llength $added] added [join $added { }]"
