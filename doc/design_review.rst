@@ -207,7 +207,7 @@ twelve bench runs.
      - The estimate named an over-count of about 0.4 mW from data activity but did not subtract it, and the
        counters' closed share of "about 95%" could not be checked.
      - low
-     - The estimate subtracts it (about 76.8 mW). The closed share of each gate is measured in the workload
+     - The estimate subtracts it (about 77.1 mW). The closed share of each gate is measured in the workload
        by the gate activity check, against the share that the verification document states.
      - gate activity check
    * - C7

@@ -6,21 +6,24 @@ and placed four times on the OLT chip, once for each GPON port. Every copy is th
 set of timing views. Each copy has its own clock, reset, frame_sync, AHB, upstream, map and scan connections,
 and its supply is taken from the ends of its met5 straps on the west and east edges.
 
-The figures come from the layout at the fixed outline, first built as flow build ``build/pd2`` at commit 9cc165f
-(34,131 placed cells, ``6_final.def`` of sha256 dd7b4bb0e004). The release run, ``make signoff`` from a clean
-checkout of commit fd29545, rebuilt the same final DEF and gave SIGNOFF PASS, and ``make handoff`` and the
-hand-off tests passed on its views (13 and 15 passed). The GDS files of the two builds differ only in the date
-in their headers. Four runs are named in the tables.
+Release 1.1 adds four clock gates at the root of the clk_core tree (section Clocks). The outline, the supply
+pins, the port budgets and the modes are those of release 1.0, while the signal pins lie elsewhere along their
+edges (section Pins). The figures come from the release 1.1 run, ``make signoff`` from a clean checkout of commit
+0b28758 (``build/flow/def/6_final.def`` of sha256 d961745d97a9, 34,166 placed cells), followed on the same build
+by ``make handoff``, ``make -f tools/flow.mk handoff-tests``, ``make chip-sta`` and ``make chip-sta-tests``, as
+the run record Release 1.1 sign-off describes. The sign-off command gave SIGNOFF PASS, and the hand-off check,
+the hand-off tests, the four-copy timing and its tests passed (13, 15, 4 and 9 passed).
 
-* The *hand-off run* built and checked the views of ``build/pd2`` with ``make -f tools/flow.mk handoff-views
-  handoff-check FLOW_BUILD=$PWD/build/pd2 HANDOFF=$PWD/build/handoff-pd2``, and ran the hand-off tests with
-  ``handoff-tests``, the same two variables and ``HANDOFF_TESTS=$PWD/build/handoff-pd2-tests``, at commit
-  b7a6592, which differs from 9cc165f only in the testbench and the documents.
-* The *sign-off run* is the sign-off command on ``build/pd2`` (``build/signoff/pd2``, SIGNOFF PASS with 29 checks
-  passed, the same figures as the release run). It gives the power, the IR drop and the clock arrival.
-* The *release run* is ``make signoff``, ``make handoff``, the hand-off tests and ``make chip-sta`` with its tests
-  at commit fd29545.
-* The *four-copy run* timed four copies on the views of the release run (section Chip-level constraints).
+* The pin positions come from ``build/flow/def/6_final.def``, the power and the IR drop from
+  ``build/signoff/dba/power`` and ``build/signoff/dba/ir``, and the clock measurement from
+  ``build/flow/clocks/clock_tree.txt``.
+* The views, the pin timing and the hand-off check come from ``build/handoff``, and the hand-off tests write to
+  ``build/handoff-tests``.
+* The four-copy timing comes from ``build/chip-sta`` (section Chip-level constraints).
+
+Figures of release 1.0 come from its release run at commit fd29545 (run record Release sign-off) and from its
+hand-off run at commit b7a6592, on the layout at the fixed outline of commit 9cc165f (final DEF of sha256
+dd7b4bb0e004, 34,131 placed cells), which the run record Four copies timed with the chip constraints describes.
 
 Placement on the chip
 ---------------------
@@ -54,10 +57,10 @@ Pins
 ----
 
 Signal pins lie on the outline, on met2 at the north and south edges and on met3 at the west and east edges.
-Within each span the order is that of the pin placer and not that of the names. The abstract gives every pin's
-rectangle.
+Within each span the order is that of the pin placer and not that of the names, and the pin placer sets the
+positions anew in each layout. The abstract gives every pin's rectangle.
 
-.. list-table:: Signal pins in R0, positions from the block's origin, abstract of the hand-off run
+.. list-table:: Signal pins in R0, positions from the block's origin, final DEF of the release 1.1 run
    :header-rows: 1
 
    * - edge
@@ -67,17 +70,18 @@ rectangle.
      - ports
    * - west
      - met3
-     - y 483.0 to 522.7
+     - y 1,042.0 to 1,098.0
      - 29
      - ``us_alloc``, ``us_class``, ``us_start``, ``us_end``, ``us_sof``, ``us_valid``
    * - east
      - met3
-     - y 483.0 to 574.4
+     - y 1,225.6 to 1,317.0
      - 68
-     - ``map_data`` (483.0 to 569.0), then ``map_first``, ``map_last``, ``map_ready``, ``map_valid``
+     - ``map_valid``, ``map_ready``, ``map_last``, ``map_first`` (1,225.6 to 1,229.9), then ``map_data``
+       (1,231.0 to 1,317.0)
    * - south
      - met2
-     - x 1,174.1 to 1,499.9
+     - x 1,174.1 to 1,485.2
      - 90
      - AHB (``h*`` but ``hclk``), ``frame_sync``
    * - north
@@ -87,9 +91,13 @@ rectangle.
      - ``clk_core``, ``hclk``, ``test_clk``, the resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 
 Pins on met3 are 0.8 um deep and 0.3 um wide, and pins on met2 are 0.485 um deep and 0.14 um wide. The
-clock pins sit near the middle of the north edge (clk_core at x 1,346.2 um, test_clk at 1,347.1 um, hclk at
+clock pins sit near the middle of the north edge (clk_core at x 1,323.2 um, test_clk at 1,335.2 um, hclk at
 1,324.1 um), above the 127 um gap in the north SRAM row (x 1,273.3 to 1,400.7 um) that leads to the block's
 clock root.
+
+In release 1.0 the upstream pins lay at y 483.0 to 522.7 um, the map pins at 483.0 to 574.4 um with map_data
+first, the south pins at x 1,174.1 to 1,499.9 um, clk_core at 1,346.2 um and test_clk at 1,347.1 um. The
+hand-off views of release 1.1 carry the positions of the table.
 
 Power
 -----
@@ -116,15 +124,15 @@ the block's only supply pins.
 
 The chip must join every strap end of both edges. The block's drop is held to its limit with the feed at all
 264 ends (the specification, section Floorplan), so a strap end left open moves its current onto its
-neighbours. The signal pins of the west and east edges lie on met3 between y 483 and 575 um, so the chip's ring
-must leave met3 free in front of them for the port wires.
+neighbours. The signal pins lie on met3 between y 1,042 and 1,098 um on the west edge and between 1,225 and
+1,317 um on the east edge, so the chip's ring must leave met3 free in front of them for the port wires.
 
 Static IR drop is limited to 3% of the supply on each rail (54 mV at 1.80 V), and that limit covers the whole
 path from the chip's supply to the cells inside each copy. The block's own part is its drop from the strap ends,
 with 4 mW in each SRAM. The chip may use on each rail what the block leaves of the 3%, from its supply to every
 strap end of every copy.
 
-.. list-table:: Drop and current of one copy, sign-off run
+.. list-table:: Drop and current of one copy, release 1.1 run
    :header-rows: 1
 
    * - rail
@@ -133,20 +141,59 @@ strap end of every copy.
      - current, west and east edge
      - largest strap end
    * - VDD
-     - 4.08 mV (0.227%)
-     - 49.9 mV
-     - 24.2 mA, 24.9 mA
-     - 1.63 mA
+     - 3.70 mV (0.205%)
+     - 50.3 mV
+     - 20.5 mA, 21.1 mA
+     - 1.52 mA
    * - VSS
-     - 4.19 mV (0.233%)
-     - 49.8 mV
-     - 24.5 mA, 24.6 mA
-     - 1.41 mA
+     - 3.86 mV (0.214%)
+     - 50.1 mV
+     - 20.8 mA, 20.9 mA
+     - 1.34 mA
 
-The run drew 88.3 mW from the workload at tt and 1.80 V, and the largest drop of both rails lies at the SRAM
-``u_core.u_sla_bank0.u_ram``. The currents are summed from the met5 segments at the strap ends in the IR check's
-current files of that run (``build/signoff/pd2/ir``). The SRAM views are typical only, so the power, the
-currents and the drop are estimates.
+The run drew 75.0 mW from the workload at tt and 1.80 V (``power_mw`` of 75.011), against 88.3 mW in release
+1.0. The largest drop lies at the SRAM ``u_core.u_sla_bank0.u_ram`` on VDD and at ``u_core.u_sla_bank1.u_ram`` on
+VSS. The drop is that of the sign-off command's ir check, and the currents are summed from the met5 segments at
+the strap ends in its current files (``build/signoff/dba/ir/VDD.current.csv`` and ``VSS.current.csv``). In
+release 1.0 the drop was 4.08 mV on VDD and 4.19 mV on VSS, and the largest edge current 24.9 mA. The SRAM
+views are typical only, so the power, the currents and the drop are estimates.
+
+``scripts/power_breakdown.py`` sorts the per-instance power table of the run
+(``build/signoff/dba/power/instances.tsv``) into the groups of the specification, section Power and clock
+gating. Each group gives its internal and switching power, and leakage is summed apart. The SRAM figure holds
+the 4 mW a macro that the limits state besides their Liberty power.
+
+.. list-table:: Power of the workload at tt by group, mW (instances)
+   :header-rows: 1
+
+   * - group
+     - release 1.0
+     - release 1.1
+   * - clock network
+     - 11.225 (384)
+     - 7.201 (593)
+   * - clock gates
+     - 0 (0)
+     - 0.015 (4)
+   * - registers
+     - 17.548 (5,492)
+     - 8.229 (5,460)
+   * - logic
+     - 0.975 (28,255)
+     - 0.979 (28,109)
+   * - SRAMs
+     - 58.493 (8)
+     - 58.493 (8)
+   * - leakage, all instances
+     - 0.093
+     - 0.093
+   * - total
+     - 88.334 (34,139)
+     - 75.011 (34,174)
+
+The saving of 13.3 mW comes from the registers behind the gates and the subtrees below them. In release 1.1 the
+script also counts the cells that drive the gates' enables into the clock network, because they reach a gate
+input: 32 flops and 100 small logic cells, about 0.12 mW.
 
 Keep-outs
 ---------
@@ -156,8 +203,8 @@ routes nothing across a copy, so the wires between copies, ports and framers run
 
 The chip's rows must stop at least one row height (2.72 um) from every edge of a copy. A cell in a row that
 touches the north or south edge reaches 0.24 um into the block with its rails. In the trial route of the
-hand-off run's tests, 20 antenna diodes that the router put against the north and south edges gave 40 shorts
-with the obstructions (one on li1 and one on met1 at each diode) without the halo, and none with it.
+hand-off tests, 21 antenna diodes that the router put against the north and south edges gave 42 shorts with the
+obstructions (one on li1 and one on met1 at each diode) without the halo, and none with it.
 
 Clocks
 ------
@@ -165,7 +212,7 @@ Clocks
 The chip drives three clocks into each copy. The block makes clk_map and clk_us itself by dividing clk_core by 2
 and 4, so the chip supplies no divided clock.
 
-.. list-table:: Clock pins, capacitance from the ss views of the hand-off run
+.. list-table:: Clock pins, capacitance from the ss views of the release 1.1 run
    :header-rows: 1
 
    * - pin
@@ -176,17 +223,17 @@ and 4, so the chip supplies no divided clock.
    * - clk_core
      - 77.76 MHz
      - 12.86 ns
-     - 41.6 fF
+     - 41.8 fF
      - from the chip's PON clock synthesizer
    * - hclk
      - 50 MHz
      - 20.0 ns
-     - 71.4 fF
+     - 66.9 fF
      - asynchronous to clk_core
    * - test_clk
      - 20 MHz
      - 50.0 ns
-     - 42.8 fF
+     - 44.5 fF
      - scan shift only
 
 Each clock pin must be driven from one of the chip's clock buffers. The block was closed with a ``clkbuf_8``
@@ -199,7 +246,22 @@ and downstream framers must keep a copy of the same divider, started and realign
 same clk_core cycle, because the upstream and map ports are timed on clk_us and clk_map. The pulse must reach
 all four copies and the framers' dividers in the same clk_core cycle.
 
-.. list-table:: Insertion from the clock pin in the hand-off run, earliest, mean and latest (ns)
+The block contains four integrated clock gates (``sky130_fd_sc_hd__sdlclkp_4``) at the root of the clk_core tree.
+They sit in the clock root fence on the output of the core test mux, beside the divider flops, and gate the two
+grant lanes and the level search (2,911 registers) and the stored registers of the register interface (449). Each
+gate drives a subtree of its own that the tree builder balanced against the ungated trunk. Their test enable is
+scan_en, which matters for the chip's scan test:
+
+* In shift, scan_en holds every gate open, so the gated registers shift on test_clk like the rest, in the
+  chains of section Modes. The gates' latches are on no chain.
+* In capture (test_mode high, scan_en low), each gate follows its functional enable, which is decoded from the
+  state that the chains have loaded. A gated register takes the capture edge only when that state opens its
+  gate (the specification, section Power and clock gating), so the chip's pattern generation must model the
+  four gates and their latches.
+* In func, scan_en must stay at 0 as before. The gates then open in reset, while the engine computes, and on
+  register accesses and counter events.
+
+.. list-table:: Insertion from the clock pin in the hand-off views, earliest, mean and latest (ns)
    :header-rows: 1
 
    * - clock
@@ -209,36 +271,89 @@ all four copies and the framers' dividers in the same clk_core cycle.
      - ff
    * - clk_core
      - func
-     - 2.870, 3.046, 3.142
-     - 1.592, 1.687, 1.742
-     - 1.078, 1.143, 1.178
+     - 2.708, 2.875, 2.942
+     - 1.510, 1.575, 1.626
+     - 1.031, 1.069, 1.118
    * - clk_map
      - func
-     - 2.950, 2.972, 3.007
-     - 1.558, 1.580, 1.599
-     - 1.036, 1.056, 1.069
+     - 2.887, 2.908, 2.965
+     - 1.523, 1.545, 1.569
+     - 1.011, 1.033, 1.045
    * - clk_us
      - func
-     - 3.006, 3.028, 3.104
-     - 1.578, 1.607, 1.636
-     - 1.043, 1.071, 1.086
+     - 2.783, 2.899, 2.935
+     - 1.455, 1.532, 1.541
+     - 0.960, 1.021, 1.028
    * - hclk
      - func
-     - 1.791, 1.812, 1.839
-     - 0.969, 0.986, 0.998
-     - 0.651, 0.666, 0.673
+     - 1.537, 1.543, 1.564
+     - 0.836, 0.845, 0.853
+     - 0.563, 0.574, 0.580
    * - test_clk
      - shift
-     - 3.139, 3.317, 3.439
-     - 1.746, 1.840, 1.896
-     - 1.184, 1.248, 1.284
+     - 2.961, 3.136, 3.274
+     - 1.656, 1.724, 1.786
+     - 1.130, 1.171, 1.218
 
 These figures are mid arrivals at the registers, counted from a sharp edge at the pin with each corner's SPEF,
-as the model sessions of the hand-off run report them (``reports/model_MODE_CORNER.txt``). They leave out the
-two divider flops and the SRAM clock pins. clk_map and clk_us include the divider flop and its buffer. The
-project's clock measurement on the same layout (``build/pd2/clocks/clock_tree.txt``), which counts the SRAM clock
-pins too, gives clk_core 2.955 to 3.296 ns at ss, within the insertion target of 3.5 ns, and the sign-off run
-gives a mean arrival of 3.29 ns.
+as the model sessions of ``make handoff`` report them (``build/handoff/reports/model_MODE_CORNER.txt``). They
+leave out the two divider flops and the SRAM clock pins. clk_map and clk_us include the divider flop and its
+buffer.
+
+The clock measurement of the release 1.1 run (``build/flow/clocks/clock_tree.txt``) gives the range over the
+registers and SRAM clock pins, timed with the parasitics that the sign-off command extracted, and the sign-off
+command's clocks check gives the mean arrival at the registers.
+
+.. list-table:: Insertion from the clock pin in the release 1.1 run (ns)
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - ss, range
+     - ss, mean
+     - tt, mean
+     - ff, range
+     - ff, mean
+   * - clk_core
+     - func
+     - 2.902 to 3.139
+     - 3.084
+     - 1.706
+     - 1.126 to 1.224
+     - 1.160
+   * - clk_map
+     - func
+     - 3.079 to 3.188
+     - 3.097
+     - 1.663
+     - 1.098 to 1.139
+     - 1.114
+   * - clk_us
+     - func
+     - 2.978 to 3.148
+     - 3.087
+     - 1.651
+     - 1.044 to 1.109
+     - 1.103
+   * - hclk
+     - func
+     - 1.891 to 1.940
+     - 1.896
+     - 1.049
+     - 0.708 to 0.717
+     - 0.711
+   * - test_clk
+     - shift
+     - 3.196 to 3.530
+     - 3.383
+     - 1.875
+     - 1.223 to 1.334
+     - 1.271
+
+clk_core stays within its insertion target of 3.5 ns at ss (latest late arrival 3.296 ns), with a skew of
+0.187 ns within the domain. The registers behind the gates arrive at 3.071 to 3.136 ns at ss, inside the range
+of the ungated ones, so no gated branch sets the insertion. In release 1.0 the measurement gave clk_core 2.955
+to 3.296 ns at ss.
 
 The chip must balance the flops that drive and receive each copy's ports against these figures, that is to
 the arrival at the block's clock pin plus the mean insertion of the port's clock. The views ask for hold times
@@ -278,7 +393,7 @@ Without them the chip would time the upstream port against one clk_core period, 
 clk_core edge on which clk_map does not rise. The chip SDC of mode func carries all six, and the negative tests
 of the four-copy run report each one that is left out (section Chip-level constraints).
 
-.. list-table:: Checks and delays at the pins in func, hand-off run (ns)
+.. list-table:: Checks and delays at the pins in func, hand-off views of the release 1.1 run (ns)
    :header-rows: 1
 
    * - pins
@@ -289,40 +404,40 @@ of the four-copy run report each one that is left out (section Chip-level constr
      - clock to output at ff
    * - ``us_*``
      - clk_core
-     - -0.61, 2.33
-     - -0.23, 0.84
+     - -0.91, 2.10
+     - -0.38, 0.77
      -
      -
    * - map_ready
      - clk_core
-     - 0.83, 1.97
-     - 0.14, 0.74
+     - 1.63, 1.85
+     - 0.45, 0.72
      -
      -
    * - ``map_valid``, ``map_data``, ``map_first``, ``map_last``
      - clk_core
      -
      -
-     - 4.03 to 4.43
-     - 1.40 to 1.53
+     - 3.93 to 4.41
+     - 1.35 to 1.50
    * - frame_sync
      - clk_core
-     - -0.97, 1.88
-     - -0.47, 0.76
+     - -0.88, 1.77
+     - -0.45, 0.74
      -
      -
    * - AHB inputs
      - hclk
-     - 1.53, 1.06
-     - 0.35, 0.43
+     - 1.45, 0.81
+     - 0.54, 0.35
      -
      -
    * - hrdata, hreadyout, hresp
      - hclk
      -
      -
-     - 2.89 to 3.52
-     - 1.01 to 1.20
+     - 2.84 to 3.59
+     - 1.02 to 1.25
 
 The table gives the worst pin of each group at the first entry of each table of the views, with a sharp edge and
 the pin's own load. In shift every port is related to test_clk. In func the scan outputs have no arc, because
@@ -444,8 +559,8 @@ test_mode is static and is held by the chip for the whole of a mode. Each copy h
 scan_out 0 to 11). Chains 0 to 8 hold the clk_core registers (563 or 564 flops each), chain 9 the clk_map
 registers (116), chain 10 the clk_us registers (163) and chain 11 the hclk registers (140), so the four copies
 bring 48 chains to the chip's test controller. test_mode high with scan_en low is the capture cycle of a scan
-test (the specification, section Modes). The shift constraints hold scan_en at 1, so capture is not timed by
-a mode of its own.
+test (the specification, section Modes), in which the clock gates follow their functional enables (section
+Clocks). The shift constraints hold scan_en at 1, so capture is not timed by a mode of its own.
 
 Four copies
 -----------
@@ -511,9 +626,10 @@ west side of the west channel and the south side of channel A) must lie on the c
 more than the four outlines.
 
 In MX a pin of the west or east edge at y from the origin in R0 moves to H - y, where H is the outline height. The
-upstream pins of copies 0 and 2 therefore lie between H - 522.7 and H - 483.0 um above their origins (1,280.6 to
-1,320.4 um), and those of copies 1 and 3 between 483.0 and 522.7 um. The framers should place the pins of each
-port in line with those of its copy, so that the port wires cross the vertical channels straight on met3.
+upstream pins of copies 0 and 2 therefore lie between H - 1,098.0 and H - 1,042.0 um above their origins
+(705.4 to 761.4 um), and those of copies 1 and 3 between 1,042.0 and 1,098.0 um. The framers should place the
+pins of each port in line with those of its copy, so that the port wires cross the vertical channels straight on
+met3.
 
 Channels
 ~~~~~~~~
@@ -568,7 +684,7 @@ Frame sync distribution
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 One flop on clk_core at the west end of channel C launches frame_sync. A buffer tree carries it to the frame_sync
-pins of the four copies (in channels B and D, 1,325.95 um east of each copy's origin) and to the start inputs of
+pins of the four copies (in channels B and D, 1,322.27 um east of each copy's origin) and to the start inputs of
 both framers' dividers. Each branch is a single-cycle path on clk_core with no exception, so all six endpoints
 take the pulse on the same clk_core edge as long as each meets setup and hold. The short branches (the upstream
 framer's, next to the flop) are padded to the delay of the longest, so that all endpoints keep the same margins.
@@ -578,7 +694,7 @@ clk_core arrival at the copies' registers. The launch flop must be clocked at th
 the clk_core skew between the flop, the copies' registers and the framers' divider flops comes out of the same
 5.1 ns.
 
-.. list-table:: Budget of the frame_sync tree at ss, pin positions of the hand-off run
+.. list-table:: Budget of the frame_sync tree at ss
    :header-rows: 1
 
    * - item
@@ -615,8 +731,8 @@ Supply of four copies
 
 Each copy takes its supply from the chip's met5 rings at its west and east edges. Section Power gives the current
 of one copy and the share of the 3% that is left to the chip on each rail. That share applies at every strap end of
-every copy, while the chip's shared supply carries all four copies at once. The four copies draw 196 mA on each
-rail, 97 to 98 mA from the west rings and 98 to 100 mA from the east rings.
+every copy, while the chip's shared supply carries all four copies at once. The four copies draw 167 mA on each
+rail, 82 to 83 mA from the west rings and 83 to 85 mA from the east rings.
 
 One ring for each rail runs along the west side of the column and one along the east side. The strap ends of VDD
 and VSS alternate every 13.6 um on the same met5 edge, so only the ring next to the edge meets its strap ends on
@@ -626,28 +742,29 @@ grid.
 
 Currents add wherever copies share a ring. A segment of length L fed at both ends, with a current I drawn evenly
 along it, drops I x R / 8 at its middle, where R = 0.0285 ohm x L / W for met5 of width W. With a feed in every
-channel, a segment carries the current of one copy edge (24.9 mA, the larger edge current of the sign-off run)
+channel, a segment carries the current of one copy edge (21.1 mA, the larger edge current of the release 1.1 run)
 over one outline height. Fed only at the ends of the column, it carries the edge currents of four copies over the
 whole column, and its drop is about 17 times larger.
 
-.. list-table:: Drop at the middle of a ring segment, currents of the sign-off run
+.. list-table:: Drop at the middle of a ring segment, currents of the release 1.1 run
    :header-rows: 1
 
    * - ring width
-     - fed in every channel (L = 1,803.36 um, 24.9 mA)
-     - fed at the ends of the column only (L = 7,499.04 um, 99.5 mA)
+     - fed in every channel (L = 1,803.36 um, 21.1 mA)
+     - fed at the ends of the column only (L = 7,499.04 um, 84.5 mA)
    * - 10 um
-     - 16.0 mV
-     - 266 mV
+     - 13.6 mV
+     - 226 mV
    * - 20 um
-     - 8.0 mV
-     - 133 mV
+     - 6.8 mV
+     - 113 mV
    * - 30 um
-     - 5.3 mV
-     - 89 mV
+     - 4.5 mV
+     - 75 mV
 
-The rings should be at least 20 um wide and fed in every channel. They then take 8.0 mV of the 49.8 mV left to the
-chip, and 41.8 mV remain for the chip's grid from its supply to the channel straps.
+The rings should be at least 20 um wide and fed in every channel. They then take 6.8 mV of the 50.1 mV left to the
+chip, and 43.3 mV remain for the chip's grid from its supply to the channel straps. With the currents of release
+1.0 they took 8.0 mV of 49.8 mV.
 
 Fill and density
 ~~~~~~~~~~~~~~~~
@@ -659,18 +776,21 @@ fill there would land on the block's own shapes, which the abstract hides.
 The kit's density rules are checked in windows. Its Magic density check (``libs.tech/magic/check_density.py``)
 takes windows of 700 x 700 um stepped by 70 um, counts drawn shapes and fill, and asks for 35% to 60% on li1 and
 met1 to met4 and 45% to 76% on met5. Its KLayout deck (``libs.tech/klayout/drc/met_min_ca_density.lydrc``) checks
-the same maxima over the whole chip only, as a clear area of at least 40% on li1 to met4 and 24% on met5. Sign-off
-runs neither.
+the same maxima over the whole chip only, as a clear area of at least 40% on li1 to met4 and 24% on met5. The
+drc check of the sign-off command runs the KLayout deck on the block and passes, and nothing runs the Magic
+check.
 
 ``scripts/layer_density.py`` measures a GDS in the windows of the Magic check. It counts, for each layer, the
 datatypes that the KLayout deck counts and the layer's fill, and prints the density of the whole cell and of its
 lowest and highest window. It is a measurement and not a check, so it exits 0 whatever the densities are, and 2
 when the GDS is missing or unreadable or has no single top cell to measure. ``scripts/test_layer_density.py`` runs
 it on such files and on a small cell of known density, and gave 5 passed, 0 failed. Neither is part of ``make ci``.
-On the GDS of the layout at the fixed outline (``$PYTHON_EXE scripts/layer_density.py build/pd2/gds/dba.gds`` at
-commit b7a6592, 459 windows) it gave these densities.
+The densities below are those of release 1.0 and have not been measured on the release 1.1 GDS. They come from
+``$PYTHON_EXE scripts/layer_density.py`` at commit b7a6592 on the GDS of the layout at the fixed outline of commit
+9cc165f (final DEF of sha256 dd7b4bb0e004), which ``make signoff`` writes to ``build/flow/gds/dba.gds``, with 459
+windows. The layout of release 1.1 holds about 0.5% more cell area on the same outline.
 
-.. list-table:: Density of the block in 700 um windows, GDS of build/pd2 (commit 9cc165f)
+.. list-table:: Density of the block in 700 um windows, release 1.0 (commit 9cc165f)
    :header-rows: 1
 
    * - layer
@@ -751,8 +871,8 @@ The four-copy run times the copies in a small top, ``dba_x4``, in which flops of
 data pin and chains of delay cells stand for the chip's clock tree (run record Four copies timed with the chip
 constraints). ``make chip-sta`` runs it on the views in ``build/handoff``. The target first brings those views up
 to date from the layout in ``build/flow``, so HANDOFF and FLOW_BUILD must be given together when the views come
-from another layout. The figures below come from the views of the release run (``make handoff`` after ``make
-signoff`` at commit fd29545, final DEF of sha256 dd7b4bb0e004).
+from another layout. The figures below come from ``make chip-sta`` and its tests in the release 1.1 run
+(``build/chip-sta``), on the views that ``make handoff`` built there.
 
 In func, each copy holds its scan outputs low, and its func views have no arc to them, so the func SDC puts case
 analysis 0 on the copies' scan_out pins. Without it the chip's flops that sample them were 48 unconstrained
@@ -768,34 +888,34 @@ endpoints (12 for each copy).
      - result
    * - func ss
      - 399
-     - +8.499 (scan_in)
-     - +0.523 (map outputs)
+     - +8.259 (resets)
+     - +0.626 (map outputs)
      - pass
    * - func ff
      - 399
-     - +10.977 (resets)
-     - +0.084 (map outputs)
+     - +10.913 (resets)
+     - +0.140 (map outputs)
      - pass
    * - shift ss
      - 422
-     - +43.709 (map_ready)
-     - +0.635 (map outputs)
+     - +43.100 (map_ready)
+     - +0.731 (map outputs)
      - pass
    * - shift ff
      - 422
-     - +46.902 (map_ready)
-     - +0.081 (AHB outputs)
+     - +46.652 (map_ready)
+     - +0.103 (map outputs)
      - pass
 
 Every port path of every copy is timed, no endpoint is unconstrained and no constraint matches nothing. The
 copies differ by at most 6 ps, and only at the reset and scan pins. The smallest hold slacks are those of the
-map outputs in func and of the AHB outputs in shift, both at ff, where the delay chains of the top clock the
-capturing flops of the chip up to 0.1 ns later than the mean arrival at the copies' registers.
+map outputs in both modes at ff, where the delay chains of the top clock the capturing flops of the chip up to
+0.07 ns later than the mean arrival at the copies' registers.
 
 The negative tests (``make chip-sta-tests``) time func at ss and ff with the func SDC as it stands and edited in
 eight ways. The unedited SDC passes. Each of the six multicycles is left out in turn, map_ready is misspelt in its
 multicycles, and frame_sync loses its input delay, and every edit fails both corners with a problem line naming
-it (for example ``u_dba0/map_data[0] hold slack -12.203 ns`` without the hold multicycle of the map outputs).
+it (for example ``u_dba0/map_data[0] hold slack -12.048 ns`` without the hold multicycle of the map outputs).
 All nine cases passed.
 
 Hand-off views
@@ -857,16 +977,16 @@ driving cell at the clock pins would be counted into every arc of the model. Eve
 number. Input ``-max`` and output ``-min`` delays count from the late clock arrival at the register nearest the
 mean arrival, and the others from its early arrival, less the arrival at the clock's source for clk_map and
 clk_us. A comment above each group names that register and its arrival. At ss in func, for example, frame_sync
-gets ``-max`` 8.297 ns, the budget of 5.1 ns plus the late arrival of 3.197 ns. The files use no procedure or
+gets ``-max`` 8.118 ns, the budget of 5.1 ns plus the late arrival of 3.018 ns. The files use no procedure or
 variable, so they read in any SDC reader. Because the arrivals differ by corner, each model is written from the
 file of its own corner. ``dba_MODE.sdc`` is meant for a tool that takes one SDC a mode. func binds at ss, where
 the budgets divide the periods, and shift binds at ff, where hold is tightest and setup keeps more than 20 ns of
 slack. No source latency is set in the model sessions, because a source latency of 0 on the generated clocks
 would drop the divider path from clk_map and clk_us.
 
-``scripts/check_handoff.py`` passes when every rule below holds, and prints one line a rule. In the hand-off
+``scripts/check_handoff.py`` passes when every rule below holds, and prints one line a rule. In the release 1.1
 run it gave 13 passed, 0 failed. The comparison of the SDCs covered 398 port slacks in func and 422 in shift at
-each corner (the func views have no arc at scan_out), with a largest difference of 0.5 ps.
+each corner (the func views have no arc at scan_out), with a largest difference of 0.6 ps.
 
 .. list-table::
    :header-rows: 1
@@ -911,7 +1031,7 @@ each corner (the func views have no arc at scan_out), with a largest difference 
 ``make -f tools/flow.mk handoff-tests`` runs ``tests/handoff/run.py``. It links the hand-off views into a
 folder for each case, replaces one file, runs the check and passes when the expected rules fail, or when
 nothing fails for the unedited set. It then places the abstract in a small top and routes every pin to a port
-of its own. The runner ends with ``N passed, N failed``, and gave 15 passed, 0 failed in the hand-off run.
+of its own. The runner ends with ``N passed, N failed``, and gave 15 passed, 0 failed in the release 1.1 run.
 
 .. list-table:: Cases of the hand-off tests
    :header-rows: 1
@@ -939,22 +1059,23 @@ of its own. The runner ends with ``N passed, N failed``, and gave 15 passed, 0 f
    * - merged GDS before the pin shapes are copied
      - GDS (the pin shapes of met2 and met3 have no drawing copy)
    * - func SDC at ss with the upstream budget 0.5 ns later
-     - plain SDC (``dba_func.sdc`` is now the file of no corner), SDC slacks (us_alloc[0] setup slack +24.472
-       against +24.972 ns with the block's SDC)
+     - plain SDC (``dba_func.sdc`` is now the file of no corner), SDC slacks (us_alloc[0] setup slack +24.610
+       against +25.110 ns with the block's SDC)
    * - shift SDC of ss in place of the one of ff
-     - plain SDC, SDC slacks (frame_sync hold slack +2.228 against +0.262 ns at ff)
+     - plain SDC, SDC slacks (frame_sync hold slack +2.087 against +0.221 ns at ff)
    * - abstract in R0 and in MX, row halo of 2.72 um
      - 219 of 219 nets routed, no violation
    * - abstract in R0 without a row halo
-     - 219 of 219 nets routed, 40 shorts at the block's edge, as expected
+     - 219 of 219 nets routed, 42 shorts at the block's edge, as expected
 
 Status
 ------
 
-The layout of these views is that of the fixed outline, first built as flow build ``build/pd2`` at commit
-9cc165f and rebuilt with the same final DEF (sha256 dd7b4bb0e004) by ``make signoff`` at commit fd29545, the
-release run, which gave SIGNOFF PASS with every project check passing. The open items that touch the chip are
-these:
+The figures of this document, but the densities of section Fill and density, are those of the release 1.1
+layout, built by ``make signoff`` at commit 0b28758. In that run the sign-off command gave SIGNOFF PASS and every
+project check passed, and the hand-off views, the hand-off check and tests and the four-copy timing were built
+and passed on the same layout. The earlier sign-off runs of the gated layout are described in the run record
+Release 1.1 sign-off. The open items that touch the chip are these:
 
 * Every 700 um window of the block is below the kit's minimum density on every layer, and the block has no fill
   (section Fill and density).

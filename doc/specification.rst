@@ -741,9 +741,11 @@ them (32 mW), so it is an estimate. The sign-off command adds the stated power t
 same way, and every power figure and share of this section is on that basis, as is the goal below.
 
 The engine is busy (STATUS bit 0 high) for 19.0% of each frame in the workload, from the line ``workload:
-engine busy`` of the workload run. STATUS bit 0 covers FINISH as well, where the compute gates are closed, so
-the compute gates are closed for at least 81% of the workload's frames. The register gate opens for one or two
-cycles at each record, frame event and bus access, about 5% of the cycles at the workload's record rate.
+engine busy`` of the workload run, which samples STATUS 772 times. Counted in every cycle of the workload's
+five whole frames (48,600 cycles), the compute gates are closed for 80.9% of the cycles and the register gate
+for 84.1%. The register gate opens at each record and frame event and at each step of the workload's bus
+accesses, which go on through the frame. The gate activity check of the verification document requires every
+gate to be closed for at least 80% of the workload's whole frames.
 
 The saving is estimated from the same table by counting only what stops: the gated registers, and the cells of
 the release tree whose whole fan-out is gated registers, each over the share of the workload in which its gate
@@ -762,17 +764,17 @@ patterns), ``--closed``, ``--gate-count`` and ``--gate-uw``.
      - gates (mW)
      - saving (mW)
    * - search and lanes
-     - 81%
+     - 80.9%
      - 9.437 (2,911)
      - 3.049 (85 cells)
      - 0.014
-     - 10.10
+     - 10.09
    * - register interface
-     - 95%
+     - 84.1%
      - 1.667 (449)
      - 0.217 (6 cells)
      - 0.005
-     - 1.79
+     - 1.58
    * - data activity of the computing cycles, which gating does not remove
      -
      -
@@ -784,10 +786,10 @@ patterns), ``--closed``, ``--gate-count`` and ``--gate-uw``.
      -
      -
      -
-     - 11.5
+     - 11.3
 
 The data activity is judged from flops of the same cells that seldom change, which draw about 3.1 uW each at
-the clk_core rate from their clock alone. The estimate gives about 76.8 mW against the goal of 80.0 mW. It is
+the clk_core rate from their clock alone. The estimate gives about 77.1 mW against the goal of 80.0 mW. It is
 low in one respect: the release tree mixed gated and ungated registers under most leaf cells, so only 91 of its
 cells count, while the gated subtrees of release 1.1 stop every cell below each gate. It leaves out the delay
 that the builder puts ahead of a gate, which runs in every cycle. The goal of release 1.1 is 80.0 mW of
@@ -800,3 +802,7 @@ RTL freeze
 The RTL was frozen after the first full sign-off run, whose layout gave SIGNOFF PASS. Its files last changed in
 commit 827ee71, and the freeze is declared in the commit that records that run. A later change to the RTL needs a
 reason from a report, a review or a failing test.
+
+Release 1.1 changed the RTL for the clock gating of section Power and clock gating, after the review of its plan
+(design review, section Release 1.1), and for the findings C3, C8 and C9 of that review. Its files last changed
+in commit ba3bc02. Every bench run of release 1.0 passes unchanged on it.

@@ -5,11 +5,14 @@ The RTL of ``dba`` is verified by one self-checking testbench, ``dba_tb``. It dr
 ``dba`` and compares each map structure and each register that it reads with a reference model of the
 specification. The sign-off command builds it with Verilator and runs it in four checks: bench, mutants and
 coverage on the RTL, and gatesim on the synthesized and final netlists. The netlists and the layout are also
-covered by the project checks (section Project checks) and by the logic group of the sign-off command. The
-testbench does not look inside the design, and it neither reads nor writes files.
+covered by the project checks (section Project checks) and by the logic group of the sign-off command, and the
+clock gates of release 1.1 by the checks of section Clock gating. The testbench does not look inside the
+design, and it neither reads nor writes files. It is unchanged from release 1.0.
 
-The figures in this document come from the release run, ``make signoff`` from a clean checkout of commit
-fd29545 (sign-off folder ``build/signoff/dba``), unless another run is named.
+The figures in this document come from the release 1.1 run, ``make signoff`` from a clean checkout of commit
+0b28758 (sign-off folder ``build/signoff/dba``), which the run record Release 1.1 sign-off describes, unless
+another run is named. Figures of release 1.0 come from its release run at commit fd29545 (run record Release
+sign-off).
 
 Testbench
 ---------
@@ -160,15 +163,15 @@ search passes and the final sweep, which hands the map over as it goes, with map
 always in flight. It leaves out what runs between computations as well: the accumulator, the frame timer and
 the register interface on clk_core, and the map side on clk_map, which sends the last structures a few cycles
 after their hand-over. The run fails with fewer than 500 samples, or when a sample shows bit 0 high more than
-2,400 cycles after the us_sof edge of its frame. The release run gives 19.0% (772 samples), about 1,850 of the
-9,720 cycles of a frame. Workload runs in the simulator with seeds 1 to 8, made outside the sign-off command on
-the testbench of commit a99e498, gave 18.7% to 19.2%.
+2,400 cycles after the us_sof edge of its frame. The release 1.1 run gives 19.0% (772 samples), about 1,850
+of the 9,720 cycles of a frame, as release 1.0 did. Workload runs in the simulator with seeds 1 to 8, made
+outside the sign-off command on the testbench of commit a99e498, gave 18.7% to 19.2%.
 
 Runs
 ----
 
 Each run is one plusargs entry of design.json. Findings are those of the design review. Cycles are clk_core
-cycles of simulated time, from the summary lines of the release run.
+cycles of simulated time, from the summary lines of the release 1.1 run, and equal those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +198,7 @@ cycles of simulated time, from the summary lines of the release run.
        frame, table accesses back to back from us_sof to the end of the map, GRANT reads alone for the first
        300 cycles after the frame start (the update sweep) and then GRANT, HISTORY and SLA reads and SLA
        rewrites. Each must end within 20 wait states, and at least 40 must fall in the computation. The
-       release run made 82 such accesses, 78 in the computation, with at most 16 wait states.
+       release 1.1 run made 82 such accesses, 78 in the computation, with at most 16 wait states.
      - R3, R5
      - 59,831
    * - ``+test=map``
@@ -292,31 +295,36 @@ on the testbench of commit a99e498. The edits were byte counts that wrap instead
 map-side reset synchronizer or hresetn not held by test_mode (outputs change away from a test_clk edge), STATUS
 bit 4 reset to 0, STATUS bit 0 low in the tail of an overfull frame, and a computation held until 2,500 cycles
 after its frame start (bit 0 high past 2,400). The check on records before a missing-frame start fails when the
-limits run places them 8 cycles later. The wait-state bound of the bus run fails on mutant 106 in the release run
-(section Mutants).
+limits run places them 8 cycles later. The wait-state bound of the bus run fails on mutant 106 in the release
+1.1 run (section Mutants).
 
 Results
 -------
 
-The release run rebuilt the layout from the RTL to GDS and ran the project's own checks, which ended with
-``own checks passed: clocks clock-pairs chains scan-shift xcheck check-final`` (section Project checks). The
-sign-off command then ended in SIGNOFF PASS with 30 checks passed, and frozen, rebuilt, levels and faults had
-nothing to judge. Its report lists ``tb/dba_tb.sv`` of sha256 62510adcfa43, ``tb/dba_tb_pkg.sv`` of a65c2e4e765e,
-``model/dba_model_pkg.sv`` of 8921ac76cab0 and ``design.json`` of 7f1368017dbe. The RTL has not changed since
-commit 827ee71.
+The release 1.1 run rebuilt the layout from the RTL to GDS and ran the sign-off command on it, which ended in
+SIGNOFF PASS with 29 checks passed. Lock, frozen, rebuilt, levels and faults had nothing to judge. The project's
+own checks followed on the same layout and ended with ``own checks passed: clocks clock-pairs gating-checks
+chains scan-shift xcheck check-final gating-compare gate-activity`` (section Project checks). The earlier
+sign-off runs of the gated layout and what they failed on are described in the run record Release 1.1 sign-off.
 
-.. list-table:: Function checks of the release run
+The report lists ``tb/dba_tb.sv`` of sha256 62510adcfa43, ``tb/dba_tb_pkg.sv`` of a65c2e4e765e,
+``model/dba_model_pkg.sv`` of 8921ac76cab0 and ``design.json`` of 11fc80aaa817. The testbench and the model are
+those of release 1.0, and design.json differs from it only in listing ``rtl/dba_clock_gate.sv``. The RTL last
+changed in commit ba3bc02, with the clock gates.
+
+.. list-table:: Function checks of the release 1.1 run
    :header-rows: 1
    :widths: 14 86
 
    * - check
      - result
    * - lock, design
-     - Pass, 2 of 2 and 14 of 14 items (12 runs, at most 12).
+     - Lock not applicable, because the clean checkout has no locked files beside it. Design pass, 14 of 14
+       items (12 runs, at most 12).
    * - bench
      - Pass, 17 of 17 items. All twelve runs end in ``BENCH PASS``. The runs applied 12.86 ns to clk_core,
        20.0 ns to hclk and 50.0 ns to test_clk, as design.json states. ``bench_map_latency_cycles`` is 1,870,
-       and the twelve runs took 12.6 s together (``rtl_simulation_s``) against a budget of 40 s.
+       and the twelve runs took 14.1 s together (``rtl_simulation_s``) against a budget of 40 s.
    * - gatesim
      - Pass, 24 of 24 items. All twelve runs pass on the synthesized and on the final netlist, each from three
        random starts and from all ones.
@@ -324,8 +332,8 @@ commit 827ee71.
      - Pass, 3 of 3 items. Lines 100 % (1,005 of 1,005) and branches 100 % (433 of 433), at least 90 % each. No
        exclusion is used.
    * - mutants
-     - Pass, 2 of 2 items. All modules 93.333 % (28 of 30, at least 85 %), control logic 75 % (15 of 20, at
-       least 70 %). One further mutant of each draw (21 and 105) was proved equivalent and replaced.
+     - Pass, 2 of 2 items. All modules 93.333 % (28 of 30, at least 85 %), control logic 80 % (16 of 20, at
+       least 70 %). One further mutant of each draw (22 and 105) was proved equivalent and replaced.
    * - structure
      - Pass, 7 of 7 items. One listed unread input (htrans[0]).
    * - equiv
@@ -341,19 +349,23 @@ commit 827ee71.
        rst_us_n synchronizer (2), the synchronizer of ``u_ahb.bus_req`` (3) and the data qualified by
        ``u_ahb.bus_write`` (45) and ``u_registers.bus_rdata`` (37). Shift was not searched.
    * - goals
-     - Pass, 3 of 3 items. ``bench_map_latency_cycles`` is 1,870, at most 2,400, and the die area of
-       4,454,660 um2 lies within 4,431,000 to 4,476,000 um2.
+     - Pass, 4 of 4 items. ``bench_map_latency_cycles`` is 1,870, at most 2,400, the die area of 4,454,660 um2
+       lies within 4,431,000 to 4,476,000 um2, and ``power_mw`` is 75.011, at most 80.0 (the goal of release
+       1.1).
 
-The size, placement, antenna, parasitics, electrical, corners, slack, grid, constrained, exceptions, clocks,
-sdc, macros, power, routing, ir, lvs, drc and record checks of the release run passed as well, with the figures
-of the README, section Release 1.0.
+The size, placement, antenna, parasitics, electrical, corners, slack, grid, constrained, exceptions, clocks, sdc,
+macros, power, routing, ir, lvs, drc and record checks passed as well, with the figures of the run record Release
+1.1 sign-off.
 
 Mutants
 ~~~~~~~
 
-The release run gives 43 mutants caught, 2 proved equivalent and 7 survivors, with the verdict of each in
-``build/signoff/dba/mutants/mutants.csv``. The mutants below survived earlier mutants runs and are caught by
-checks added for them. The run named is the one that ``mutants.csv`` of the release run gives as failing.
+The release 1.1 run gives 44 mutants caught, 2 proved equivalent and 6 survivors, with the verdict of each in
+``build/signoff/dba/mutants/mutants.csv``. Release 1.0 gave 43, 2 and 7. The draws now include the clock gates.
+Mutant 14, the enable of the register gate inverted at the GATE pin of its cell, is caught by the test_clock
+run. The mutants below survived earlier mutants runs and are caught by checks or changes made since. The run
+named is the one that ``mutants.csv`` of the release 1.1 run gives as failing. With mutant 14 added to the draw
+of all modules, mutants 15, 17 and 18 of release 1.0 are numbered 16, 18 and 19.
 
 .. list-table::
    :header-rows: 1
@@ -365,28 +377,35 @@ checks added for them. The run named is the one that ``mutants.csv`` of the rele
    * - 7
      - hresp low in the first ERROR cycle
      - test_clock run, by the two-cycle ERROR check
-   * - 15
+   * - 16
      - clk_us inverted at its buffer
      - test_clock run, whose last map differs from the model. The real upstream word is driven only in a
        narrow window before each clk_us edge, so a capture two clk_core cycles late takes random bits.
-   * - 17
+   * - 18
      - test clock path into the clk_map mux stuck at 0
      - test_clock run, since map_valid stays high after the third test_clk edge of rst_map_n
-   * - 18
+   * - 19
      - test clock inverted at the input of the clk_map delay line
      - test_clock run, since the map outputs change away from a rising test_clk edge
    * - 94
      - accumulator forwards between records of different allocations
      - provision run (HISTORY read back at the end). The back-to-back one-word records of allocations 42
        and 46 in the usage run were added for it.
+   * - 100
+     - ``state == FINAL`` stuck at 0 in ``sweep_active``, so that the final sweep is not counted as a sweep
+     - test_clock run, whose watchdog expires with no structure taken. ``sweep_active`` is also a term of the
+       compute enable, so the mutant closes the lane and search gates in FINAL, and the final sweep never
+       ends. In release 1.0 the signal served only the bus slots. A table access takes about 18.7 clk_core
+       cycles of handshake, so the limit of one slot in 16 never binds, and the mutant survived there.
    * - 106
      - bubble hold counter never stops at 0
      - bus run, by the wait-state bound of table accesses during a sweep. A bubble can start only once in 16
        cycles, so back-to-back GRANT reads in the update sweep take up to 26 wait states against the limit of
        20. The mutant survived the first full sign-off run (commit 9c00ae2), which had no such bound.
 
-Seven mutants survive. Each was studied against the specification and the interface description, and none is
-visible at the ports in a simulation without delays.
+Six mutants survive, those of release 1.0 without mutant 100, and the reasons for accepting them still hold.
+Each was studied against the specification and the interface description, and none is visible at the ports in
+a simulation without delays. Only mutant 8 lies in logic behind a clock gate (the counters).
 
 .. list-table::
    :header-rows: 1
@@ -406,13 +425,8 @@ visible at the ports in a simulation without delays.
      - record capture enabled in every clk_core cycle instead of after the clk_us edge
      - Not visible. The launch registers change only at clk_us edges, so a capture in any clk_core cycle takes
        the value that the enabled capture takes. With delays, the extra capture at the clk_us edge is covered
-       by the hold check from clk_us to clk_core, which passes with +0.309 ns at ff in the release run (Clock
-       pairs). Accepted.
-   * - 100
-     - final sweep not counted as a sweep for the bus slots
-     - Not visible. A table access takes about 18.7 clk_core cycles of handshake, so the limit of one slot in
-       16 never binds, and the slot that the mutant leaves out only moves timing. The moved accesses stay
-       within the wait-state bound of the bus run, and the mutant survives the release run. Accepted.
+       by the hold check from clk_us to clk_core, which passes with +0.240 ns at ff in the release 1.1 run
+       (Clock pairs). Accepted.
    * - 109
      - hrdata loaded whenever the acknowledge is high
      - Not visible. The core holds its read data while the acknowledge is high, and hrdata is defined only in
@@ -421,10 +435,11 @@ visible at the ports in a simulation without delays.
 Coverage
 ~~~~~~~~
 
-The release run reaches every line (1,005 of 1,005) and every branch (433 of 433) of the RTL, with no
-exclusion. The first full sign-off run (commit 9c00ae2), with eleven runs and no limits run, left three branches
-and four lines of ``rtl/dba_burst_monitor.sv`` unreached. In the coverage files that the release run keeps for
-each run (``build/signoff/dba/coverage/line0``), the places below are reached by the limits run alone.
+The release 1.1 run reaches every line (1,005 of 1,005) and every branch (433 of 433) of the RTL, with no
+exclusion. The counts are those of release 1.0. The first full sign-off run (commit 9c00ae2), with eleven runs
+and no limits run, left three branches and four lines of ``rtl/dba_burst_monitor.sv`` unreached. In the
+coverage files that the release 1.1 run keeps for each run (``build/signoff/dba/coverage/line0``), the places
+below are reached by the limits run alone.
 
 .. list-table::
    :header-rows: 1
@@ -444,6 +459,209 @@ each run (``build/signoff/dba/coverage/line0``), the places below are reached by
 
 One point in constant functions is not counted by the check.
 
+Clock gating
+------------
+
+Release 1.1 gates the clocks of the level search, the two grant lanes and the stored registers of the register
+interface (the specification, section Power and clock gating). The bench, gatesim, mutants and coverage checks
+run on the gated RTL and its netlists like any other logic. Three of the project's own checks cover what the
+bench cannot see: whether gating changes anything that leaves the block or reaches an SRAM, whether each gate is
+closed for as long as the power goal counts on, and whether each enable meets setup and hold at its gate.
+
+Gating comparison
+~~~~~~~~~~~~~~~~~
+
+The comparison (``gating-compare``) compiles two copies of the RTL into one top that has the ports of ``dba``.
+In the open copy the GATE pin of every gate cell is tied to 1, while the cells stay in place, so both copies
+have the same clock path and differ only in the enables. The gated copy drives the outputs, and the testbench
+runs on it unchanged. The check runs all twelve runs of design.json in the simulator and fails when design.json
+lists another number of runs.
+
+At every falling edge of clk_core, hclk and test_clk the top compares the copies. Registers are not compared,
+since a register behind a closed gate may hold a value that its open twin has replaced and that nothing reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - signals
+     - compared
+   * - outputs of ``dba``
+     - at every sample
+   * - csb0, web0 and csb1 of the eight SRAMs
+     - at every sample
+   * - addr0
+     - while csb0 of the gated copy is not 1
+   * - wmask0 and din0
+     - while csb0 and web0 of the gated copy are both not 1
+   * - addr1
+     - while csb1 of the gated copy is not 1
+
+The comparison is four-state, so an unknown value on one side only counts as a mismatch. A run passes when the
+simulator exits 0, the bench prints ``BENCH PASS`` and no ``BENCH FAIL``, and the top reports at least one sample
+and no mismatch. In the release 1.1 run all twelve runs passed, in 7 s together.
+
+.. list-table:: Samples of the gating comparison, release 1.1 run
+   :header-rows: 1
+
+   * - run
+     - samples
+     - run
+     - samples
+   * - workload
+     - 108,423
+     - provision
+     - 89,103
+   * - bus
+     - 98,300
+     - upstream_reset
+     - 263,918
+   * - map
+     - 177,401
+     - resets
+     - 242,756
+   * - stall
+     - 57,166
+     - test_clock
+     - 11,789
+   * - realign
+     - 107,261
+     - limits
+     - 205,143
+   * - usage
+     - 168,243
+     - floors
+     - 165,190
+
+The negative tests (``gating-compare-tests``) edit the compute enable of the gated copy only and run the whole
+comparison on each edit. They run in ``make ci`` and are not part of ``make signoff``. The results below are
+those of the release 1.1 RTL, which has not changed since the tests were added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - compute enable
+     - expected
+     - result
+   * - as it is
+     - pass
+     - 12 runs pass
+   * - also low in FINAL once the final sweep has issued and nothing is in flight (control case)
+     - pass
+     - 12 runs pass
+   * - the same one cycle earlier, while the last result of the final sweep is still in flight
+     - mismatches
+     - Mismatches in all 12 runs, the first at csb0 and web0 of ``u_grant_bank0`` (gated 00, open 11 or 10).
+       The bench fails in all 12.
+   * - without the ``frame_start`` term, so that the gates open one cycle late
+     - mismatches
+     - Mismatches in 11 runs, the first at csb1 of ``u_grant_bank0`` (gated 0, open 1). The bench itself
+       passes 5 of them (bus, usage, provision, upstream_reset and resets). test_clock computes a single frame
+       after its last reset, so the stale pass counter never shows, and it passes.
+
+One cycle early, the gates stop the edge that retires the last result of the final sweep, and the grant banks
+see a write that the open copy does not make. Without ``frame_start`` the search keeps its pass counter and level
+from the frame before, and the gated copy reads the grant banks for a pass that the open copy does not run. The
+last case shows why the comparison is needed: in five runs the bench sees nothing wrong.
+
+Gate activity
+~~~~~~~~~~~~~
+
+The activity check (``gate-activity``) runs the workload in the simulator with a monitor bound into every
+instance of ``dba_clock_gate``. At each rising clock edge the monitor reads GATE and SCE at the cell, the values
+that its latch holds for that edge, and counts the edge as closed when both are 0. It counts the clk_core cycles
+from the first frame start after reset to the last frame start of the run, so only whole frames count. Half a
+cycle after each edge it also checks that the cell passed the edge exactly when the latched enable was high.
+
+The check fails when a gate is closed for less than 80% of the counted cycles, when fewer than 3 frames were
+counted, when a cell passed or stopped an edge against its latched enable, when one of the four gates of
+``CLOCK_GATE_CELLS`` is not reported, or when the workload does not end in ``BENCH PASS``. The bound lies just
+below the closed shares that the power estimate of the specification uses.
+
+.. list-table:: Gate activity, release 1.1 run (5 frames, 48,600 cycles, engine busy 19.1%, bench 19.0%)
+   :header-rows: 1
+
+   * - gate
+     - closed cycles
+     - closed share
+   * - ``u_core.g_lane[0].u_gate``
+     - 39,322
+     - 80.9%
+   * - ``u_core.g_lane[1].u_gate``
+     - 39,322
+     - 80.9%
+   * - ``u_core.u_search_gate``
+     - 39,322
+     - 80.9%
+   * - ``u_registers.u_register_gate``
+     - 40,888
+     - 84.1%
+
+The compute gates are open in as many cycles as the engine is busy (9,278), so their closed share stands 0.9
+points above the bound and moves with the load of the workload. The negative test (``gate-activity-tests``, in
+``make ci``) ties the enable of ``u_search_gate`` to 1. The check then fails on ``u_core.u_search_gate`` alone,
+closed 0.0%, with the other gates as before, and passes on the unedited RTL.
+
+Gating checks
+~~~~~~~~~~~~~
+
+The gating checks (``gating-checks``) time the enable of each gate at its GATE pin against the rising edge at
+its CLK pin, setup and hold, in func at ss and at ff. They load the final database with the mode's SDC and
+propagated clocks and, under ``make signoff``, the SPEFs that the sign-off command extracted. A corner fails
+when its SPEF is missing or leaves a pin on a GATE or CLK net without parasitics, when the layout has no clock
+tree or no gate, when the timer has no setup or no hold path that ends at a gate, or when a slack is negative.
+
+.. list-table:: Enable slack at the gates, release 1.1 run (ns)
+   :header-rows: 1
+
+   * - gate
+     - setup at ss
+     - hold at ss
+     - setup at ff
+     - hold at ff
+   * - ``u_core.g_lane[0].u_gate.u_cell``
+     - 6.322
+     - 2.577
+     - 10.380
+     - 0.908
+   * - ``u_core.g_lane[1].u_gate.u_cell``
+     - 6.322
+     - 2.577
+     - 10.380
+     - 0.908
+   * - ``u_core.u_search_gate.u_cell``
+     - 5.915
+     - 3.027
+     - 10.231
+     - 1.073
+   * - ``u_registers.u_register_gate.u_cell``
+     - 4.752
+     - 3.065
+     - 10.033
+     - 1.084
+
+Hold is wide because the gates sit at the root of the clk_core tree, where the edge arrives at ss 1.2 to 1.7 ns
+before it reaches the registers that launch the enables. The gating checks have no negative test.
+
+Weaknesses
+~~~~~~~~~~
+
+* The comparison is a simulation on the stimulus of the bench, not a proof. A state that the twelve runs do not
+  reach is not compared, and the equivalence checks of the sign-off command compare the netlists with the gated
+  RTL, so they say nothing about the gating itself.
+* The reset term of the compute enable (``!rst_n``) is not seen by the comparison. Every reset register behind
+  the lane and search gates also resets asynchronously in the RTL, so both copies agree with or without the
+  term. The reset term of the register enable is caught by the bench alone, through the FACTOR read after reset
+  in the bus run (finding C9 of the design review).
+* The closing side has little slack, about 13 cycles a frame. The control case above closes the gates 12 cycles
+  a frame earlier than the enable does and still passes (the activity check on it, run outside the sign-off
+  command, counts 60 more closed cycles over the five frames, 81.0%), and closing one cycle earlier than the
+  control case fails all twelve runs. A change to FINAL or to the lanes' pipeline must therefore be run through
+  the comparison.
+* The gating checks time func only. In capture (test_mode high, scan_en low) the gates follow their functional
+  enables at test_clk, and no mode times those paths (section Not covered).
+
 Project checks
 --------------
 
@@ -451,12 +669,18 @@ The project's own checks and their negative tests are make targets of ``tools/fl
 (Tools, sections Steps and Make targets) give the programs behind each one. A negative test passes only when
 the check fails on the edited input for the expected reason and passes on the unedited one.
 
-``make signoff`` runs six of the checks on the layout that it has just built: clocks, clock-pairs, chains,
-scan-shift, xcheck and check-final. The flow checks and equivalence run in ``make ci`` on the placed layout, and
-no negative test is part of ``make signoff``. The results of the flow checks and equivalence, and those of the
-scripted negative tests, come from runs on the databases and netlists of an earlier build of commit a28e4c1 with the same final DEF
-(sha256 dd7b4bb0e004), made from a clean copy of that commit with 2 threads (the follow-up runs). The floorplan tests need no layout and ran on
-the same copy.
+``make signoff`` builds the layout, runs the sign-off command on it, and then runs nine of the checks on the
+same layout: clocks, clock-pairs, gating-checks, chains, scan-shift, xcheck, check-final, gating-compare and
+gate-activity. They run even when the sign-off command fails, and each runs even when an earlier one failed. The
+flow checks and equivalence run in ``make ci`` on the placed layout, as do the gating comparison and the gate
+activity with their negative tests (target ``gating``). No negative test is part of ``make signoff``.
+
+The results of the flow checks and equivalence, and those of the scan shift, unknown-output and floorplan
+tests, are still those of release 1.0 and have not been repeated on the release 1.1 layout. They come from runs
+on the databases and netlists of an earlier build of commit a28e4c1 with the final DEF of release 1.0 (sha256
+dd7b4bb0e004), made from a clean copy of that commit with 2 threads (the follow-up runs). The floorplan tests
+need no layout and ran on the same copy. The clock tests ran on an earlier layout with the clock gates (Tools,
+section Clock measurement), and the gating tests on the release 1.1 RTL (section Clock gating).
 
 .. list-table::
    :header-rows: 1
@@ -465,15 +689,17 @@ the same copy.
    * - check (target)
      - what it shows
      - negative tests
-     - result on the release layout
+     - result, release 1.1 run
    * - clock trees (``clocks``)
      - Insertion, skew, crossing skew, shift skew and slew at ss and ff in both modes, against the
-       specification, section Floorplan.
-     - Placed database, a moved sink, a tighter limit, a SPEF without the nets of the tree and missing inputs
-       (``clocks-tests``, with the clock pairs below). 16 of 16 pass in the follow-up runs.
-     - All 54 figures pass. At ss, clk_core insertion is 2.955 to 3.296 ns, the worst domain skew 0.271 ns
-       (clk_core), the worst crossing skew -0.111 ns (clk_us to clk_core), shift skew 0.300 ns and the worst
-       clock slew 0.320 ns.
+       specification, section Floorplan. Every register and SRAM clock pin and every clock gate is traced
+       back to a root, and the insertion behind each gate is shown apart.
+     - Placed database, a moved sink, a tighter limit, a SPEF without the nets of the tree, missing inputs, a
+       gated register cut off from its gate, a gate cut off from its registers and a gate output on a signal
+       net (``clocks-tests``, with the clock pairs below). 19 of 19 pass.
+     - All 80 figures pass. At ss, clk_core insertion is 2.902 to 3.139 ns, of which the registers behind
+       the gates take 3.071 to 3.136 ns, the worst domain skew 0.187 ns (clk_core), the worst crossing skew
+       +0.120 ns (clk_core to clk_map), shift skew 0.284 ns and the worst clock slew 0.303 ns.
    * - clock pairs (``clock-pairs``)
      - Worst setup and hold slack of each ordered pair of related clocks at ss and ff, in func and shift,
        written as the document Clock pairs. Ideal clocks, a clock net without parasitics, a clock missing
@@ -481,8 +707,8 @@ the same copy.
      - Placed database, a SPEF without the nets of the tree at ss and at ff, missing inputs, a session
        without its setup results at ff and a shift SDC without test_clk (``clocks-tests``). On the tree
        database the table must have every column and row.
-     - Every pair that has paths has positive slack. The worst are setup 1.189 ns at ss and hold 0.138 ns at
-       ff, both from clk_core to clk_core.
+     - Every pair that has paths has positive slack. The worst are setup 1.229 ns at ss, from clk_core to
+       clk_core, and hold 0.147 ns at ff, from clk_us to clk_us in func and from test_clk to itself in shift.
    * - scan chains (``chains``)
      - Each chain of the chain list is followed through the final database from its scan_in port, across
        buffers and inverters, flop by flop in the listed order. It must not be inverted or forked, must not
@@ -496,40 +722,59 @@ the same copy.
      - Zeros, ones and random streams shift through every chain at its listed length in shift mode, with the
        resets held low and the functional clocks running.
      - Two flops swapped, a scan input cut, a chain list one flop short (``scan-shift-tests``). 3 of 3 pass on
-       the final netlist in the follow-up runs.
+       the final netlist of release 1.0 in the follow-up runs.
      - Final netlist passes, 12 chains and 5,492 flops.
    * - unknown outputs (``xcheck``)
      - From an unknown start, map_valid, map_first, map_last, hreadyout, hresp and scan_out stay known once
        their domain has left reset.
-     - RTL with map_valid left without reset must fail on map_valid alone (``xcheck-tests``). 2 of 2 pass in
-       the follow-up runs.
+     - RTL with map_valid left without reset must fail on map_valid alone (``xcheck-tests``). 2 of 2 pass on
+       the RTL of release 1.0 in the follow-up runs.
      - RTL and final netlist pass, each with 4 maps and 85 bus transfers OKAY and 1 ERROR.
    * - floorplan (``check``, ``check-final``)
      - The rules of the specification, section Floorplan, and the scan swap on the floorplan and placed DEFs.
        ``check-final`` also holds the utilization of the routed DEF (cells, taps and macros over the core) to
        48.0% +/- 0.25 points.
      - Fourteen small DEFs or settings with one fault each, among them missing cells for the routed
-       utilization, and one without (``scripts/test_check_floorplan.py``). 15 of 15 pass.
-     - ``check-final``: 107 rules passed, 0 failed. Routed utilization 48.04% (cells 371,755 um2, taps
+       utilization, and one without (``scripts/test_check_floorplan.py``). 15 of 15 pass (release 1.0).
+     - ``check-final``: 107 rules passed, 0 failed. Routed utilization 48.08% (cells 373,633 um2, taps
        44,419 um2 and macros 1,713,352 um2 over a core of 4,432,952 um2).
    * - flow checks (``flowcheck``)
      - SDC names, constrained endpoints, macro placement, supply pins and both grids on the placed database.
      - SDCs, DEFs and databases with one fault each, and the three unedited inputs (``flowcheck-tests``). 17 of
        17 pass in CI at commit fd29545.
-     - Pass in CI at commit fd29545 (9 layout rules, 3 rules for each SDC). Before commit 64440fe the supply pin
-       rule found the 48 supply pins of the twelve ``scan_out_gate_*`` cells unconnected on the placed
-       database, and 16 of the 17 negative tests passed.
+     - Release 1.0: pass in CI at commit fd29545 (9 layout rules, 3 rules for each SDC). Before commit 64440fe
+       the supply pin rule found the 48 supply pins of the twelve ``scan_out_gate_*`` cells unconnected on the
+       placed database, and 16 of the 17 negative tests passed.
    * - equivalence (``equiv``)
      - The placed netlist equals the RTL with scan_en and test_mode at 0 and scan_out removed.
      - One gate changed by hand (``xor2_1`` to ``or2_1``) was found different on an earlier placed netlist
        (Tools, section Equivalence). This case is not scripted.
-     - Equivalent in the follow-up runs (5,494 registers, 8 SRAMs at their pins), in 7 s.
+     - Release 1.0: equivalent in the follow-up runs (5,494 registers, 8 SRAMs at their pins), in 7 s.
+   * - gating comparison (``gating-compare``)
+     - The gated RTL and a copy with every gate held open give the same outputs and SRAM inputs in all twelve
+       bench runs (section Clock gating).
+     - Three edited compute enables, one of them a control case that must pass
+       (``gating-compare-tests``). 4 of 4 pass.
+     - 12 of 12 runs pass with no mismatch.
+   * - gate activity (``gate-activity``)
+     - Each gate is closed for at least 80% of the whole frames of the workload, and passes an edge only when
+       its latched enable is high.
+     - The search gate's enable tied to 1 (``gate-activity-tests``). 2 of 2 pass.
+     - Pass. Lanes and search closed 80.9%, register gate 84.1%.
+   * - gating checks (``gating-checks``)
+     - Setup and hold of each gate's enable at its GATE pin, in func at ss and ff on the sign-off run's
+       parasitics.
+     - None.
+     - 4 gates pass at both corners. The worst are setup 4.752 ns at ss and hold 0.908 ns at ff.
 
-The clock measurement and the clock pairs read the final database with the SPEFs extracted at the kit's maximum
-and minimum RC corners. Each check is called with the SPEF names on the make command line, which the stage
-digests include, so before ``chains`` the flow saw changed inputs and built the stages from the floorplan on
-again, and ``make handoff`` did so once more. Each rebuild gave the same final DEF (sha256 dd7b4bb0e004), so
-every check and the hand-off views judged the same layout, but the rebuilds cost about ten minutes of a run.
+The clock measurement, the clock pairs and the gating checks read the final database with the SPEFs that the
+sign-off command extracted at the kit's maximum and minimum RC corners
+(``build/signoff/dba/parasitics/ss_100C_1v60.spef`` and ``ff_n40C_1v95.spef``), so they time the parasitics that
+sign-off timed. The stage digests of the layout leave out the settings that name the inputs and outputs of
+checks and hand-off steps, so these calls and ``make handoff`` no longer rebuild the layout. In the release 1.1
+run every own check judged the final DEF that the sign-off command had checked (sha256 d961745d97a9). In release
+1.0 the SPEF names on the make command line entered the digests, and each such call rebuilt the layout from the
+floorplan on, with the same final DEF each time.
 
 The ``scan_out_gate_*`` cells are inserted when the chains are stitched after global placement. Their supply
 pins were left unconnected until the final step, which the flow check of the placed database reported, while
@@ -554,10 +799,10 @@ Not covered
    * - counters stopping at 2^32 - 1
      - Not reachable in simulation time.
    * - R10, R11 and R12
-     - Layout, clock tree and cell count findings, which have no bench run. In the release run they are
+     - Layout, clock tree and cell count findings, which have no bench run. In the release 1.1 run they are
        covered by the floorplan check (470 capture flops within 100 um of their dout pins, 164 address and mask
        drivers within 70 um of their pins) and the electrical check of the sign-off command, 19 of 19 items
-       (R10), by the clock measurement in both modes at ss and ff (R11), and by 34,131 placed cells with taps
+       (R10), by the clock measurement in both modes at ss and ff (R11), and by 34,166 placed cells with taps
        counted apart (R12).
    * - timing in simulation
      - The gatesim check runs the synthesized and final netlists without cell or wire delays, so timing is
@@ -565,8 +810,12 @@ Not covered
    * - shift, and rst_us_n in test mode
      - The RTL has no scan chains, so the test_clock run holds scan_en low with test_mode high (capture).
        Shift itself is checked on the netlist by the scan shift check. No port shows the upstream side while
-       test_mode is high, so rst_us_n in test mode is not checked. The run catches mutants 17 and 18 (section
+       test_mode is high, so rst_us_n in test mode is not checked. The run catches mutants 18 and 19 (section
        Mutants).
+   * - timing of capture
+     - No mode times test_mode high with scan_en low. The shift constraints hold scan_en at 1, and the gating
+       checks time the enables in func only, while in capture each gate follows its functional enable at
+       test_clk.
    * - unknown values in the bench runs
      - The sign-off command runs the testbench in Verilator, which has two states. Unknown values are covered
        by the unknown-output check with its own stimulus, and a dependence on the start state by the gatesim
@@ -574,7 +823,10 @@ Not covered
    * - frame_sync within 14 cycles of an rst_core_n release
      - The outcome is not defined, so it is not driven.
    * - one table slot in 16 during a sweep
-     - Never binds with a single AHB master (mutant 100).
+     - Never binds with a single AHB master. Mutant 100, which leaves the final sweep out of the slot count, is
+       caught only because the same signal opens the compute gates (section Mutants).
+   * - gating outside the bench's stimulus
+     - The gating comparison is a simulation of the twelve bench runs (section Clock gating).
 
 Open items
 ----------
