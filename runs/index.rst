@@ -178,3 +178,63 @@ ideal clocks, later rows with the tree. The record named in the last column give
      - 34,131
      - 371,755
      - fixed_outline.rst, signoff_release.rst
+   * - release 1.1, gates next to their registers (three gates)
+     - clock tree, clk_core 3.368 to 3.516 ns at ss
+     - +1.170
+     - 0
+     - +0.139
+     -
+     -
+     - 34,241
+     - 378,289
+     - clock_gates.rst
+   * - release 1.1, gates at the root (three gates)
+     - GDS, clk_core 2.905 to 3.229 ns routed
+     - +0.958
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 34,578
+     - 372,930
+     - clock_gates.rst
+   * - four gates, full sign-off (first run)
+     - GDS, whole sign-off, electrical fails at scan_out[3] (no port buffer)
+     - +1.033
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 34,028
+     - 372,899
+     - signoff_release_1_1.rst
+   * - output port buffers
+     - GDS, whole sign-off, electrical fails on slew at scan_out[6]
+     - +0.918
+     - 0
+     - +0.130
+     - 0
+     - 0
+     - 34,487
+     - 375,220
+     - signoff_release_1_1.rst
+   * - port buffers at the pins, test-control buffers of drive 4
+     - GDS, whole sign-off, SIGNOFF PASS at 75.011 mW
+     - +1.229
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 34,166
+     - 373,633
+     - signoff_release_1_1.rst
+   * - make signoff from a clean checkout (commit 0b28758), release 1.1
+     - GDS, whole sign-off, SIGNOFF PASS, hand-off and release runs
+     - +1.229
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 34,166
+     - 373,633
+     - clock_gates.rst, signoff_release_1_1.rst
