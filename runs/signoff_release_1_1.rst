@@ -10,7 +10,6 @@ the figures of ``runs/signoff.csv`` come from that run.
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 2 s
     PASS  equiv        6 of 6 items passed, 63 s
     PASS  bench        17 of 17 items passed, 138 s
