@@ -126,3 +126,7 @@ What was not run on this build: the negative tests of the own checks (they run i
 targets), the flow checks and the equivalence of the placed netlist (``make ci``, which passed at commit 0b28758
 in a clean clone with an empty HOME in about nine minutes), and the tests of the clock measurement, whose last
 run was on an earlier gated layout.
+
+The project's open items stand in ``tb/pending`` under keys of its own (SRAM views, metal fill, capture
+timing). A second ``--release`` run on the same build with that list in place gave the same SIGNOFF PASS, so
+rows of the project's own keys leave the verdict as it is.
