@@ -238,3 +238,74 @@ twelve bench runs.
      - The gates moved to the root fence, on the core mux output ahead of the trunk: 2.974 to 3.171 ns at
        the tree stage on the same flow.
      - run record Clock gates in the tree
+
+Release 1.2
+-----------
+
+The plan of the capture mode (specification, sections Modes and Timing of the test modes) had one review by
+reading, whose findings are D1 to D5. G1 and G2 are findings of a review of release 1.1 that came with it.
+
+.. list-table:: Findings on the capture mode
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The flow gave both test ports one level a mode, so capture (test_mode 1, scan_en free) could not be
+       listed, and a level of 1 would have timed a second shift. The flow sized scan_en's fanout after each
+       stage's last timing repair (792 cells at the tree stage in release 1.1), and that sizing stopped at a
+       delay cell, so hold repair on scan_en in capture would have been undone or left half sized.
+     - medium
+     - Each mode lists the level of each port that it holds. The test controls' fanout is repaired and sized
+       before the timing repair of each stage, and the sizing passes through delay cells without resizing
+       them. test_mode is still constant in every mode, scan_en only in func and shift.
+     - stage reports of every mode; the sign-off run's electrical and slack checks in capture
+   * - D2
+     - The tree builder pads a changed delay line again, and the hclk handshake runs both ways (bus_req,
+       bus_addr, bus_wdata and bus_write toward the core, bus_ack, core_ready, bus_rdata and bus_error back),
+       so a tree move that helps hold one way hurts the other and is redone by the next build.
+     - medium
+     - Hold misses between trees in capture are fixed by delay on the data path, by the flow's hold repair.
+     - sign-off slack in capture at ss and ff; clock-pair table, capture section
+   * - D3
+     - The func reset exception carried into capture makes rst_us_n and rst_map_n asynchronous there, and no
+       crossing entry covers capture, so the crossings check fails. Not carrying it leaves the integration
+       notes wrong, which said that the resets need no clock relation at the chip.
+     - medium
+     - Capture times both resets as inputs at the port budget against test_clk with no exception, and the
+       integration notes say that the chip must drive them within that budget, or hold them, during a scan
+       test.
+     - sign-off crossings, constrained and slack checks in capture
+   * - D4
+     - The chip model wires scan_en to the copies as a static pin, so a capture view that times scan_en fails
+       the chip's timing on a setup arc with no timed path.
+     - low
+     - The chip's capture SDC gives scan_en an input delay against test_clk, and a chip test drops it.
+     - ``make chip-sta`` in capture; chip tests
+   * - D5
+     - With scan_en free in capture, the four gates' test enables become port-path endpoints, and their clock
+       pins sit 1.5 to 2.0 ns ahead of the registers' mean at ss, outside the 1.5 ns window of the port
+       registers if the sign-off command counts them.
+     - open, settled by trial
+     - A trial of the sign-off timing with capture on the routed layout of release 1.1 passed the clocks check
+       (port skew 0.145 ns at ss over 5,492 port registers), so the gates are not counted, and scan_en is
+       timed in capture.
+     - trial run, run record Capture mode; sign-off clocks check in capture
+   * - G1
+     - The gating checks of release 1.1 had no negative test, so a check that never fails could not be told
+       from one that passes.
+     - medium
+     - Each gating check is shown to fail on a bad input: an enable delayed past the gate's setup, and a
+       layout without one of the four gates.
+     - gating check tests
+   * - G2
+     - The release run of release 1.1 was made in a checkout with no locked files beside it, so its verdict
+       lists the lock check as not applicable.
+     - low
+     - The release run of release 1.2 is made from a clean checkout with the locked files beside it, as CI has
+       them.
+     - release run record of release 1.2

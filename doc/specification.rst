@@ -353,7 +353,7 @@ Clocks
    * - test_clk
      - port test_clk
      - 50.0 ns
-     - every register in scan shift
+     - every register in scan shift and capture
 
 The divider is two flops clocked from the root of the clk_core tree. Read together as ``{us, map}`` they count
 down 3, 2, 1, 0, so clk_map rises on the edges into 3 and 1 and clk_us on the edge into 3, and both rise together
@@ -392,6 +392,8 @@ Modes
   test_mode changes only while test_clk is low. To return to func, rst_core_n, rst_us_n, rst_map_n and hresetn
   are asserted before test_mode falls and released after it as at power-up, and nothing of the state left by
   test mode is kept.
+
+  Each of the three is a timing mode of its own (section Test, Timing of the test modes).
 
 Resets
 ------
@@ -504,7 +506,7 @@ rail with that feed and 4 mW in each SRAM.
 
 Clock tree targets at the slow corner: insertion from the pin at most 3.5 ns for clk_core and 4.0 ns for the
 divided clocks; skew at most 0.6 ns within a domain and 0.7 ns between clk_core and a divided clock at crossing
-flops. In shift mode every register is on test_clk, so 0.6 ns holds across all four trees.
+flops. In shift and capture every register is on test_clk, so 0.6 ns holds across all four trees.
 
 Test
 ----
@@ -517,6 +519,68 @@ unknown data after reset. The RTL declares twelve chains (scan_in and scan_out, 
 outputs tied low until stitching). Chains 0 to 8 hold the clk_core registers, chain 9 the clk_map registers,
 chain 10 the clk_us registers and chain 11 the hclk registers. The registers behind the four clock gates shift
 through their gates, whose test enable is scan_en (section Power and clock gating).
+
+Timing of the test modes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scan test runs on test_clk alone, at the 50.0 ns period of the limits, with test_mode held high for the whole
+test. Every shift edge and every capture edge is a rising test_clk edge, and each reaches every register through
+its own tree: clk_core's through the core test mux, the other three through a matched delay line and their test
+mux. Both test modes are timed with the same clock, uncertainty (1.5 ns setup, 0.05 ns hold) and port budgets
+(20.0 ns in and out against the mean test_clk arrival, 0 ns early).
+
+.. list-table:: Timing modes
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - timed
+   * - func
+     - test_mode 0, scan_en 0
+     - the functional paths on clk_core, clk_map, clk_us and hclk, with the exceptions of section Clocks
+   * - shift
+     - test_mode 1, scan_en 1
+     - the chains from scan_in through every scan flop to scan_out, the gates held open
+   * - capture
+     - test_mode 1
+     - every functional path on test_clk, scan_en into every scan flop and clock gate, and the chains
+
+test_mode is static through a test, so it stays a case in both test modes. scan_en is not. It falls after the
+last shift edge and rises after the capture edge, so its change must reach every scan flop's SCE pin and every
+gate's test enable (SCE) between two edges. Capture therefore times scan_en as an input at the port budget,
+with no case analysis on it, and with it the chains' own paths, which are those of shift. The test program can
+change scan_en at any point up to 20.0 ns after the edge that ends a shift or a capture, and needs no dead
+cycle. A trial of the sign-off timing with this mode on the routed layout of release 1.1 gave +20.53 ns of
+setup at ss on the worst scan_en path (to an SCE pin), and the gates' clock pins, 1.5 to 2.0 ns ahead of the
+registers, are not counted among the port registers whose arrival must lie near the mean. The alternative,
+scan_en held by case in both test modes and bounded by dead cycles with a check of the project's own, was not
+needed.
+
+Capture times paths that neither func nor shift times:
+
+* The transfers among clk_core, clk_map and clk_us, which func times at their nearest edges, become single-cycle
+  paths of one clock between trees whose insertions differ by the match of the delay lines.
+* The hclk handshake, both ways (bus_req, bus_addr, bus_wdata and bus_write toward the core, bus_ack,
+  core_ready, bus_rdata and bus_error back), and the two-flop synchronizers on it. The bound and the hold false
+  path of func rest on hclk being asynchronous, which does not hold with one clock, so capture has neither.
+* rst_us_n and rst_map_n into their synchronizers, as inputs at the budget with no exception. rst_core_n and
+  hresetn are held inactive by test_mode and time nothing.
+* The SRAM pins, on test_clk at both edges of the macros' clock as in func.
+* The divider flops. They are not scan flops, and their reset is held inactive while test_mode is high. Their
+  inputs come from the divider's scan flops, and their outputs reach only the deselected inputs of the clk_map
+  and clk_us test muxes, so they are endpoints alone.
+* The enable (GATE) and test enable (SCE) of every clock gate, as clock-gating checks at the gate's clock pin.
+* Every input and output against test_clk.
+
+Capture has no timing exception. A hold miss between two trees is fixed by delay on its data path, never by
+moving a tree or a delay line, because the tree builder balances the functional trees first and pads the test
+branches afterwards, so a moved delay line is undone by the next build, and because the hclk handshake runs
+both ways, so a tree move that helps one direction hurts the other.
+
+The flow loads all three modes at every stage after placement. test_mode is held in every mode, and scan_en in
+func and shift only. Design repair of the test controls' fanout runs with both free before the timing repair
+of each stage, so that hold repair in capture sees the final buffers on scan_en, and the sizing of that fanout
+passes through any delay cell that hold repair has put on it.
 
 Power and clock gating
 ----------------------
