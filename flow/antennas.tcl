@@ -1,9 +1,3 @@
-# test controls after the repairs of this stage
-global_route -start_incremental
-repair_test_nets
-detailed_placement
-global_route -end_incremental
-
 # antenna repair on the global routes
 # The margin keeps the ratios clear of the limit, so that the detailed
 # route, whose wires differ from the guides, seldom breaks them again.

@@ -64,7 +64,8 @@ export SCAN_SYNC_FIRST = *.first_stage*
 export SCAN_OUT_GATE_CELL = sky130_fd_sc_hd__and2_1
 export SCAN_CHAIN_FILE = $(FLOW_BUILD)/scan/chains.txt
 export TEST_PORTS = scan_en test_mode
-export TEST_PORT_LEVELS = func=0 shift=1
+# the levels that each mode holds; capture times scan_en as an input
+export TEST_PORT_LEVELS = func=scan_en:0,test_mode:0 shift=scan_en:1,test_mode:1 capture=test_mode:1
 export TEST_PORT_BUFFER = sky130_fd_sc_hd__buf_8
 export PORT_BUFFER = sky130_fd_sc_hd__buf_4
 export PORT_BUFFER_SKIP = clk_core hclk test_clk
@@ -85,9 +86,10 @@ export TNS_END_PERCENT = 100
 export OR_SEED = 1
 
 # clock tree
-# Both modes are loaded before the tree, and the SDCs are read again once it
+# Every mode is loaded before the tree, and the SDCs are read again once it
 # stands, so that port budgets follow the mean arrival.
-export MODE_SDCS = func=$(DBA_ROOT)/constraints/dba_func.sdc shift=$(DBA_ROOT)/constraints/dba_shift.sdc
+export MODE_SDCS = func=$(DBA_ROOT)/constraints/dba_func.sdc shift=$(DBA_ROOT)/constraints/dba_shift.sdc \
+  capture=$(DBA_ROOT)/constraints/dba_capture.sdc
 export PRE_CTS_TCL = $(DBA_ROOT)/flow/cts_setup.tcl
 export POST_CTS_TCL = $(DBA_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -5,9 +5,9 @@ set ::clock_tree_built 1
 load_modes
 report_modes "after the tree"
 
-# setup at ss, hold at ss and ff, in both modes
-repair_timing_helper
+# test controls first, then setup at ss and hold at ss and ff in every mode
 repair_test_nets
+repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] padding.tcl]
 source [file join [file dirname [info script]] modes.tcl]
 
-# The tree is built with both modes loaded, so that it is balanced for shift,
+# The tree is built with every mode loaded, so that it is balanced for shift,
 # where test_clk reaches every register, as well as for the functional clocks.
 load_modes
 

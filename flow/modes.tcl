@@ -35,13 +35,15 @@ proc report_modes { label } {
 # buffers of the test controls' fanout, drive 4 at least
 # Sign-off's extraction at the maximum RC read 0.49 ns on a scan_en branch
 # where a buf_1 drove 125 um, which the flow's estimate put at 0.31 ns. The
-# controls are constant in every mode, so a stronger cell costs no timing.
+# walk passes delay cells, which hold repair puts on scan_en in capture, and
+# leaves their size alone.
 proc size_test_buffers { } {
   set pending {}
   foreach port $::env(TEST_PORTS) {
     lappend pending [[[ord::get_db_block] findBTerm $port] getNet]
   }
   set resized 0
+  set passed 0
   while { $pending ne {} } {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -51,12 +53,15 @@ proc size_test_buffers { } {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if { ![regexp {^sky130_fd_sc_hd__(buf|inv)_([0-9]+)$} $master -> kind drive] } {
+      if { [regexp {^sky130_fd_sc_hd__(buf|inv)_([0-9]+)$} $master -> kind drive] } {
+        if { $drive < 4 } {
+          replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__${kind}_4
+          incr resized
+        }
+      } elseif { [regexp {^sky130_fd_sc_hd__(dlygate|dlymetal|clkdlybuf)} $master] } {
+        incr passed
+      } else {
         continue
-      }
-      if { $drive < 4 } {
-        replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__${kind}_4
-        incr resized
       }
       foreach out [$inst getITerms] {
         if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
@@ -65,27 +70,43 @@ proc size_test_buffers { } {
       }
     }
   }
-  utl::report "test controls: $resized buffers and inverters sized up to drive 4"
+  utl::report "test controls: $resized buffers and inverters sized up to drive 4, $passed delay cells passed"
+}
+
+# case analysis of the test controls in each mode
+# TEST_PORT_LEVELS gives each mode the ports that it holds, as
+# mode=port:level,port:level. A port that a mode leaves out is timed there.
+proc apply_test_levels { action } {
+  set main [get_name [lindex [get_modes] 0]]
+  set loaded [lmap mode [get_modes] { get_name $mode }]
+  foreach entry $::env(TEST_PORT_LEVELS) {
+    lassign [split $entry =] mode levels
+    if { $mode ni $loaded } {
+      continue
+    }
+    set_mode $mode
+    foreach level [split $levels ,] {
+      lassign [split $level :] port value
+      if { $action eq "set" } {
+        set_case_analysis $value [get_ports $port]
+      } else {
+        unset_case_analysis [get_ports $port]
+      }
+    }
+  }
+  set_mode $main
 }
 
 # design repair of the test controls' fanout
-# Every mode holds scan_en and test_mode constant, so the timer sees no slew on
-# their nets and timing repair may size their buffers down. Design repair runs
-# with them free in every mode, and each mode then gets its level back.
+# test_mode is constant in every mode and scan_en in all but capture, so the
+# timer sees no slew on their nets where they are held, and timing repair may
+# size their buffers down. Design repair runs with both free in every mode
+# and comes before each stage's timing repair, so that hold repair in
+# capture sees the final buffers on scan_en. Each mode then gets its levels
+# back.
 proc repair_test_nets { } {
-  set main [get_name [lindex [get_modes] 0]]
-  foreach entry $::env(TEST_PORT_LEVELS) {
-    lassign [split $entry =] mode level
-    set_mode $mode
-    unset_case_analysis [get_ports $::env(TEST_PORTS)]
-  }
-  set_mode $main
+  apply_test_levels unset
   repair_design
   size_test_buffers
-  foreach entry $::env(TEST_PORT_LEVELS) {
-    lassign [split $entry =] mode level
-    set_mode $mode
-    set_case_analysis $level [get_ports $::env(TEST_PORTS)]
-  }
-  set_mode $main
+  apply_test_levels set
 }

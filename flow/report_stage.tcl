@@ -115,7 +115,8 @@ report_checks -path_delay min -fields {slew cap fanout}
 report_check_types -max_slew -max_capacitance -violators
 
 # the test controls, free of case analysis
-# Both are constant in every mode, so the timer may not judge their nets.
+# test_mode is held in every mode and scan_en in all but capture, so the
+# timer may not judge their nets where they are held.
 unset_case_analysis [get_ports $::env(TEST_PORTS)]
 puts [format "slew_violations_test_free %d" [sta::max_slew_violation_count]]
 puts [format "cap_violations_test_free %d" [sta::max_capacitance_violation_count]]

@@ -1,9 +1,14 @@
 source [file join [file dirname [info script]] padding.tcl]
 source [file join [file dirname [info script]] modes.tcl]
 
-# repair after global routing sees both modes, with the tree's port budgets
+# repair after global routing sees every mode, with the tree's port budgets
 set ::clock_tree_built 1
 load_modes
+
+# test controls ahead of the stage's timing repair
+estimate_parasitics -placement
+repair_test_nets
+detailed_placement
 
 # layer capacity
 # Set here and not at the floorplan, because the placer reads them too and

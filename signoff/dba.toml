@@ -17,6 +17,10 @@ sdc = ["constraints/dba_func.sdc"]
 name = "shift"
 sdc = ["constraints/dba_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/dba_capture.sdc"]
+
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "$layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"

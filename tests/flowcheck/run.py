@@ -82,13 +82,18 @@ def append_file(name):
 
 
 # name, input, edit, rules that must fail
-# inputs: odb (the placed database), def (its DEF), func and shift (the SDCs on the placed database)
+# inputs: odb (the placed database), def (its DEF), func, shift and capture (the SDCs on the placed database)
 CASES = [
     ("placed database as built", "odb", None, []),
     ("func SDC as written", "func", None, []),
     ("shift SDC as written", "shift", None, []),
+    ("capture SDC as written", "capture", None, []),
     ("func SDC naming a pin and a port that do not exist", "func", append_file("unmatched_func.sdc"), [SDC_NAMES]),
     ("shift SDC naming a clock that does not exist", "shift", append_file("unmatched_shift.sdc"), [SDC_NAMES]),
+    ("capture SDC naming a port that does not exist", "capture", append_file("unmatched_capture.sdc"),
+     [SDC_NAMES]),
+    ("capture SDC without its output delays", "capture",
+     drop_lines(r"^set_output_delay .*\[all_outputs\]\n"), [ENDPOINTS]),
     ("func SDC without the map output delays", "func",
      drop_lines(r"^set_output_delay .*\$map_outputs\n"), [ENDPOINTS]),
     ("func SDC without the reset set_max_delay", "func",
@@ -130,7 +135,7 @@ def run_check(args, work, environment):
 
 
 def prepare(args, work, source, edit):
-    if source in ("func", "shift"):
+    if source in ("func", "shift", "capture"):
         sdc = work / f"{source}.sdc"
         text = Path(args.sdc[source]).read_text()
         sdc.write_text(edit(text) if edit else text)
@@ -160,9 +165,10 @@ def main():
     parser.add_argument("--libs", required=True, help="Liberty files of one corner")
     parser.add_argument("--func-sdc", required=True)
     parser.add_argument("--shift-sdc", required=True)
+    parser.add_argument("--capture-sdc", required=True)
     parser.add_argument("--work", required=True, help="scratch folder, emptied first")
     args = parser.parse_args()
-    args.sdc = {"func": args.func_sdc, "shift": args.shift_sdc}
+    args.sdc = {"func": args.func_sdc, "shift": args.shift_sdc, "capture": args.capture_sdc}
 
     root = Path(args.work)
     shutil.rmtree(root, ignore_errors=True)
