@@ -145,7 +145,7 @@ $(IMAGES)/3_place_placement.png: $(STAMPS)/image.sum | $(DEFS)/3_place.def
 	  || { tail -20 $(IMAGES)/image.log; exit 1; }
 	test -s $@ || { grep -i warn $(IMAGES)/image.log; exit 1; }
 
-# clock tree, then setup and hold repair in both modes
+# clock tree, then setup and hold repair in every mode
 CTS_INPUTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(DBA_ROOT)/flow/modes.tcl $(DBA_ROOT)/flow/padding.tcl $(MODE_SDC_FILES)
 
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
@@ -304,9 +304,9 @@ $(EQUIV)/equiv.pass: $(STAMPS)/equiv.sum | $(DEFS)/3_place.def
 	  echo "equiv: exit $$status after $$(($$(date +%s) - start)) s"; exit $$status
 	touch $@
 
-# flow checks on the placed layout and both modes' constraints
+# flow checks on the placed layout and every mode's constraints
 FLOWCHECK = $(FLOW_BUILD)/flowcheck
-CHECK_SDCS ?= $(DBA_ROOT)/constraints/dba_func.sdc $(DBA_ROOT)/constraints/dba_shift.sdc
+CHECK_SDCS ?= $(MODE_SDC_FILES)
 
 # Every run goes ahead whatever the one before found, and the target fails
 # at the end if any of them failed.
@@ -331,7 +331,7 @@ flowcheck-tests: $(DEFS)/3_place.def
 	  --odb $(RESULTS)/3_place.odb --def $(DEFS)/3_place.def \
 	  --lefs "$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" --libs "$(SLOW_LIB_FILES)" \
 	  --func-sdc $(DBA_ROOT)/constraints/dba_func.sdc --shift-sdc $(DBA_ROOT)/constraints/dba_shift.sdc \
-	  --work $(FLOW_BUILD)/flowcheck-tests
+	  --capture-sdc $(DBA_ROOT)/constraints/dba_capture.sdc --work $(FLOW_BUILD)/flowcheck-tests
 
 # the four tools of the flow must be installed; CI stops here when one is missing
 tools-present:
