@@ -449,7 +449,7 @@ clocks-tests:
 # hand-off views of the final layout, one mode and corner a session
 HANDOFF ?= $(DBA_ROOT)/build/handoff
 HANDOFF_THREADS ?= 4
-HANDOFF_MODES = func shift
+HANDOFF_MODES = func shift capture
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_LAYOUT = $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_ODB = $(RESULTS)/6_final.odb
@@ -497,10 +497,12 @@ $(HANDOFF)/$(DESIGN_NAME).lef: $(HANDOFF_WORK)/inputs.sum
 # The budgets count from the clock arrival at the block's registers, so every
 # corner has an SDC of its own. A tool that takes one SDC a mode gets the file
 # of the corner that binds the port paths: setup at ss in func, where the
-# budgets divide the periods, and hold at ff in shift, whose setup has more
-# than 20 ns of slack.
+# budgets divide the periods, and hold at ff in shift and capture, whose setup
+# has more than 20 ns of slack. In capture that holds for scan_en as well,
+# which is timed there against the same 20.0 ns budget of test_clk.
 HANDOFF_SDC_CORNER_func = ss
 HANDOFF_SDC_CORNER_shift = ff
+HANDOFF_SDC_CORNER_capture = ff
 mode_sdc = $(lastword $(subst =, ,$(filter $(1)=%,$(MODE_SDCS))))
 
 # $(1) mode, $(2) corner
@@ -546,7 +548,7 @@ HANDOFF_TIMING_LIBS = $(foreach corner,$(HANDOFF_CORNERS),--libs "$(corner)=$(HA
 handoff-check: $(HANDOFF_FILES)
 	@mkdir -p $(HANDOFF_REPORTS)
 	@$(PYTHON) $(DBA_ROOT)/scripts/check_handoff.py --dir $(HANDOFF) --def $(DEFS)/6_final.def \
-	  --name $(DESIGN_NAME) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+	  --name $(DESIGN_NAME) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --test-ports $(TEST_PORTS) \
 	  --mode-sdcs "$(MODE_SDCS)" --layout "$(HANDOFF_LAYOUT)" --lefs "$(HANDOFF_TIMING_LEFS)" $(HANDOFF_TIMING_LIBS) \
 	  --work $(HANDOFF_WORK)/sdc-check \
 	  > $(HANDOFF_REPORTS)/check.txt; status=$$?; cat $(HANDOFF_REPORTS)/check.txt; exit $$status
