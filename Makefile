@@ -74,16 +74,20 @@ CHIP_STA ?= build/chip-sta
 CELL_LIB_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 CHIP_SDC_FUNC = constraints/chip/dba_x4_func.sdc
 CHIP_SDC_SHIFT = constraints/chip/dba_x4_shift.sdc
+CHIP_SDC_CAPTURE = constraints/chip/dba_x4_capture.sdc
 
 chip-sta:
 	$(FLOW) handoff-views HANDOFF=$(HANDOFF)
 	$(PYTHON) scripts/chip_sta.py --handoff $(HANDOFF) --cell-libs $(CELL_LIB_DIR) \
-	  --sdc func=$(CHIP_SDC_FUNC) --sdc shift=$(CHIP_SDC_SHIFT) --work $(CHIP_STA)/run
+	  --sdc func=$(CHIP_SDC_FUNC) --sdc shift=$(CHIP_SDC_SHIFT) --sdc capture=$(CHIP_SDC_CAPTURE) \
+	  --work $(CHIP_STA)/run
 
-# each multicycle dropped in turn, a misspelt pin and a chip input without a budget must fail
+# each multicycle of func and each timing control of capture dropped in turn, a misspelt pin and a chip input
+# without a budget must fail
 chip-sta-tests:
 	$(FLOW) handoff-views HANDOFF=$(HANDOFF)
 	$(PYTHON) tests/chip/run.py --func-sdc $(CHIP_SDC_FUNC) --shift-sdc $(CHIP_SDC_SHIFT) \
+	  --capture-sdc $(CHIP_SDC_CAPTURE) \
 	  --handoff $(HANDOFF) --cell-libs $(CELL_LIB_DIR) --work $(CHIP_STA)/tests
 
 clean:

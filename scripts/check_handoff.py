@@ -2,6 +2,7 @@
 """Check that the hand-off views of the block are complete and agree with each other and with the layout."""
 
 import argparse
+import functools
 import os
 import re
 import shlex
@@ -11,7 +12,8 @@ from pathlib import Path
 
 # corner: nominal voltage and temperature of its Liberty
 CORNERS = {"ss": (1.60, 100.0), "tt": (1.80, 25.0), "ff": (1.95, -40.0)}
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
+TEST_PORTS = ("scan_en", "test_mode")
 SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")
 SUPPLY_LAYER = "met5"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
@@ -124,10 +126,11 @@ LIBERTY_TOKEN = re.compile(r"""
 """, re.X | re.S)
 
 
+@functools.lru_cache(maxsize=None)
 def liberty(path):
-    """Library name, nominal conditions, and {cell: {pin: direction}}."""
+    """Library name, nominal conditions, {cell: {pin: direction}} and {cell: {pin: [(timing type, related pin)]}}."""
     text = Path(path).read_text()
-    found = {"library": None, "attributes": {}, "cells": {}}
+    found = {"library": None, "attributes": {}, "cells": {}, "arcs": {}}
     stack = []
     for token in LIBERTY_TOKEN.finditer(text):
         if token.group("open"):
@@ -138,17 +141,22 @@ def liberty(path):
                 found["library"] = argument
             elif group == "cell":
                 found["cells"][argument] = {}
+                found["arcs"][argument] = {}
         elif token.group("close"):
             if not stack:
                 raise ValueError("unbalanced braces")
             group, argument, attributes = stack.pop()
-            if group == "pin":
+            if group == "timing" and stack and stack[-1][0] == "pin":
+                stack[-1][2].setdefault("arcs", []).append(
+                    (attributes.get("timing_type", "combinational"), attributes.get("related_pin")))
+            elif group == "pin":
                 cell = next((entry[1] for entry in stack if entry[0] == "cell"), None)
                 bus = next((entry for entry in reversed(stack) if entry[0] == "bus"), None)
                 direction = attributes.get("direction") or (bus[2].get("direction") if bus else None)
                 name = argument if "[" in argument or bus is None else f"{bus[1]}[{argument}]"
                 if cell is not None:
                     found["cells"][cell][name] = direction
+                    found["arcs"][cell][name] = attributes.get("arcs", [])
         elif token.group("simple"):
             if stack:
                 stack[-1][2][token.group("key")] = token.group("value").strip().strip('"')
@@ -347,6 +355,49 @@ def check_liberty_corners(folder, args):
             if abs(found[0] - voltage) > 1e-6 or abs(found[1] - temperature) > 1e-6:
                 problems.append(f"{path.name}: {found[0]} V {found[1]} C, corner {corner} is "
                                 f"{voltage} V {temperature} C")
+    return problems
+
+
+def held_and_clock_ports(path):
+    """Ports that an SDC holds by case analysis, and the ports that it creates clocks on."""
+    held = set()
+    clocks = set()
+    for command in sdc_commands(Path(path).read_text()):
+        names = {name for group in re.findall(r"\[get_ports\s+\{?([^\]}]+)\}?\]", command) for name in group.split()}
+        if command.split()[0] == "set_case_analysis":
+            held |= names
+        elif command.split()[0] == "create_clock":
+            clocks |= names
+    return held, clocks
+
+
+def check_liberty_test_ports(folder, args):
+    """A test port that the mode holds has no arc in its models, and one that the mode times has setup and hold."""
+    problems = []
+    for mode in args.modes:
+        try:
+            held, clocks = held_and_clock_ports(args.mode_sdcs[mode])
+        except (KeyError, OSError, ValueError) as error:
+            problems.append(f"{mode}: the block's own SDC: {error}")
+            continue
+        for corner in args.corners:
+            path = folder / f"lib/{args.name}_{mode}_{corner}.lib"
+            try:
+                arcs = liberty(path)["arcs"].get(args.name, {})
+            except (OSError, ValueError) as error:
+                problems.append(f"{path.name}: {error}")
+                continue
+            for port in args.test_ports:
+                if port not in arcs:
+                    problems.append(f"{path.name}: no pin {port}")
+                elif port in held:
+                    if arcs[port]:
+                        problems.append(f"{path.name}: {port} is held in {mode} but has {len(arcs[port])} arcs")
+                else:
+                    for check in ("setup", "hold"):
+                        if not any(kind.startswith(check) and related in clocks for kind, related in arcs[port]):
+                            problems.append(f"{path.name}: {port} is timed in {mode} but has no {check} arc to "
+                                            f"{' or '.join(sorted(clocks)) or 'a clock'}")
     return problems
 
 
@@ -600,6 +651,8 @@ def main():
     parser.add_argument("--name", default="dba", help="name of the block")
     parser.add_argument("--modes", nargs="+", default=list(MODES))
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
+    parser.add_argument("--test-ports", nargs="+", default=list(TEST_PORTS),
+                        help="ports that a mode either holds by case analysis or times against its clock")
     parser.add_argument("--corner", action="append", default=[],
                         help="NAME=VOLTS,CELSIUS for a corner not known here")
     parser.add_argument("--mode-sdcs", required=True,
@@ -654,6 +707,8 @@ def main():
         ("each Liberty has every port with its direction",
          check_liberty(folder, args, ports) if needs(ports) else unread),
         ("each Liberty is of its corner", check_liberty_corners(folder, args)),
+        ("each Liberty times the test ports that its mode leaves free, and no other",
+         check_liberty_test_ports(folder, args)),
         ("each SPEF has every port with its direction", check_spef(folder, args, ports) if needs(ports) else unread),
         ("no SDC sets a driving cell, each creates a clock", check_sdc(folder, args)),
         ("each SDC is plain SDC with its budgets as numbers", check_sdc_plain(folder, args)),

@@ -27,6 +27,8 @@ GROUPS = [("upstream", r"us_"), ("map_ready", r"map_ready$"), ("map outputs", r"
           ("AHB outputs", r"(hrdata|hreadyout|hresp)\b"), ("scan_in", r"scan_in"), ("scan_out", r"scan_out"),
           ("resets", r"rst_"), ("clocks and test pins", r"(clk_core|hclk|test_clk|test_mode|scan_en)$")]
 FRAMER_CLOCK = re.compile(r"clk_(us|map)\d+$")
+# modes that put test_clk on every flop
+TEST_CLOCK_MODES = ("shift", "capture")
 
 
 def group_of(pin):
@@ -162,7 +164,10 @@ def balance_note(arrival, mode):
     """Clock arrival at each group of the chip's flops after the copy's clock pin."""
     shown = []
     for group, pin in GROUP_CLOCKS.items():
-        reference = "u_dba0/test_clk" if mode == "shift" else "u_dba0/hclk" if group == "ahb" else "u_dba0/clk_core"
+        if mode in TEST_CLOCK_MODES:
+            reference = "u_dba0/test_clk"
+        else:
+            reference = "u_dba0/hclk" if group == "ahb" else "u_dba0/clk_core"
         if pin in arrival and reference in arrival:
             shown.append(f"{group} {arrival[pin] - arrival[reference]:.2f}")
     return "chip flops clocked after the copy's clock pin by (ns) " + ", ".join(shown)
@@ -235,7 +240,7 @@ def main():
     parser.add_argument("--cell-libs", required=True, help="folder of the sky130_fd_sc_hd Liberty files")
     parser.add_argument("--sdc", action="append", required=True, help="MODE=PATH of a chip SDC")
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
-    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
     parser.add_argument("--block", default="dba")
     parser.add_argument("--top", default="dba_x4")
     parser.add_argument("--copies", type=int, default=4)

@@ -10,7 +10,9 @@ from check_handoff import netlist_ports
 
 CELL = "sky130_fd_sc_hd__"
 CLOCK_PINS = {"clk_core": "clk_core", "hclk": "hclk", "test_clk": "test_clk"}
-STATIC_PINS = ("test_mode", "scan_en")
+# test_mode and scan_en run from one chip pin to every copy. The func and shift SDCs hold both, and the capture
+# SDC gives scan_en an input delay at its chip pin.
+TEST_PINS = ("test_mode", "scan_en")
 AHB_INPUTS = ("hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hresetn")
 AHB_OUTPUTS = ("hrdata", "hreadyout", "hresp")
 RESETS = ("rst_core_n", "rst_us_n", "rst_map_n")
@@ -144,7 +146,7 @@ def write_top(args):
             if base in CLOCK_PINS:
                 connections.append(f".{base}({pins[base]})")
                 continue
-            if base in STATIC_PINS:
+            if base in TEST_PINS:
                 connections.append(f".{base}({base})")
                 continue
             if base == "frame_sync":

@@ -14,7 +14,7 @@ HERE = Path(__file__).resolve().parent
 SCRIPTS = HERE.parent.parent / "scripts"
 CHECK = SCRIPTS / "check_handoff.py"
 sys.path.insert(0, str(SCRIPTS))
-from check_handoff import expected_files, netlist_ports
+from check_handoff import CORNERS, MODES, expected_files, netlist_ports
 
 FILES = "every file present and non-empty"
 LEF_PINS = "LEF pins equal the netlist ports"
@@ -23,6 +23,7 @@ SUPPLY_PINS = "LEF supply pins on met5 at the west and east edges"
 OBSTRUCTIONS = "LEF obstructions cover the outline but the pins"
 LIBERTY_PINS = "each Liberty has every port with its direction"
 LIBERTY_CORNER = "each Liberty is of its corner"
+TEST_ARCS = "each Liberty times the test ports that its mode leaves free, and no other"
 SPEF = "each SPEF has every port with its direction"
 SDC = "no SDC sets a driving cell, each creates a clock"
 PLAIN_SDC = "each SDC is plain SDC with its budgets as numbers"
@@ -87,6 +88,22 @@ def later_budget(clock, nanoseconds):
     return edit
 
 
+def without_port(port):
+    """The port taken out of every port list of the SDC."""
+    def edit(text):
+        lines = []
+        count = 0
+        for line in text.splitlines():
+            if not line.lstrip().startswith("#"):
+                line, found = re.subn(r"(?<=[\s{])%s(?=[\s}\]])" % re.escape(port), "", line)
+                count += found
+            lines.append(line)
+        if not count:
+            raise SystemExit(f"no {port} in a port list of the SDC")
+        return "\n".join(lines) + "\n"
+    return edit
+
+
 # name, file of the hand-off to replace, edit of it or a file to put in its place, rules that must fail,
 # and whether the check runs its timing sessions
 def cases(args):
@@ -111,12 +128,22 @@ def cases(args):
          later_budget("clk_us", 0.5), [SDC_TIMING], True),
         ("shift SDC of ss in place of the one of ff", f"sdc/{name}_shift_ff.sdc",
          Path(args.handoff) / f"sdc/{name}_shift_ss.sdc", [SDC_TIMING], True),
+        ("shift Liberty in place of the capture one at ff", f"lib/{name}_capture_ff.lib",
+         Path(args.handoff) / f"lib/{name}_shift_ff.lib", [LIBERTY_PINS, TEST_ARCS], False),
+        ("capture Liberty in place of the shift one at ss", f"lib/{name}_shift_ss.lib",
+         Path(args.handoff) / f"lib/{name}_capture_ss.lib", [LIBERTY_PINS, TEST_ARCS], False),
+        ("capture Liberty of tt in place of the one of ff", f"lib/{name}_capture_ff.lib",
+         Path(args.handoff) / f"lib/{name}_capture_tt.lib", [LIBERTY_CORNER], False),
+        ("capture SDC at ss without the input delays of scan_en", f"sdc/{name}_capture_ss.sdc",
+         without_port("scan_en"), [SDC_TIMING], True),
+        ("capture SDC of ss in place of the one of ff", f"sdc/{name}_capture_ff.sdc",
+         Path(args.handoff) / f"sdc/{name}_capture_ss.sdc", [SDC_TIMING], True),
     ]
 
 
 def prepare(args, work, replaced, edit):
     """Links to the hand-off files, with one file edited or replaced."""
-    for name in expected_files(args.name, ["func", "shift"], ["ss", "tt", "ff"]):
+    for name in expected_files(args.name, MODES, CORNERS):
         target = work / name
         target.parent.mkdir(parents=True, exist_ok=True)
         source = Path(args.handoff).resolve() / name
