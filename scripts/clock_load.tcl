@@ -18,6 +18,81 @@ proc clock_nets { } {
   return [dict values $nets]
 }
 
+# tree roots: the test muxes and the divider flops
+proc is_root { name } {
+  if { ![info exists ::tree_roots] } {
+    set ::tree_roots {}
+    foreach entry $::env(SCAN_DOMAINS) {
+      lappend ::tree_roots [lindex [split $entry =] 1]
+    }
+    lappend ::tree_roots {*}$::env(CLOCK_ROOT_LOADS)
+  }
+  foreach pattern $::tree_roots {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A cell is a clock gate when its Liberty says so, or by the kit's name for
+# cells that the Liberty of the corner leaves out.
+set gate_masters [dict create]
+proc is_clock_gate { master } {
+  if { ![dict exists $::gate_masters $master] } {
+    set gate [regexp {dlclkp} $master]
+    foreach cell [get_lib_cells -quiet */$master] {
+      if { [get_property $cell is_clock_gate] } {
+        set gate 1
+      }
+    }
+    dict set ::gate_masters $master $gate
+  }
+  return [dict get $::gate_masters $master]
+}
+
+# The walk goes back from a clock pin through buffers, inverters, delay
+# cells and clock gates. It gives the gates passed, nearest first, the root
+# it ends at, and why it stopped when it meets no root.
+proc trace_clock { iterm } {
+  set gates {}
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set net [$iterm getNet]
+    if { $net eq "NULL" } {
+      return [list $gates "" "[$iterm getName] unconnected"]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      }
+    }
+    if { $driver eq "" } {
+      if { [llength [$net getBTerms]] > 0 } {
+        return [list $gates "" "net [$net getName] is driven by a port"]
+      }
+      return [list $gates "" "net [$net getName] has no driver"]
+    }
+    set name [get_full_name [sta::db_to_sta_inst $driver]]
+    if { [is_root [$driver getName]] } {
+      return [list $gates $name ""]
+    }
+    set master [[$driver getMaster] getName]
+    if { [is_clock_gate $master] } {
+      lappend gates $name
+      set iterm [$driver findITerm CLK]
+      if { $iterm eq "NULL" } {
+        return [list $gates "" "$name ($master) has no pin CLK"]
+      }
+    } elseif { [regexp {__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)} $master] } {
+      set iterm [$driver findITerm A]
+    } else {
+      return [list $gates "" "$name ($master) is no tree cell"]
+    }
+  }
+  return [list $gates "" "no root within 64 stages"]
+}
+
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }

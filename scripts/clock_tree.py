@@ -15,10 +15,22 @@ LIMITS = {
     "insertion_clk_us": 4.0,
     "skew": 0.6,
     "crossing_skew": 0.7,
-    "shift_skew": 0.6,
+    "test_skew": 0.6,
 }
 MAIN_MODE = "func"
 JUDGED_CORNER = "slow"
+FUNCTIONAL_CLOCKS = ["clk_core", "clk_map", "clk_us", "hclk"]
+TEST_CLOCK = "test_clk"
+# pins of the clock network by kind, and whether every mode has them or only those with the test clock
+SLEW_KINDS = [
+    ("buffer", "buffers and inverters", "every"),
+    ("gate", "clock gates", "every"),
+    ("mux", "test muxes", "every"),
+    ("delay", "delay cells", "test"),
+    ("register", "register and macro clock pins", "every"),
+    ("port", "clock ports", "every"),
+    ("other", "other pins", None),
+]
 SESSION_SCRIPT = Path(__file__).with_name("clock_tree.tcl")
 
 
@@ -92,7 +104,7 @@ def read_session(lines):
         elif kind == "pair":
             session["pairs"].setdefault((fields[1], fields[2]), []).append((fields[3], fields[4]))
         elif kind == "slew":
-            session["slews"].append((fields[1], float(fields[2]), float(fields[3])))
+            session["slews"].append((fields[1], float(fields[2]), float(fields[3]), fields[4]))
         elif kind == "gate":
             name, master, net, tree, clocks = fields[1:6]
             session["gates"].append(
@@ -136,6 +148,11 @@ def judge(mode, corner, session, limits):
         trace = session["traces"].get(sink["pin"])
         return trace["gates"] if trace else []
 
+    expected = FUNCTIONAL_CLOCKS if mode == MAIN_MODE else [TEST_CLOCK]
+    for clock in expected:
+        if clock not in session["clocks"]:
+            row(f"{clock} tree", f"not defined in {mode}", passed=False)
+
     arrival = {}
     for clock, propagated in session["clocks"].items():
         sinks = session["sinks"].get(clock, [])
@@ -167,7 +184,7 @@ def judge(mode, corner, session, limits):
             limit if judged else None, max(means) <= limit if judged else None)
 
         skew = spread([sink["mean"] for sink in flops])
-        limit = limits["skew"] if mode == MAIN_MODE else limits["shift_skew"]
+        limit = limits["skew"] if mode == MAIN_MODE else limits["test_skew"]
         label = "skew" if mode == MAIN_MODE else "skew across all sinks"
         row(f"{clock} {label}, {len(flops)} flops", f"{skew:.3f}", limit, skew <= limit)
 
@@ -192,8 +209,17 @@ def judge(mode, corner, session, limits):
             counted, value = insertion_range(behind[gate])
             row(f"{clock} insertion behind {gate}, {counted}", value)
 
+    unclocked = {}
     for clock, pin in session["unclocked"]:
-        row(f"{clock} sink without arrival", pin, passed=False)
+        unclocked.setdefault(clock, []).append(pin)
+    for clock, pins in unclocked.items():
+        row(f"{clock} sinks without arrival, {len(pins)}", ", ".join(pins[:3]), passed=False)
+
+    # the test clock reaches every register clock pin in a test mode
+    if mode != MAIN_MODE and TEST_CLOCK in session["clocks"]:
+        reached = len(session["sinks"].get(TEST_CLOCK, []))
+        pins = len(session["traces"])
+        row(f"{TEST_CLOCK} sinks", f"{reached} of {pins} register clock pins", passed=reached == pins and pins > 0)
 
     # every clock pin walked back to a root
     traces = session["traces"]
@@ -244,10 +270,24 @@ def judge(mode, corner, session, limits):
         row("clock slew", f"not measured, {', '.join(ideal)} ideal", passed=False)
     elif session["slews"]:
         cap = limits.get("slew", float("inf"))
-        pins = [(min(limit, cap) - slew, pin, min(limit, cap), slew) for pin, limit, slew in session["slews"]]
-        margin, pin, limit, slew = min(pins)
+        pins = [(min(limit, cap) - slew, pin, min(limit, cap), slew, kind)
+                for pin, limit, slew, kind in session["slews"]]
+        margin, pin, limit, slew, _ = min(pins)
         over = sum(entry[0] < 0 for entry in pins)
         row(f"clock slew, {len(pins)} pins, {over} over", f"{slew:.3f} at {pin}", limit, over == 0)
+
+        # each kind of pin, which must all be there
+        with_test_clock = TEST_CLOCK in session["clocks"]
+        for kind, label, where in SLEW_KINDS:
+            group = [entry for entry in pins if entry[4] == kind]
+            if not group:
+                if where == "every" or (where == "test" and with_test_clock):
+                    row(f"clock slew at {label}", "no pin measured", passed=False)
+                continue
+            margin, pin, limit, slew, _ = min(group)
+            over = sum(entry[0] < 0 for entry in group)
+            counted = f"{len(group)} pin" + ("s" if len(group) > 1 else "")
+            row(f"clock slew at {label}, {counted}, {over} over", f"{slew:.3f} at {pin}", limit, over == 0)
     else:
         row("clock slew", "no clock net", passed=False)
     return rows
@@ -269,7 +309,7 @@ def main():
     parser.add_argument("--lefs", default="", help="LEF files for a DEF, in reading order")
     parser.add_argument("--spef-slow", default="")
     parser.add_argument("--spef-fast", default="")
-    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--modes", nargs="+", help="modes to measure, by default every mode of MODE_SDCS")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--limit", action="append", default=[], help="NAME=VALUE in ns")
     parser.add_argument("--out", required=True)
@@ -285,10 +325,11 @@ def main():
             print(f"FAIL {problem}")
         return 1
 
+    modes = args.modes or [entry.split("=", 1)[0] for entry in os.environ["MODE_SDCS"].split()]
     rows = []
     notes = [f"database: {args.def_file or args.odb}"]
     failed = False
-    for mode in args.modes:
+    for mode in modes:
         for corner in args.corners:
             lines, error = run_session(args, args.script, mode, corner, out / f"{mode}_{corner}.log")
             if error:

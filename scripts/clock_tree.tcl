@@ -5,80 +5,6 @@ set corner $::env(CLOCK_CORNER)
 source [file join [file dirname [info script]] clock_load.tcl]
 puts "session\t$mode\t$corner\t$parasitics"
 
-# tree roots: the test muxes and the divider flops
-set roots {}
-foreach entry $::env(SCAN_DOMAINS) {
-  lappend roots [lindex [split $entry =] 1]
-}
-lappend roots {*}$::env(CLOCK_ROOT_LOADS)
-
-proc is_root { name } {
-  foreach pattern $::roots {
-    if { [string match $pattern $name] } {
-      return 1
-    }
-  }
-  return 0
-}
-
-# A cell is a clock gate when its Liberty says so, or by the kit's name for
-# cells that the Liberty of the corner leaves out.
-set gate_masters [dict create]
-proc is_clock_gate { master } {
-  if { ![dict exists $::gate_masters $master] } {
-    set gate [regexp {dlclkp} $master]
-    foreach cell [get_lib_cells -quiet */$master] {
-      if { [get_property $cell is_clock_gate] } {
-        set gate 1
-      }
-    }
-    dict set ::gate_masters $master $gate
-  }
-  return [dict get $::gate_masters $master]
-}
-
-# The walk goes back from a clock pin through buffers, inverters, delay
-# cells and clock gates. It gives the gates passed, nearest first, the root
-# it ends at, and why it stopped when it meets no root.
-proc trace_clock { iterm } {
-  set gates {}
-  for { set depth 0 } { $depth < 64 } { incr depth } {
-    set net [$iterm getNet]
-    if { $net eq "NULL" } {
-      return [list $gates "" "[$iterm getName] unconnected"]
-    }
-    set driver ""
-    foreach other [$net getITerms] {
-      if { [$other isOutputSignal] } {
-        set driver [$other getInst]
-      }
-    }
-    if { $driver eq "" } {
-      if { [llength [$net getBTerms]] > 0 } {
-        return [list $gates "" "net [$net getName] is driven by a port"]
-      }
-      return [list $gates "" "net [$net getName] has no driver"]
-    }
-    set name [get_full_name [sta::db_to_sta_inst $driver]]
-    if { [is_root [$driver getName]] } {
-      return [list $gates $name ""]
-    }
-    set master [[$driver getMaster] getName]
-    if { [is_clock_gate $master] } {
-      lappend gates $name
-      set iterm [$driver findITerm CLK]
-      if { $iterm eq "NULL" } {
-        return [list $gates "" "$name ($master) has no pin CLK"]
-      }
-    } elseif { [regexp {__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)} $master] } {
-      set iterm [$driver findITerm A]
-    } else {
-      return [list $gates "" "$name ($master) is no tree cell"]
-    }
-  }
-  return [list $gates "" "no root within 64 stages"]
-}
-
 # empty fields are written as -
 proc trace_fields { trace } {
   set fields {}
@@ -197,6 +123,31 @@ foreach { launch capture } $::env(CROSSING_CLOCKS) {
   }
 }
 
+# kind of each pin on a clock net
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
+proc pin_kind { name } {
+  if { [dict exists $::register_clock_pins $name] } {
+    return register
+  }
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    return [expr {[get_ports -quiet $name] eq "" ? "other" : "port"}]
+  }
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if { [is_clock_gate $master] } {
+    return gate
+  }
+  foreach { kind pattern } { mux {__mux2} delay {__(dlygate|dlymetal|clkdlybuf)} buffer {__(clk)?(buf|inv)} } {
+    if { [regexp $pattern $master] } {
+      return $kind
+    }
+  }
+  return other
+}
+
 # slew at every pin of the clock nets, against the timer's own limit
 # The timer takes the tightest of the Liberty limit, the design limit and a
 # clock-path limit of the SDC at each pin.
@@ -207,7 +158,7 @@ foreach net [clock_nets] {
     [list report_check_types -max_slew -net $net -max_count 1000000 -digits 4 -no_line_splits]
   foreach line [split $text \n] {
     if { [regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack] } {
-      puts "slew\t$pin\t$limit\t$slew"
+      puts "slew\t$pin\t$limit\t$slew\t[pin_kind $pin]"
     }
   }
 }

@@ -18,6 +18,7 @@ PAIRS = SCRIPTS / "clock_pairs.py"
 # The test database's tree may miss the insertion targets of the
 # specification, so the cases that judge something else loosen them.
 LOOSE = ["--limit", "insertion_clk_core=10 insertion_clk_map=10 insertion_clk_us=10"]
+CORNERS = ["slow", "fast"]
 MOVED_FLOP = "u_map_builder.map_valid*"
 SEARCH_GATE = "u_core.u_search_gate.u_cell"
 LANE_GATE = "u_core.g_lane*.u_gate.u_cell"
@@ -91,11 +92,37 @@ def session_without_fast_setup(args, work):
     return ["--odb", args.tree_odb, "--layout", f"{wrapper} {args.layout}"]
 
 
-def shift_sdc_without_test_clk(args, work):
-    """The func SDC given as the shift mode's, so test_clk is not defined in shift."""
-    sdcs = dict(entry.split("=", 1) for entry in os.environ["MODE_SDCS"].split())
-    sdcs["shift"] = sdcs["func"]
+def dropped_in(mode):
+    def settings(args, work):
+        return {"DROP_MODE": mode}
+    return settings
+
+
+def mode_sdcs(sdcs):
     return {"MODE_SDCS": " ".join(f"{mode}={sdc}" for mode, sdc in sdcs.items())}
+
+
+def sdc_without_test_clk(mode):
+    """The func SDC given as a test mode's, so test_clk is not defined there."""
+    def settings(args, work):
+        sdcs = dict(entry.split("=", 1) for entry in os.environ["MODE_SDCS"].split())
+        sdcs[mode] = sdcs["func"]
+        return mode_sdcs(sdcs)
+    return settings
+
+
+def capture_sdc_with_test_mode_low(args, work):
+    """The capture SDC with the test muxes turned back to the functional clocks."""
+    sdcs = dict(entry.split("=", 1) for entry in os.environ["MODE_SDCS"].split())
+    copy = work / "capture.sdc"
+    copy.write_text(Path(sdcs["capture"]).read_text() + "set_case_analysis 0 [get_ports test_mode]\n")
+    sdcs["capture"] = str(copy)
+    return mode_sdcs(sdcs)
+
+
+def domains_without_hclk(args, work):
+    entries = [entry for entry in os.environ["SCAN_DOMAINS"].split() if not entry.startswith("hclk=")]
+    return {"SCAN_DOMAINS": " ".join(entries)}
 
 
 def tree_odb(args, work):
@@ -133,6 +160,21 @@ CASES = [
      ["is no tree net"]),
     ("measurement with the domain skew limit at 0.01 ns", TREE, tree_odb,
      ["--limit", LOOSE[1] + " skew=0.01"], ["clk_core skew", "clk_map skew", "clk_us skew"]),
+    ("measurement with the test skew limit at 0.01 ns", TREE, tree_odb,
+     ["--limit", LOOSE[1] + " test_skew=0.01"],
+     [f"{mode} {corner} test_clk skew across all sinks" for mode in ("shift", "capture") for corner in CORNERS]),
+    ("measurement with the clock slew limit at 0.05 ns", TREE, tree_odb,
+     ["--limit", LOOSE[1] + " slew=0.05"],
+     [f"{mode} slow clock slew at {kind}" for mode in ("func", "shift", "capture")
+      for kind in ("buffers and inverters", "clock gates", "test muxes", "register and macro clock pins")]
+     + [f"{mode} slow clock slew at delay cells" for mode in ("shift", "capture")]),
+    ("measurement with a shift SDC that has no test_clk", TREE, tree_odb, LOOSE,
+     [f"shift {corner} test_clk tree not defined in shift" for corner in CORNERS], sdc_without_test_clk("shift")),
+    ("measurement with a capture SDC that has no test_clk", TREE, tree_odb, LOOSE,
+     [f"capture {corner} test_clk tree not defined in capture" for corner in CORNERS],
+     sdc_without_test_clk("capture")),
+    ("measurement with a capture SDC that holds test_mode low", TREE, tree_odb, LOOSE,
+     [f"capture {corner} test_clk sinks 0 of" for corner in CORNERS], capture_sdc_with_test_mode_low),
     ("measurement with a SPEF that does not exist", TREE, missing_spef, [], ["does not exist"]),
     ("measurement of a database that does not exist", TREE, missing_odb, [], ["does not exist"]),
     ("clock pairs on the tree database", PAIRS, tree_odb, [], []),
@@ -145,15 +187,27 @@ CASES = [
      ["has no parasitics in the SPEF at fast"]),
     ("clock pairs from a session without its setup results at ff", PAIRS, session_without_fast_setup, [],
      ["no result in func at fast for setup"]),
+    ("clock pairs from a capture session without its setup results at ff", PAIRS, session_without_fast_setup, [],
+     ["no result in capture at fast for setup"], dropped_in("capture")),
     ("clock pairs with a shift SDC that has no test_clk", PAIRS, tree_odb, [],
-     ["clock test_clk is not defined in shift"], shift_sdc_without_test_clk),
+     ["clock test_clk is not defined in shift"], sdc_without_test_clk("shift")),
+    ("clock pairs with a capture SDC that has no test_clk", PAIRS, tree_odb, [],
+     ["clock test_clk is not defined in capture"], sdc_without_test_clk("capture")),
+    ("clock pairs with hclk left out of the scan domains", PAIRS, tree_odb, [],
+     ["register clock pins in capture at slow are on no functional tree"], domains_without_hclk),
 ]
-TABLE_ROWS = [("func", launch, capture) for launch in ("clk_core", "clk_map", "clk_us")
-              for capture in ("clk_core", "clk_map", "clk_us")] + [("shift", "test_clk", "test_clk")]
-TABLE_COLUMNS = ["mode", "launch", "capture", "setup at ss", "hold at ss", "setup at ff", "hold at ff"]
-# pairs that have paths in every corner on any layout with a tree
-TIMED_ROWS = [("func", "clk_core", "clk_core"), ("func", "clk_core", "clk_map"),
-              ("shift", "test_clk", "test_clk")]
+SLACK_COLUMNS = ["setup at ss", "hold at ss", "setup at ff", "hold at ff"]
+GROUPS = ["clk_core", "clk_map", "clk_us", "hclk"]
+# title, leading columns, rows, and the rows that have paths in every corner on any layout with a tree
+TABLES = [
+    ("Worst slack in ns", ["mode", "launch", "capture"],
+     [("func", launch, capture) for launch in GROUPS[:3] for capture in GROUPS[:3]]
+     + [("shift", "test_clk", "test_clk")],
+     [("func", "clk_core", "clk_core"), ("func", "clk_core", "clk_map"), ("shift", "test_clk", "test_clk")]),
+    ("Worst slack in ns in capture, by register group", ["launch group", "capture group"],
+     [(launch, capture) for launch in GROUPS for capture in GROUPS],
+     [("clk_core", "clk_core"), ("clk_core", "hclk"), ("hclk", "clk_core"), ("clk_us", "clk_core")]),
+]
 
 
 def table_problems(doc):
@@ -164,22 +218,29 @@ def table_problems(doc):
     problems = []
     if not text.startswith(".. generated by scripts/clock_pairs.py from "):
         problems.append("the header line")
-    if "hclk is not in the table" not in text:
+    if "hclk is not in the first table" not in text:
         problems.append("the reason why hclk is left out")
-    cells = re.findall(r"^   [* ] - (.*)$", text, re.M)
-    width = len(TABLE_COLUMNS)
-    rows = [cells[index:index + width] for index in range(0, len(cells), width)]
-    if not rows or rows[0] != TABLE_COLUMNS:
-        return problems + [f"the columns {', '.join(TABLE_COLUMNS)}"]
-    found = {tuple(row[:3]): row[3:] for row in rows[1:]}
-    for key in TABLE_ROWS:
-        values = found.get(key)
-        if values is None or len(values) != 4:
-            problems.append(f"the row {' '.join(key)}")
-        elif not all(re.fullmatch(r"-?\d+\.\d{3}|none", value) for value in values):
-            problems.append(f"a slack or none in every column of {' '.join(key)}")
-        elif key in TIMED_ROWS and "none" in values:
-            problems.append(f"a slack in every column of {' '.join(key)}")
+    tables = {}
+    for block in text.split(".. list-table:: ")[1:]:
+        title, _, body = block.partition("\n")
+        tables[title] = re.findall(r"^   [* ] - (.*)$", body, re.M)
+    for title, leading, table_rows, timed in TABLES:
+        columns = leading + SLACK_COLUMNS
+        cells = tables.get(title, [])
+        width = len(columns)
+        rows = [cells[index:index + width] for index in range(0, len(cells), width)]
+        if not rows or rows[0] != columns:
+            problems.append(f"a table {title} with the columns {', '.join(columns)}")
+            continue
+        found = {tuple(row[:len(leading)]): row[len(leading):] for row in rows[1:]}
+        for key in table_rows:
+            values = found.get(key)
+            if values is None or len(values) != 4:
+                problems.append(f"the row {' '.join(key)} of {title}")
+            elif not all(re.fullmatch(r"-?\d+\.\d{3}|none", value) for value in values):
+                problems.append(f"a slack or none in every column of {' '.join(key)}")
+            elif key in timed and "none" in values:
+                problems.append(f"a slack in every column of {' '.join(key)}")
     return problems
 
 
@@ -207,7 +268,7 @@ def main():
             command += ["--doc", str(doc)]
         result = subprocess.run(command, capture_output=True, text=True, env=env)
         (work / "run.log").write_text(result.stdout + result.stderr)
-        failures = [line for line in result.stdout.splitlines()
+        failures = [" ".join(line.split()) for line in result.stdout.splitlines()
                     if line.startswith("FAIL") or line.rstrip().endswith("FAIL")]
         missing = [f"a failure naming {text}" for text in expected
                    if not any(text in line for line in failures)]
@@ -223,7 +284,7 @@ def main():
         failed += not ok
         print(f"{'PASS' if ok else 'FAIL'} {name}: exit {result.returncode}")
         for line in failures:
-            print(f"    {' '.join(line.split())}")
+            print(f"    {line}")
         for text in missing:
             print(f"    missing: {text}")
         for stale in [*work.glob("*.odb"), *work.glob("*.spef")]:
