@@ -51,7 +51,8 @@ gating:
 	if [ -n "$$failed" ]; then echo "gating checks failed:$$failed"; exit 1; fi
 
 # sign-off: the layout from the RTL to GDS, the sign-off command, then the project's own checks on its parasitics
-OWN_CHECKS = clocks clock-pairs gating-checks chains scan-shift xcheck check-final gating-compare gate-activity
+OWN_CHECKS = clocks clock-pairs gating-checks chains scan-shift xcheck check-final gating-compare gate-activity \
+  clocks-tests gating-checks-tests
 
 own-checks: final
 	$(if $(findstring $(OUT),$(CLOCK_SPEFS)),,$(FLOW) clock-spef)
