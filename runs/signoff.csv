@@ -1,15 +1,15 @@
 name,figure,value
 dba,bench_map_latency_cycles,1870
-dba,cell_area_um2,373633
+dba,cell_area_um2,372795
 dba,core_area_um2,4.43295e+06
 dba,die_area_um2,4.45466e+06
 dba,excepted_endpoints,188
-dba,exceptions,10
-dba,hold_slack_ns,0.124987
+dba,exceptions,11
+dba,hold_slack_ns,0.116071
 dba,max_delays_ns,12.86
 dba,period_ns,12.86
-dba,power_mw,75.0108
-dba,setup_slack_ns,1.22941
+dba,power_mw,75.0086
+dba,setup_slack_ns,1.04096
 dba,synth_cells,18854
-dba,timed_endpoints,25808
-dba,wire_length_um,2.10243e+06
+dba,timed_endpoints,43604
+dba,wire_length_um,2.08213e+06
