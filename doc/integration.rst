@@ -475,9 +475,12 @@ Resets
 
 The divided clocks count from the first frame_sync after rst_core_n, so rst_us_n and rst_map_n must be counted
 in cycles of the running divided clocks. The framer must not start an interval or a frame in the first eight
-clk_us cycles after the divider starts. rst_core_n, rst_us_n and rst_map_n need no clock relation at the chip.
-Inside the block the path from each of these pins to its synchronizers is held to one clk_core period. hresetn
-is an AHB input and has the AHB budget. In shift mode test_mode holds every asynchronous reset inactive. What
+clk_us cycles after the divider starts. In func, rst_core_n, rst_us_n and rst_map_n need no clock relation at
+the chip. Inside the block the path from each of these pins to its synchronizers is held to one clk_core period.
+hresetn is an AHB input and has the AHB budget. While test_mode is high, rst_core_n and hresetn have no effect.
+rst_us_n and rst_map_n still act through their synchronizers, which run on test_clk in a scan test, so during a
+test the chip must either hold them high or drive them within the test budget against test_clk (section Capture
+cycle). What
 each reset does alone and together is given in the specification, section Resets, and in the interface
 description, section Requests that meet.
 
@@ -532,7 +535,7 @@ before the clock edge at the block's registers.
 test_mode holds every scan output low in func, so the scan budgets of that mode time nothing. They are kept so
 that every port has a budget in both modes.
 
-In shift every port has 20.0 ns of the 50.0 ns test_clk period, in and out. The block was closed with a
+In shift and capture every port has 20.0 ns of the 50.0 ns test_clk period, in and out. The block was closed with a
 ``buf_4`` driving each data input, a ``clkbuf_8`` at each clock pin and 20 fF on each output, so the chip's
 drivers must be as strong and its loads no larger, and every pin must see 0.40 ns of transition at most.
 
@@ -554,13 +557,62 @@ Modes
      - 1
      - 1
      - test_clk on all four trees, the dividers bypassed, the asynchronous resets held inactive
+   * - capture
+     - 1
+     - timed input, 0 at the capture edge
+     - as in shift, with rst_us_n and rst_map_n acting through their synchronizers
 
 test_mode is static and is held by the chip for the whole of a mode. Each copy has twelve chains (scan_in and
 scan_out 0 to 11). Chains 0 to 8 hold the clk_core registers (563 or 564 flops each), chain 9 the clk_map
 registers (116), chain 10 the clk_us registers (163) and chain 11 the hclk registers (140), so the four copies
 bring 48 chains to the chip's test controller. test_mode high with scan_en low is the capture cycle of a scan
 test (the specification, section Modes), in which the clock gates follow their functional enables (section
-Clocks). The shift constraints hold scan_en at 1, so capture is not timed by a mode of its own.
+Clocks). Each of the three modes has its own constraints and timing views.
+
+Capture cycle
+-------------
+
+A scan test runs on test_clk alone. Every shift edge and every capture edge is a rising test_clk edge, and the
+block times every path among its registers, its SRAMs, its clock gates and its ports on that one clock in mode
+capture, including the transfers that cross between its functional clocks in func. The test program must keep
+this order:
+
+1. With test_clk low, test_mode rises, and it stays high until the test ends. rst_core_n and hresetn are then
+   ignored. rst_us_n and rst_map_n are held high, or driven by the test controller within the test budget.
+2. scan_en rises, and the chains are loaded with at most 564 test_clk edges.
+3. scan_en falls after the last shift edge. It is an input of mode capture with the port budget (not before
+   the edge, and at most 20.0 ns after the mean arrival of test_clk at the block's registers), so the capture
+   edge may be the next test_clk edge, and no dead cycle is needed.
+4. One or more capture edges follow with scan_en low. Every register loads its functional next state, and each
+   clock gate passes an edge only where the loaded state opens it.
+5. scan_en rises after the last capture edge, with the same budget, and the chains are unloaded while the next
+   pattern is loaded.
+6. To return to func, the resets are asserted before test_mode falls and released after it, as at power-up.
+
+The chip's capture constraints give scan_en an input delay against test_clk, and test_mode stays a case (section
+Four copies). In capture a rst_us_n or rst_map_n that falls acts at the third rising test_clk edge, as it does
+at the third edge of its own clock in func.
+
+.. list-table:: Registers that hold unknown values in capture
+   :header-rows: 1
+
+   * - registers
+     - why
+     - known again
+   * - the read capture registers of the eight SRAM wrappers (``port0_rdata`` and ``port1_rdata``, 64 in each
+       wrapper) and what they feed
+     - the SRAMs are on no chain, and their arrays and read data hold what the last access left, unknown from
+       power-up
+     - once the pattern has written the word that it reads, in an earlier capture cycle of the same test
+   * - the divider flops ``u_clocks.u_divider.u_map_flop`` and ``u_us_flop``
+     - they are on no chain, and their reset is held inactive while test_mode is high
+     - after the first test_clk edge, and their outputs reach only the deselected inputs of the test muxes
+   * - the latches of the four clock gates
+     - they are on no chain
+     - transparent while test_clk is low, so they follow the loaded state before each capture edge
+
+Every other register holds what the chains loaded, so pattern generation must model the SRAMs as unknown
+sources and the four gates with their latches.
 
 Four copies
 -----------
