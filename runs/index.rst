@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is a run of the layout flow that decided something. Setup is the worst slack at ss in mode func, hold
-the worst slack at ff over both modes, area the cell area without taps and fill. Placement rows are timed with
+the worst slack at ff over every mode, area the cell area without taps and fill. Placement rows are timed with
 ideal clocks, later rows with the tree. The record named in the last column gives the cause and what followed.
 
 .. list-table::
@@ -238,3 +238,23 @@ ideal clocks, later rows with the tree. The record named in the last column give
      - 34,166
      - 373,633
      - clock_gates.rst, signoff_release_1_1.rst
+   * - release 1.1 layout timed with mode capture added (trial)
+     - sign-off timing checks only, capture passes with scan_en free and with it held
+     - +1.229
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 34,166
+     - 373,633
+     - capture_mode.rst
+   * - capture in the flow, first full sign-off
+     - GDS, whole sign-off, only the record check fails (release 1.1 figures)
+     - +1.041
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 34,129
+     - 372,795
+     - capture_mode.rst
