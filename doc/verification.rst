@@ -466,7 +466,8 @@ Release 1.1 gates the clocks of the level search, the two grant lanes and the st
 interface (the specification, section Power and clock gating). The bench, gatesim, mutants and coverage checks
 run on the gated RTL and its netlists like any other logic. Three of the project's own checks cover what the
 bench cannot see: whether gating changes anything that leaves the block or reaches an SRAM, whether each gate is
-closed for as long as the power goal counts on, and whether each enable meets setup and hold at its gate.
+closed for as long as the power goal counts on, and whether each enable, and in capture each test enable, meets
+setup and hold at its gate.
 
 Gating comparison
 ~~~~~~~~~~~~~~~~~
@@ -607,42 +608,143 @@ Gating checks
 ~~~~~~~~~~~~~
 
 The gating checks (``gating-checks``) time the enable of each gate at its GATE pin against the rising edge at
-its CLK pin, setup and hold, in func at ss and at ff. They load the final database with the mode's SDC and
-propagated clocks and, under ``make signoff``, the SPEFs that the sign-off command extracted. A corner fails
-when its SPEF is missing or leaves a pin on a GATE or CLK net without parasitics, when the layout has no clock
-tree or no gate, when the timer has no setup or no hold path that ends at a gate, or when a slack is negative.
+its CLK pin, setup and hold, in func and in capture at ss and at ff. Capture times scan_en as an input at the
+port budget (the specification, section Timing of the test modes), so there the checks also time the test enable
+at the SCE pin, which must be driven from scan_en. They load the final database with the mode's SDC and
+propagated clocks and, under ``make signoff``, the SPEFs that the sign-off command extracted. A session fails
+when its SPEF is missing or leaves a pin on a timed net without parasitics, when the layout has no clock tree,
+when its gates are not exactly the four of ``CLOCK_GATE_CELLS``, when the timer has no setup or no hold path that
+ends at a gate, or when a slack is negative.
 
-.. list-table:: Enable slack at the gates, release 1.1 run (ns)
+.. list-table:: Slack at the gates, first sign-off run with mode capture (ns)
    :header-rows: 1
 
    * - gate
+     - pin, mode
      - setup at ss
      - hold at ss
      - setup at ff
      - hold at ff
    * - ``u_core.g_lane[0].u_gate.u_cell``
-     - 6.322
-     - 2.577
-     - 10.380
-     - 0.908
+     - GATE, func
+     - 6.848
+     - 2.560
+     - 10.523
+     - 0.901
+   * -
+     - GATE, capture
+     - 42.874
+     - 2.560
+     - 46.592
+     - 0.901
+   * -
+     - SCE, capture
+     - 20.115
+     - 6.988
+     - 25.479
+     - 2.419
    * - ``u_core.g_lane[1].u_gate.u_cell``
-     - 6.322
-     - 2.577
-     - 10.380
-     - 0.908
+     - GATE, func
+     - 6.848
+     - 2.560
+     - 10.524
+     - 0.901
+   * -
+     - GATE, capture
+     - 42.874
+     - 2.560
+     - 46.592
+     - 0.901
+   * -
+     - SCE, capture
+     - 20.115
+     - 6.988
+     - 25.479
+     - 2.419
    * - ``u_core.u_search_gate.u_cell``
-     - 5.915
-     - 3.027
-     - 10.231
-     - 1.073
+     - GATE, func
+     - 6.442
+     - 3.009
+     - 10.374
+     - 1.066
+   * -
+     - GATE, capture
+     - 42.468
+     - 3.009
+     - 46.443
+     - 1.066
+   * -
+     - SCE, capture
+     - 19.709
+     - 7.438
+     - 25.330
+     - 2.584
    * - ``u_registers.u_register_gate.u_cell``
-     - 4.752
-     - 3.065
-     - 10.033
-     - 1.084
+     - GATE, func
+     - 4.543
+     - 3.061
+     - 9.943
+     - 1.083
+   * -
+     - GATE, capture
+     - 40.785
+     - 3.061
+     - 46.219
+     - 1.083
+   * -
+     - SCE, capture
+     - 19.910
+     - 7.215
+     - 25.404
+     - 2.502
 
 Hold is wide because the gates sit at the root of the clk_core tree, where the edge arrives at ss 1.2 to 1.7 ns
-before it reaches the registers that launch the enables. The gating checks have no negative test.
+before it reaches the registers that launch the enables. The GATE pins have the same hold slack in capture as in
+func. Setup at GATE has the 50 ns period of test_clk in capture, and the SCE pins have the least setup slack of
+the capture checks, because scan_en may change up to 20.0 ns after the mean test_clk arrival at the registers.
+
+The negative tests (``gating-checks-tests``) run the whole target once for each case below. The edited layouts
+are copies of the final database with parasitics estimated from their placement (Tools, section Clock gating). A
+case passes when the target fails with the expected lines in its output, or passes on a good input. The tests
+run among the own checks of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - input
+     - expected
+     - result
+   * - final database with the extracted SPEFs
+     - pass
+     - passes
+   * - final database with parasitics estimated from the placement
+     - pass
+     - passes
+   * - eight delay cells (``dlygate4sd3_1``) between the enable net and the GATE pin of the register gate
+     - setup fails in func at ss
+     - setup -4.571 ns at ss, and passes at ff
+   * - register gate renamed to ``u_registers.u_spare_gate.u_cell``
+     - every session fails
+     - the renamed gate is not in ``CLOCK_GATE_CELLS``, and no gate matches the register gate
+   * - second lane gate removed
+     - every session fails
+     - 3 clock gates in the layout, 4 expected
+   * - SCE pin of the search gate moved onto the test_mode net
+     - capture fails at that pin
+     - no setup or hold path at ss and ff, driven from test_mode and not from scan_en
+   * - capture SDC with scan_en held low by case analysis
+     - capture fails at every SCE pin
+     - no setup or hold path at any SCE pin, at ss and ff
+   * - capture SDC with a scan_en budget of 45 ns
+     - setup fails at every SCE pin at ss
+     - setup -4.885 to -5.291 ns at ss
+   * - SPEF at ss that does not exist
+     - the corner fails
+     - the missing SPEF is named
+
+All 9 cases passed on the layout of the first sign-off run with mode capture with its extracted SPEFs, and on the
+release 1.1 layout with its own.
 
 Weaknesses
 ~~~~~~~~~~
@@ -659,8 +761,6 @@ Weaknesses
   command, counts 60 more closed cycles over the five frames, 81.0%), and closing one cycle earlier than the
   control case fails all twelve runs. A change to FINAL or to the lanes' pipeline must therefore be run through
   the comparison.
-* The gating checks time func only. In capture (test_mode high, scan_en low) the gates follow their functional
-  enables at test_clk, and no mode times those paths (section Not covered).
 
 Project checks
 --------------
@@ -669,18 +769,31 @@ The project's own checks and their negative tests are make targets of ``tools/fl
 (Tools, sections Steps and Make targets) give the programs behind each one. A negative test passes only when
 the check fails on the edited input for the expected reason and passes on the unedited one.
 
-``make signoff`` builds the layout, runs the sign-off command on it, and then runs nine of the checks on the
-same layout: clocks, clock-pairs, gating-checks, chains, scan-shift, xcheck, check-final, gating-compare and
-gate-activity. They run even when the sign-off command fails, and each runs even when an earlier one failed. The
-flow checks and equivalence run in ``make ci`` on the placed layout, as do the gating comparison and the gate
-activity with their negative tests (target ``gating``). No negative test is part of ``make signoff``.
+``make signoff`` builds the layout, runs the sign-off command on it, and then runs eleven of the checks on the
+same layout: clocks, clock-pairs, gating-checks, chains, scan-shift, xcheck, check-final, gating-compare,
+gate-activity, clocks-tests and gating-checks-tests. They run even when the sign-off command fails, and each runs
+even when an earlier one failed. The last two are the negative tests of the clock measurement, the clock pairs
+and the gating checks, so these are shown to fail on bad inputs made from the layout being signed off. The flow
+checks with their negative tests, and equivalence, run in ``make ci`` on the placed layout, as do the gating
+comparison and the gate activity with their negative tests (target ``gating``). The hand-off check and the
+four-copy timing run with ``make handoff`` and ``make chip-sta``, and their negative tests with the targets
+``handoff-tests`` and ``chip-sta-tests``.
 
-The results of the flow checks and equivalence, and those of the scan shift, unknown-output and floorplan
-tests, are still those of release 1.0 and have not been repeated on the release 1.1 layout. They come from runs
-on the databases and netlists of an earlier build of commit a28e4c1 with the final DEF of release 1.0 (sha256
-dd7b4bb0e004), made from a clean copy of that commit with 2 threads (the follow-up runs). The floorplan tests
-need no layout and ran on the same copy. The clock tests ran on an earlier layout with the clock gates (Tools,
-section Clock measurement), and the gating tests on the release 1.1 RTL (section Clock gating).
+The results of the clock trees, the clock pairs and the gating checks, and those of their negative tests, come
+from the first sign-off run with mode capture, on the layout of commit 1a0f3f7. The sign-off command failed
+there only in its record check, which compares the figures with those of release 1.1, and ``make own-checks``
+then ran on the same layout with the SPEFs that the sign-off command had extracted. The flow checks and their
+tests ran on the placed database of the same flow, and the hand-off check and the four-copy timing on the
+hand-off views of its final layout. The negative tests of these two ran on views built with mode capture from
+the release 1.1 layout. The results of the scan chains, the scan shift, the unknown outputs, the floorplan, the
+gating comparison and the gate activity are those of the release 1.1 run.
+
+The results of equivalence, and those of the scan shift, unknown-output and floorplan tests, are still those of
+release 1.0 and have not been repeated on a later layout. They come from runs on the databases and netlists of
+an earlier build of commit a28e4c1 with the final DEF of release 1.0 (sha256 dd7b4bb0e004), made from a clean
+copy of that commit with 2 threads (the follow-up runs). The floorplan tests need no layout and ran on the same
+copy. The tests of the gating comparison and the gate activity ran on the release 1.1 RTL (section Clock
+gating).
 
 .. list-table::
    :header-rows: 1
@@ -689,26 +802,33 @@ section Clock measurement), and the gating tests on the release 1.1 RTL (section
    * - check (target)
      - what it shows
      - negative tests
-     - result, release 1.1 run
+     - result
    * - clock trees (``clocks``)
-     - Insertion, skew, crossing skew, shift skew and slew at ss and ff in both modes, against the
-       specification, section Floorplan. Every register and SRAM clock pin and every clock gate is traced
-       back to a root, and the insertion behind each gate is shown apart.
-     - Placed database, a moved sink, a tighter limit, a SPEF without the nets of the tree, missing inputs, a
-       gated register cut off from its gate, a gate cut off from its registers and a gate output on a signal
-       net (``clocks-tests``, with the clock pairs below). 19 of 19 pass.
-     - All 80 figures pass. At ss, clk_core insertion is 2.902 to 3.139 ns, of which the registers behind
-       the gates take 3.071 to 3.136 ns, the worst domain skew 0.187 ns (clk_core), the worst crossing skew
-       +0.120 ns (clk_core to clk_map), shift skew 0.284 ns and the worst clock slew 0.303 ns.
+     - Insertion, skew, crossing skew, test_clk skew and slew at ss and ff in func, shift and capture, against
+       the specification, section Floorplan, with the slew judged for each kind of pin as well. Every register
+       and SRAM clock pin and every clock gate is traced back to a root, test_clk must reach every clock pin in
+       shift and capture, and the insertion behind each gate is shown apart.
+     - Placed database, a moved sink, tighter skew and slew limits, a SPEF without the nets of the tree,
+       missing inputs, a gated register cut off from its gate, a gate cut off from its registers, a gate output
+       on a signal net, shift and capture SDCs without test_clk and a capture SDC with test_mode low
+       (``clocks-tests``, with the clock pairs below). 27 of 27 pass.
+     - All 144 figures pass. At ss, clk_core insertion is 2.939 to 3.177 ns, of which the registers behind
+       the gates take 3.094 to 3.151 ns, the worst domain skew 0.193 ns (clk_core), the worst crossing skew
+       0.113 ns (+0.113 from clk_core to clk_map, -0.113 from clk_us to clk_core), the test_clk skew 0.250 ns
+       in shift and in capture and the worst clock slew 0.306 ns.
    * - clock pairs (``clock-pairs``)
-     - Worst setup and hold slack of each ordered pair of related clocks at ss and ff, in func and shift,
-       written as the document Clock pairs. Ideal clocks, a clock net without parasitics, a clock missing
-       from a mode and a missing result fail, and no table is written.
-     - Placed database, a SPEF without the nets of the tree at ss and at ff, missing inputs, a session
-       without its setup results at ff and a shift SDC without test_clk (``clocks-tests``). On the tree
-       database the table must have every column and row.
-     - Every pair that has paths has positive slack. The worst are setup 1.229 ns at ss, from clk_core to
-       clk_core, and hold 0.147 ns at ff, from clk_us to clk_us in func and from test_clk to itself in shift.
+     - Worst setup and hold slack of each ordered pair of related clocks at ss and ff, in func and shift, and in
+       capture of each ordered pair of the register groups of the four functional trees, all on test_clk,
+       written as the document Clock pairs. Ideal clocks, a clock net without parasitics, a clock missing from
+       a mode, a register on no functional tree and a missing result fail, and no table is written.
+     - Placed database, a SPEF without the nets of the tree at ss and at ff, missing inputs, a func and a
+       capture session without their setup results at ff, shift and capture SDCs without test_clk and hclk
+       left out of the scan domains (``clocks-tests``). On the tree database both tables must have every
+       column and row.
+     - Every pair that has paths has positive slack. The worst are setup 1.039 ns at ss, from clk_core to
+       clk_core in func, and hold 0.147 ns at ff, from clk_core to clk_core in func, from test_clk to itself in
+       shift and within the clk_core group in capture. Between two groups in capture the worst are setup
+       44.261 ns at ss (clk_core to hclk) and hold 0.193 ns at ff (hclk to clk_core).
    * - scan chains (``chains``)
      - Each chain of the chain list is followed through the final database from its scan_in port, across
        buffers and inverters, flop by flop in the listed order. It must not be inverted or forked, must not
@@ -739,12 +859,14 @@ section Clock measurement), and the gating tests on the release 1.1 RTL (section
      - ``check-final``: 107 rules passed, 0 failed. Routed utilization 48.08% (cells 373,633 um2, taps
        44,419 um2 and macros 1,713,352 um2 over a core of 4,432,952 um2).
    * - flow checks (``flowcheck``)
-     - SDC names, constrained endpoints, macro placement, supply pins and both grids on the placed database.
-     - SDCs, DEFs and databases with one fault each, and the three unedited inputs (``flowcheck-tests``). 17 of
-       17 pass in CI at commit fd29545.
-     - Release 1.0: pass in CI at commit fd29545 (9 layout rules, 3 rules for each SDC). Before commit 64440fe
-       the supply pin rule found the 48 supply pins of the twelve ``scan_out_gate_*`` cells unconnected on the
-       placed database, and 16 of the 17 negative tests passed.
+     - SDC names and constrained endpoints of the func, shift and capture SDCs, macro placement, supply pins
+       and both grids on the placed database.
+     - SDCs, DEFs and databases with one fault each, among them a capture SDC naming a port that does not
+       exist and one without its output delays, and the four unedited inputs (``flowcheck-tests``). 20 of 20
+       pass.
+     - Pass, 9 layout rules and 3 rules for each SDC. Before commit 64440fe the supply pin rule found the 48
+       supply pins of the twelve ``scan_out_gate_*`` cells unconnected on the placed database, and 16 of the
+       then 17 negative tests passed.
    * - equivalence (``equiv``)
      - The placed netlist equals the RTL with scan_en and test_mode at 0 and scan_out removed.
      - One gate changed by hand (``xor2_1`` to ``or2_1``) was found different on an earlier placed netlist
@@ -762,19 +884,42 @@ section Clock measurement), and the gating tests on the release 1.1 RTL (section
      - The search gate's enable tied to 1 (``gate-activity-tests``). 2 of 2 pass.
      - Pass. Lanes and search closed 80.9%, register gate 84.1%.
    * - gating checks (``gating-checks``)
-     - Setup and hold of each gate's enable at its GATE pin, in func at ss and ff on the sign-off run's
-       parasitics.
-     - None.
-     - 4 gates pass at both corners. The worst are setup 4.752 ns at ss and hold 0.908 ns at ff.
+     - Setup and hold of each gate's enable at its GATE pin in func and capture, and of its test enable at its
+       SCE pin in capture, at ss and ff on the sign-off run's parasitics. The gates must be exactly the four
+       of ``CLOCK_GATE_CELLS``, and each SCE pin must be driven from scan_en.
+     - A delayed enable, a renamed and a removed gate, an SCE pin on the test_mode net, a capture SDC that
+       holds scan_en low or gives it 45 ns, a missing SPEF, and two good inputs (``gating-checks-tests``,
+       section Gating checks). 9 of 9 pass.
+     - 4 gates pass in both modes at both corners. The worst are setup 4.543 ns at ss in func and hold
+       0.901 ns at ff, and at the SCE pins setup 19.709 ns at ss and hold 2.419 ns at ff.
+   * - hand-off check (``handoff-check``)
+     - 14 rules on the GDS, abstract, netlist, SPEFs, timing models and SDCs of the hand-off in func, shift
+       and capture at ss, tt and ff. Among them, each Liberty times the test ports that its mode leaves free,
+       and no other (scan_en in capture only), and each corner's SDC gives the port slacks of the block's own
+       SDC.
+     - The views as built, 16 copies with one fault each (among them a shift Liberty in place of the capture
+       one and the reverse, and a capture SDC without the input delays of scan_en), and three trial routes of
+       the abstract in a small top (``handoff-tests``). 20 of 20 pass.
+     - 14 of 14 rules pass. The hand-off SDCs give the block's port slacks within 0.5 ps at every corner
+       (398 port slacks in func, 422 in shift, 424 in capture).
+   * - four-copy timing (``chip-sta``)
+     - Four copies of the hand-off views in a small top, timed with the chip SDCs of func, shift and capture at
+       ss and ff.
+     - The func SDC without each of its six multicycles, with map_ready misspelt and with frame_sync without
+       an input delay, the capture SDC without each of its two case analyses and two input delays of scan_en,
+       without any delay on scan_en and with scan_en misspelt, and both as written (``chip-sta-tests``). 16 of
+       16 pass.
+     - 6 of 6 sessions pass. In capture each copy has 424 port paths, with worst setup +19.695 ns at ss (clocks
+       and test pins) and hold +0.128 ns at ff (map outputs).
 
-The clock measurement, the clock pairs and the gating checks read the final database with the SPEFs that the
-sign-off command extracted at the kit's maximum and minimum RC corners
-(``build/signoff/dba/parasitics/ss_100C_1v60.spef`` and ``ff_n40C_1v95.spef``), so they time the parasitics that
-sign-off timed. The stage digests of the layout leave out the settings that name the inputs and outputs of
-checks and hand-off steps, so these calls and ``make handoff`` no longer rebuild the layout. In the release 1.1
-run every own check judged the final DEF that the sign-off command had checked (sha256 d961745d97a9). In release
-1.0 the SPEF names on the make command line entered the digests, and each such call rebuilt the layout from the
-floorplan on, with the same final DEF each time.
+The clock measurement, the clock pairs and the gating checks, with the reference case of the gating tests, read
+the final database with the SPEFs that the sign-off command extracted at the kit's maximum and minimum RC
+corners (``build/signoff/dba/parasitics/ss_100C_1v60.spef`` and ``ff_n40C_1v95.spef``), so they time the
+parasitics that sign-off timed. The stage digests of the layout leave out the settings that name the inputs and
+outputs of checks and hand-off steps, so these calls and ``make handoff`` no longer rebuild the layout. In the
+release 1.1 run every own check judged the final DEF that the sign-off command had checked (sha256
+d961745d97a9). In release 1.0 the SPEF names on the make command line entered the digests, and each such call
+rebuilt the layout from the floorplan on, with the same final DEF each time.
 
 The ``scan_out_gate_*`` cells are inserted when the chains are stitched after global placement. Their supply
 pins were left unconnected until the final step, which the flow check of the placed database reported, while
@@ -812,10 +957,6 @@ Not covered
        Shift itself is checked on the netlist by the scan shift check. No port shows the upstream side while
        test_mode is high, so rst_us_n in test mode is not checked. The run catches mutants 18 and 19 (section
        Mutants).
-   * - timing of capture
-     - No mode times test_mode high with scan_en low. The shift constraints hold scan_en at 1, and the gating
-       checks time the enables in func only, while in capture each gate follows its functional enable at
-       test_clk.
    * - unknown values in the bench runs
      - The sign-off command runs the testbench in Verilator, which has two states. Unknown values are covered
        by the unknown-output check with its own stimulus, and a dependence on the start state by the gatesim
