@@ -498,8 +498,8 @@ $(HANDOFF)/$(DESIGN_NAME).lef: $(HANDOFF_WORK)/inputs.sum
 # corner has an SDC of its own. A tool that takes one SDC a mode gets the file
 # of the corner that binds the port paths: setup at ss in func, where the
 # budgets divide the periods, and hold at ff in shift and capture, whose setup
-# has more than 20 ns of slack. In capture that holds for scan_en as well,
-# which is timed there against the same 20.0 ns budget of test_clk.
+# keeps about 20 ns of slack at every corner. The least is scan_en's in
+# capture at ss (19.8 ns), timed against the same 20.0 ns budget of test_clk.
 HANDOFF_SDC_CORNER_func = ss
 HANDOFF_SDC_CORNER_shift = ff
 HANDOFF_SDC_CORNER_capture = ff
