@@ -6,13 +6,15 @@ and placed four times on the OLT chip, once for each GPON port. Every copy is th
 set of timing views. Each copy has its own clock, reset, frame_sync, AHB, upstream, map and scan connections,
 and its supply is taken from the ends of its met5 straps on the west and east edges.
 
-Release 1.1 adds four clock gates at the root of the clk_core tree (section Clocks). The outline, the supply
-pins, the port budgets and the modes are those of release 1.0, while the signal pins lie elsewhere along their
-edges (section Pins). The figures come from the release 1.1 run, ``make signoff`` from a clean checkout of commit
-0b28758 (``build/flow/def/6_final.def`` of sha256 d961745d97a9, 34,166 placed cells), followed on the same build
-by ``make handoff``, ``make -f tools/flow.mk handoff-tests``, ``make chip-sta`` and ``make chip-sta-tests``, as
-the run record Release 1.1 sign-off describes. The sign-off command gave SIGNOFF PASS, and the hand-off check,
-the hand-off tests, the four-copy timing and its tests passed (13, 15, 4 and 9 passed).
+Release 1.2 adds a third timing mode, capture, for the capture cycle of a scan test (sections Modes and Capture
+cycle). In capture test_mode is held high and scan_en is timed as an input against test_clk. The mode is carried
+through the block's constraints, the layout flow, the hand-off views and the timing of four copies. The RTL, the
+outline, the supply pins, the port budgets and the edge of every signal pin are those of release 1.1. The figures
+come from the release 1.2 run, ``make signoff`` in a clean checkout of commit 30ae74d with the locked limits beside
+it and an empty HOME (``build/flow/def/6_final.def`` of sha256 7297ad19575d, 34,129 placed cells), followed on the
+same build by ``make handoff``, ``make -f tools/flow.mk handoff-tests``, ``make chip-sta`` and ``make
+chip-sta-tests``, as the run record Release 1.2 sign-off describes. The sign-off command gave SIGNOFF PASS, and the
+hand-off check, the hand-off tests, the four-copy timing and its tests passed (14, 20, 6 and 16 passed).
 
 * The pin positions come from ``build/flow/def/6_final.def``, the power and the IR drop from
   ``build/signoff/dba/power`` and ``build/signoff/dba/ir``, and the clock measurement from
@@ -20,6 +22,13 @@ the hand-off tests, the four-copy timing and its tests passed (13, 15, 4 and 9 p
 * The views, the pin timing and the hand-off check come from ``build/handoff``, and the hand-off tests write to
   ``build/handoff-tests``.
 * The four-copy timing comes from ``build/chip-sta`` (section Chip-level constraints).
+
+Release 1.1 added four clock gates at the root of the clk_core tree (section Clocks) and moved the signal pins
+along their edges (section Pins), with the outline, the supply pins, the port budgets and the two modes of release
+1.0. Its figures come from the release 1.1 run, ``make signoff`` from a clean checkout of commit 0b28758 (final DEF
+of sha256 d961745d97a9, 34,166 placed cells) with the same four steps after it on the same build (run record
+Release 1.1 sign-off). The hand-off check, the hand-off tests, the four-copy timing and its tests passed there with
+13, 15, 4 and 9 passed.
 
 Figures of release 1.0 come from its release run at commit fd29545 (run record Release sign-off) and from its
 hand-off run at commit b7a6592, on the layout at the fixed outline of commit 9cc165f (final DEF of sha256
@@ -60,7 +69,7 @@ Signal pins lie on the outline, on met2 at the north and south edges and on met3
 Within each span the order is that of the pin placer and not that of the names, and the pin placer sets the
 positions anew in each layout. The abstract gives every pin's rectangle.
 
-.. list-table:: Signal pins in R0, positions from the block's origin, final DEF of the release 1.1 run
+.. list-table:: Signal pins in R0, positions from the block's origin, final DEF of the release 1.2 run
    :header-rows: 1
 
    * - edge
@@ -95,9 +104,9 @@ clock pins sit near the middle of the north edge (clk_core at x 1,323.2 um, test
 1,324.1 um), above the 127 um gap in the north SRAM row (x 1,273.3 to 1,400.7 um) that leads to the block's
 clock root.
 
-In release 1.0 the upstream pins lay at y 483.0 to 522.7 um, the map pins at 483.0 to 574.4 um with map_data
-first, the south pins at x 1,174.1 to 1,499.9 um, clk_core at 1,346.2 um and test_clk at 1,347.1 um. The
-hand-off views of release 1.1 carry the positions of the table.
+In release 1.0 the upstream pins lay at y 483.0 to 522.7 um, the map pins at 483.0 to 574.4 um with map_data first,
+the south pins at x 1,174.1 to 1,499.9 um, clk_core at 1,346.2 um and test_clk at 1,347.1 um. The spans and clock
+pin positions of release 1.1 are those of the table, and the hand-off views of releases 1.1 and 1.2 carry them.
 
 Power
 -----
@@ -132,7 +141,7 @@ path from the chip's supply to the cells inside each copy. The block's own part 
 with 4 mW in each SRAM. The chip may use on each rail what the block leaves of the 3%, from its supply to every
 strap end of every copy.
 
-.. list-table:: Drop and current of one copy, release 1.1 run
+.. list-table:: Drop and current of one copy, release 1.2 run
    :header-rows: 1
 
    * - rail
@@ -151,12 +160,13 @@ strap end of every copy.
      - 20.8 mA, 20.9 mA
      - 1.34 mA
 
-The run drew 75.0 mW from the workload at tt and 1.80 V (``power_mw`` of 75.011), against 88.3 mW in release
-1.0. The largest drop lies at the SRAM ``u_core.u_sla_bank0.u_ram`` on VDD and at ``u_core.u_sla_bank1.u_ram`` on
-VSS. The drop is that of the sign-off command's ir check, and the currents are summed from the met5 segments at
-the strap ends in its current files (``build/signoff/dba/ir/VDD.current.csv`` and ``VSS.current.csv``). In
-release 1.0 the drop was 4.08 mV on VDD and 4.19 mV on VSS, and the largest edge current 24.9 mA. The SRAM
-views are typical only, so the power, the currents and the drop are estimates.
+The run drew 75.0 mW from the workload at tt and 1.80 V (``power_mw`` of 75.009), against 75.011 mW in release 1.1
+and 88.3 mW in release 1.0. The largest drop lies at the SRAM ``u_core.u_sla_bank0.u_ram`` on VDD and at
+``u_core.u_sla_bank1.u_ram`` on VSS. The drop is that of the sign-off command's ir check, and the currents are
+summed from the met5 segments at the strap ends in its current files (``build/signoff/dba/ir/VDD.current.csv`` and
+``VSS.current.csv``). Release 1.1 gave the same drops and currents at the precision shown. In release 1.0 the drop
+was 4.08 mV on VDD and 4.19 mV on VSS, and the largest edge current 24.9 mA. The SRAM views are typical only, so
+the power, the currents and the drop are estimates.
 
 ``scripts/power_breakdown.py`` sorts the per-instance power table of the run
 (``build/signoff/dba/power/instances.tsv``) into the groups of the specification, section Power and clock
@@ -169,31 +179,39 @@ the 4 mW a macro that the limits state besides their Liberty power.
    * - group
      - release 1.0
      - release 1.1
+     - release 1.2
    * - clock network
      - 11.225 (384)
      - 7.201 (593)
+     - 7.213 (591)
    * - clock gates
      - 0 (0)
+     - 0.015 (4)
      - 0.015 (4)
    * - registers
      - 17.548 (5,492)
      - 8.229 (5,460)
+     - 8.229 (5,460)
    * - logic
      - 0.975 (28,255)
      - 0.979 (28,109)
+     - 0.965 (28,074)
    * - SRAMs
      - 58.493 (8)
      - 58.493 (8)
+     - 58.494 (8)
    * - leakage, all instances
+     - 0.093
      - 0.093
      - 0.093
    * - total
      - 88.334 (34,139)
      - 75.011 (34,174)
+     - 75.009 (34,137)
 
 The saving of 13.3 mW comes from the registers behind the gates and the subtrees below them. In release 1.1 the
-script also counts the cells that drive the gates' enables into the clock network, because they reach a gate
-input: 32 flops and 100 small logic cells, about 0.12 mW.
+script also counts the cells that drive the gates' enables into the clock network, because they reach a gate input:
+32 flops and 100 small logic cells, about 0.12 mW. Release 1.2 changes no group by more than 0.014 mW.
 
 Keep-outs
 ---------
@@ -203,7 +221,7 @@ routes nothing across a copy, so the wires between copies, ports and framers run
 
 The chip's rows must stop at least one row height (2.72 um) from every edge of a copy. A cell in a row that
 touches the north or south edge reaches 0.24 um into the block with its rails. In the trial route of the
-hand-off tests, 21 antenna diodes that the router put against the north and south edges gave 42 shorts with the
+hand-off tests, 22 antenna diodes that the router put against the north and south edges gave 44 shorts with the
 obstructions (one on li1 and one on met1 at each diode) without the halo, and none with it.
 
 Clocks
@@ -212,7 +230,7 @@ Clocks
 The chip drives three clocks into each copy. The block makes clk_map and clk_us itself by dividing clk_core by 2
 and 4, so the chip supplies no divided clock.
 
-.. list-table:: Clock pins, capacitance from the ss views of the release 1.1 run
+.. list-table:: Clock pins, capacitance from the ss views of the release 1.2 run
    :header-rows: 1
 
    * - pin
@@ -223,18 +241,18 @@ and 4, so the chip supplies no divided clock.
    * - clk_core
      - 77.76 MHz
      - 12.86 ns
-     - 41.8 fF
+     - 41.9 fF
      - from the chip's PON clock synthesizer
    * - hclk
      - 50 MHz
      - 20.0 ns
-     - 66.9 fF
+     - 64.8 fF
      - asynchronous to clk_core
    * - test_clk
      - 20 MHz
      - 50.0 ns
-     - 44.5 fF
-     - scan shift only
+     - 45.2 fF
+     - scan test only (shift and capture)
 
 Each clock pin must be driven from one of the chip's clock buffers. The block was closed with a ``clkbuf_8``
 driving each clock pin and a transition limit of 0.40 ns at every pin, and the views carry the same limit.
@@ -254,10 +272,11 @@ scan_en, which matters for the chip's scan test:
 
 * In shift, scan_en holds every gate open, so the gated registers shift on test_clk like the rest, in the
   chains of section Modes. The gates' latches are on no chain.
-* In capture (test_mode high, scan_en low), each gate follows its functional enable, which is decoded from the
-  state that the chains have loaded. A gated register takes the capture edge only when that state opens its
-  gate (the specification, section Power and clock gating), so the chip's pattern generation must model the
-  four gates and their latches.
+* In capture (test_mode high, scan_en low at the capture edge), each gate follows its functional enable, which
+  is decoded from the state that the chains have loaded. A gated register takes the capture edge only when that
+  state opens its gate (the specification, section Power and clock gating), so the chip's pattern generation
+  must model the four gates and their latches. Mode capture times scan_en into each gate's test enable as well
+  as into the scan flops.
 * In func, scan_en must stay at 0 as before. The gates then open in reset, while the engine computes, and on
   register accesses and counter events.
 
@@ -271,40 +290,45 @@ scan_en, which matters for the chip's scan test:
      - ff
    * - clk_core
      - func
-     - 2.708, 2.875, 2.942
-     - 1.510, 1.575, 1.626
-     - 1.031, 1.069, 1.118
+     - 2.723, 2.882, 2.939
+     - 1.513, 1.580, 1.642
+     - 1.033, 1.072, 1.126
    * - clk_map
      - func
-     - 2.887, 2.908, 2.965
-     - 1.523, 1.545, 1.569
-     - 1.011, 1.033, 1.045
+     - 2.887, 2.909, 2.968
+     - 1.522, 1.547, 1.572
+     - 1.011, 1.035, 1.047
    * - clk_us
      - func
-     - 2.783, 2.899, 2.935
-     - 1.455, 1.532, 1.541
-     - 0.960, 1.021, 1.028
+     - 2.781, 2.900, 2.911
+     - 1.454, 1.533, 1.542
+     - 0.959, 1.022, 1.029
    * - hclk
      - func
-     - 1.537, 1.543, 1.564
-     - 0.836, 0.845, 0.853
-     - 0.563, 0.574, 0.580
+     - 1.542, 1.547, 1.578
+     - 0.844, 0.847, 0.853
+     - 0.568, 0.576, 0.579
    * - test_clk
      - shift
-     - 2.961, 3.136, 3.274
-     - 1.656, 1.724, 1.786
-     - 1.130, 1.171, 1.218
+     - 2.980, 3.145, 3.269
+     - 1.660, 1.730, 1.789
+     - 1.128, 1.174, 1.227
+   * - test_clk
+     - capture
+     - 2.980, 3.145, 3.269
+     - 1.660, 1.730, 1.789
+     - 1.128, 1.174, 1.227
 
 These figures are mid arrivals at the registers, counted from a sharp edge at the pin with each corner's SPEF,
 as the model sessions of ``make handoff`` report them (``build/handoff/reports/model_MODE_CORNER.txt``). They
 leave out the two divider flops and the SRAM clock pins. clk_map and clk_us include the divider flop and its
 buffer.
 
-The clock measurement of the release 1.1 run (``build/flow/clocks/clock_tree.txt``) gives the range over the
+The clock measurement of the release 1.2 run (``build/flow/clocks/clock_tree.txt``) gives the range over the
 registers and SRAM clock pins, timed with the parasitics that the sign-off command extracted, and the sign-off
 command's clocks check gives the mean arrival at the registers.
 
-.. list-table:: Insertion from the clock pin in the release 1.1 run (ns)
+.. list-table:: Insertion from the clock pin in the release 1.2 run (ns)
    :header-rows: 1
 
    * - clock
@@ -316,44 +340,52 @@ command's clocks check gives the mean arrival at the registers.
      - ff, mean
    * - clk_core
      - func
-     - 2.902 to 3.139
-     - 3.084
-     - 1.706
-     - 1.126 to 1.224
-     - 1.160
+     - 2.939 to 3.177
+     - 3.105
+     - 1.722
+     - 1.126 to 1.238
+     - 1.171
    * - clk_map
      - func
-     - 3.079 to 3.188
-     - 3.097
-     - 1.663
-     - 1.098 to 1.139
-     - 1.114
+     - 3.090 to 3.192
+     - 3.108
+     - 1.673
+     - 1.103 to 1.143
+     - 1.121
    * - clk_us
      - func
-     - 2.978 to 3.148
-     - 3.087
-     - 1.651
-     - 1.044 to 1.109
-     - 1.103
+     - 2.987 to 3.143
+     - 3.099
+     - 1.662
+     - 1.050 to 1.116
+     - 1.110
    * - hclk
      - func
-     - 1.891 to 1.940
-     - 1.896
-     - 1.049
-     - 0.708 to 0.717
-     - 0.711
+     - 1.876 to 1.930
+     - 1.879
+     - 1.040
+     - 0.702 to 0.709
+     - 0.705
    * - test_clk
      - shift
-     - 3.196 to 3.530
-     - 3.383
-     - 1.875
-     - 1.223 to 1.334
-     - 1.271
+     - 3.205 to 3.499
+     - 3.376
+     - 1.868
+     - 1.214 to 1.333
+     - 1.266
+   * - test_clk
+     - capture
+     - 3.205 to 3.499
+     - 3.376
+     - 1.868
+     - 1.214 to 1.333
+     - 1.266
 
-clk_core stays within its insertion target of 3.5 ns at ss (latest late arrival 3.296 ns), with a skew of
-0.187 ns within the domain. The registers behind the gates arrive at 3.071 to 3.136 ns at ss, inside the range
-of the ungated ones, so no gated branch sets the insertion. In release 1.0 the measurement gave clk_core 2.955
-to 3.296 ns at ss.
+clk_core stays within its insertion target of 3.5 ns at ss (latest late arrival 3.336 ns), with a skew of 0.193 ns
+within the domain. The registers behind the gates arrive at 3.094 to 3.151 ns at ss, inside the range of the
+ungated ones, so no gated branch sets the insertion. test_clk reaches every register and SRAM clock pin through the
+same trees in shift and in capture, and the two modes measure alike. The measurement gave clk_core 2.902 to
+3.139 ns at ss in release 1.1 and 2.955 to 3.296 ns in release 1.0.
 
 The chip must balance the flops that drive and receive each copy's ports against these figures, that is to
 the arrival at the block's clock pin plus the mean insertion of the port's clock. The views ask for hold times
@@ -393,7 +425,7 @@ Without them the chip would time the upstream port against one clk_core period, 
 clk_core edge on which clk_map does not rise. The chip SDC of mode func carries all six, and the negative tests
 of the four-copy run report each one that is left out (section Chip-level constraints).
 
-.. list-table:: Checks and delays at the pins in func, hand-off views of the release 1.1 run (ns)
+.. list-table:: Checks and delays at the pins in func, hand-off views of the release 1.2 run (ns)
    :header-rows: 1
 
    * - pins
@@ -404,13 +436,13 @@ of the four-copy run report each one that is left out (section Chip-level constr
      - clock to output at ff
    * - ``us_*``
      - clk_core
-     - -0.91, 2.10
+     - -0.88, 2.11
      - -0.38, 0.77
      -
      -
    * - map_ready
      - clk_core
-     - 1.63, 1.85
+     - 1.62, 1.85
      - 0.45, 0.72
      -
      -
@@ -418,32 +450,35 @@ of the four-copy run report each one that is left out (section Chip-level constr
      - clk_core
      -
      -
-     - 3.93 to 4.41
-     - 1.35 to 1.50
+     - 3.98 to 4.42
+     - 1.38 to 1.50
    * - frame_sync
      - clk_core
-     - -0.88, 1.77
-     - -0.45, 0.74
+     - -0.83, 1.71
+     - -0.43, 0.73
      -
      -
    * - AHB inputs
      - hclk
-     - 1.45, 0.81
-     - 0.54, 0.35
+     - 0.85, 1.13
+     - 0.32, 0.39
      -
      -
    * - hrdata, hreadyout, hresp
      - hclk
      -
      -
-     - 2.84 to 3.59
-     - 1.02 to 1.25
+     - 2.89 to 3.75
+     - 1.03 to 1.30
 
 The table gives the worst pin of each group at the first entry of each table of the views, with a sharp edge and
-the pin's own load. In shift every port is related to test_clk. In func the scan outputs have no arc, because
-test_mode holds them low. The delay arcs of the views do not carry the SDC's
-derates of 5%, while their setup and hold checks do. Clock to output in the views is therefore shorter than in the
-block's own derated timing by about the late derate, and the chip must apply its own derates to the block's arcs.
+the pin's own load. In func the scan outputs have no arc, because test_mode holds them low. In shift and capture
+every port is related to test_clk, and the views of the two modes differ only at scan_en. The shift views have no
+arc there, because the mode holds scan_en at 1, while the capture views carry a setup and a hold check against
+test_clk (setup 5.43 ns and hold 2.23 ns at ss, 1.92 ns and 0.89 ns at ff). The delay arcs of the views do not
+carry the SDC's derates of 5%, while their setup and hold checks do. Clock to output in the views is therefore
+shorter than in the block's own derated timing by about the late derate, and the chip must apply its own derates to
+the block's arcs.
 
 Resets
 ------
@@ -533,7 +568,7 @@ before the clock edge at the block's registers.
      - 10.288, 20.576, 8.0 ns
 
 test_mode holds every scan output low in func, so the scan budgets of that mode time nothing. They are kept so
-that every port has a budget in both modes.
+that every port has a budget in every mode.
 
 In shift and capture every port has 20.0 ns of the 50.0 ns test_clk period, in and out. The block was closed with a
 ``buf_4`` driving each data input, a ``clkbuf_8`` at each clock pin and 20 fF on each output, so the chip's
@@ -794,11 +829,11 @@ grid.
 
 Currents add wherever copies share a ring. A segment of length L fed at both ends, with a current I drawn evenly
 along it, drops I x R / 8 at its middle, where R = 0.0285 ohm x L / W for met5 of width W. With a feed in every
-channel, a segment carries the current of one copy edge (21.1 mA, the larger edge current of the release 1.1 run)
+channel, a segment carries the current of one copy edge (21.1 mA, the larger edge current of the release 1.2 run)
 over one outline height. Fed only at the ends of the column, it carries the edge currents of four copies over the
 whole column, and its drop is about 17 times larger.
 
-.. list-table:: Drop at the middle of a ring segment, currents of the release 1.1 run
+.. list-table:: Drop at the middle of a ring segment, currents of the release 1.2 run
    :header-rows: 1
 
    * - ring width
@@ -837,10 +872,10 @@ datatypes that the KLayout deck counts and the layer's fill, and prints the dens
 lowest and highest window. It is a measurement and not a check, so it exits 0 whatever the densities are, and 2
 when the GDS is missing or unreadable or has no single top cell to measure. ``scripts/test_layer_density.py`` runs
 it on such files and on a small cell of known density, and gave 5 passed, 0 failed. Neither is part of ``make ci``.
-The densities below are those of release 1.0 and have not been measured on the release 1.1 GDS. They come from
-``$PYTHON_EXE scripts/layer_density.py`` at commit b7a6592 on the GDS of the layout at the fixed outline of commit
-9cc165f (final DEF of sha256 dd7b4bb0e004), which ``make signoff`` writes to ``build/flow/gds/dba.gds``, with 459
-windows. The layout of release 1.1 holds about 0.5% more cell area on the same outline.
+The densities below are those of release 1.0 and have not been measured on the GDS of release 1.1 or 1.2. They come
+from ``$PYTHON_EXE scripts/layer_density.py`` at commit b7a6592 on the GDS of the layout at the fixed outline of
+commit 9cc165f (final DEF of sha256 dd7b4bb0e004), which ``make signoff`` writes to ``build/flow/gds/dba.gds``,
+with 459 windows. The layouts of releases 1.1 and 1.2 hold about 0.5% and 0.3% more cell area on the same outline.
 
 .. list-table:: Density of the block in 700 um windows, release 1.0 (commit 9cc165f)
    :header-rows: 1
@@ -908,8 +943,9 @@ Chip-level constraints
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The constraints of a top with the four copies (instances u_dba0 to u_dba3) are
-``constraints/chip/dba_x4_func.sdc`` and ``constraints/chip/dba_x4_shift.sdc``, one for each mode, and the copies
-are timed with their hand-off views. They are arranged by clock:
+``constraints/chip/dba_x4_func.sdc``, ``constraints/chip/dba_x4_shift.sdc`` and
+``constraints/chip/dba_x4_capture.sdc``, one for each mode, and the copies are timed with the hand-off views of
+the same mode. They are arranged by clock:
 
 * clk_core is created at the chip's source and reaches the four clk_core pins, the frame_sync flop and the
   framers' flops. The upstream framer's clk_us (clk_core divided by 4) and the downstream framer's clk_map
@@ -917,13 +953,21 @@ are timed with their hand-off views. They are arranged by clock:
 * The upstream and map pins of each copy carry the multicycles of section Clocks, each with its reason beside it.
 * frame_sync is a single-cycle path on clk_core.
 * The AHB pins are timed on hclk, which is asynchronous to clk_core.
-* In shift, test_clk drives the test_clk pins of the four copies, and every port of a copy is timed against it.
+* In shift and capture, test_clk drives the test_clk pins of the four copies, and every port of a copy is timed
+  against it. clk_core and hclk are held at 0.
+* test_mode and scan_en each run from one chip pin to all four copies. Both are held at 0 in func and at 1 in
+  shift. In capture test_mode is held at 1, and scan_en has an input delay on test_clk of 20.0 ns ``-max`` and
+  0.3 ns ``-min``, counted from the clock at the chip's flops that drive the scan chains.
+
+The copies' capture views carry a setup and a hold check at scan_en and no arc at test_mode (section Clocks). The
+``-min`` of 0.3 ns on scan_en is that of the chip's other inputs. The hold slack at scan_en is +0.493 ns at ff
+(table below), so a ``-min`` of 0.0 would still meet hold.
 
 The four-copy run times the copies in a small top, ``dba_x4``, in which flops of the chip drive and sample every
 data pin and chains of delay cells stand for the chip's clock tree (run record Four copies timed with the chip
 constraints). ``make chip-sta`` runs it on the views in ``build/handoff``. The target first brings those views up
 to date from the layout in ``build/flow``, so HANDOFF and FLOW_BUILD must be given together when the views come
-from another layout. The figures below come from ``make chip-sta`` and its tests in the release 1.1 run
+from another layout. The figures below come from ``make chip-sta`` and its tests in the release 1.2 run
 (``build/chip-sta``), on the views that ``make handoff`` built there.
 
 In func, each copy holds its scan outputs low, and its func views have no arc to them, so the func SDC puts case
@@ -940,35 +984,49 @@ endpoints (12 for each copy).
      - result
    * - func ss
      - 399
-     - +8.259 (resets)
-     - +0.626 (map outputs)
+     - +9.012 (resets)
+     - +0.673 (map outputs)
      - pass
    * - func ff
      - 399
-     - +10.913 (resets)
-     - +0.140 (map outputs)
+     - +11.187 (resets)
+     - +0.166 (map outputs)
      - pass
    * - shift ss
      - 422
-     - +43.100 (map_ready)
-     - +0.731 (map outputs)
+     - +43.102 (map_ready)
+     - +0.775 (map outputs)
      - pass
    * - shift ff
      - 422
-     - +46.652 (map_ready)
-     - +0.103 (map outputs)
+     - +46.654 (map_ready)
+     - +0.128 (map outputs)
+     - pass
+   * - capture ss
+     - 424
+     - +19.695 (scan_en)
+     - +0.775 (map outputs)
+     - pass
+   * - capture ff
+     - 424
+     - +25.278 (scan_en)
+     - +0.128 (map outputs)
      - pass
 
-Every port path of every copy is timed, no endpoint is unconstrained and no constraint matches nothing. The
-copies differ by at most 6 ps, and only at the reset and scan pins. The smallest hold slacks are those of the
-map outputs in both modes at ff, where the delay chains of the top clock the capturing flops of the chip up to
-0.07 ns later than the mean arrival at the copies' registers.
+Every port path of every copy is timed, no endpoint is unconstrained and no constraint matches nothing. The copies
+differ by at most 6 ps, and only at the reset and scan pins. Capture times the same port paths as shift with the
+same slacks, and adds the two paths from scan_en to each copy (setup and hold), which set its worst setup at ss and
+ff. The smallest hold slacks are those of the map outputs in every mode at ff, where the delay chains of the top
+clock the capturing flops of the chip up to 0.07 ns later than the mean arrival at the copies' registers.
 
-The negative tests (``make chip-sta-tests``) time func at ss and ff with the func SDC as it stands and edited in
-eight ways. The unedited SDC passes. Each of the six multicycles is left out in turn, map_ready is misspelt in its
-multicycles, and frame_sync loses its input delay, and every edit fails both corners with a problem line naming
-it (for example ``u_dba0/map_data[0] hold slack -12.048 ns`` without the hold multicycle of the map outputs).
-All nine cases passed.
+The negative tests (``make chip-sta-tests``) time func and capture at ss and ff with each chip SDC as it stands and
+edited. The unedited SDCs pass. In func each of the six multicycles is left out in turn, map_ready is misspelt in
+its multicycles, and frame_sync loses its input delay. In capture each of the two case analyses and each of the two
+input delays of scan_en is left out in turn, both input delays of scan_en are left out together, and scan_en is
+misspelt in its input delays. Every edit fails both corners with a problem line naming it, for example
+``u_dba0/map_data[0] hold slack -12.046 ns`` without the hold multicycle of the map outputs and
+``u_dba0/scan_en has a setup arc in its view but no timed path`` without the ``-max`` input delay of scan_en. All
+16 cases passed.
 
 Hand-off views
 --------------
@@ -991,12 +1049,13 @@ changes. The tools that run each step are listed in Tools, sections Steps and Ma
    * - ``dba.v``
      - final netlist without physical cells
    * - ``lib/dba_MODE_CORNER.lib``
-     - timing model of mode func or shift at corner ss, tt or ff, cell ``dba``, library ``dba_MODE_CORNER``
+     - timing model of mode func, shift or capture at corner ss, tt or ff, cell ``dba``, library
+       ``dba_MODE_CORNER``
    * - ``sdc/dba_MODE_CORNER.sdc``
-     - plain SDC of mode func or shift at corner ss, tt or ff, without ``set_driving_cell``, with every port
-       budget resolved to a number at that corner
+     - plain SDC of mode func, shift or capture at corner ss, tt or ff, without ``set_driving_cell``, with every
+       port budget resolved to a number at that corner
    * - ``sdc/dba_MODE.sdc``
-     - copy of the file of the corner that binds the mode's port paths, ss for func and ff for shift
+     - copy of the file of the corner that binds the mode's port paths, ss for func and ff for shift and capture
    * - ``spef/dba_CORNER.spef``
      - parasitics of the final layout at the corner's RC
    * - ``reports/model_MODE_CORNER.txt``, ``reports/check.txt``
@@ -1029,16 +1088,19 @@ driving cell at the clock pins would be counted into every arc of the model. Eve
 number. Input ``-max`` and output ``-min`` delays count from the late clock arrival at the register nearest the
 mean arrival, and the others from its early arrival, less the arrival at the clock's source for clk_map and
 clk_us. A comment above each group names that register and its arrival. At ss in func, for example, frame_sync
-gets ``-max`` 8.118 ns, the budget of 5.1 ns plus the late arrival of 3.018 ns. The files use no procedure or
+gets ``-max`` 8.125 ns, the budget of 5.1 ns plus the late arrival of 3.025 ns. The files use no procedure or
 variable, so they read in any SDC reader. Because the arrivals differ by corner, each model is written from the
 file of its own corner. ``dba_MODE.sdc`` is meant for a tool that takes one SDC a mode. func binds at ss, where
-the budgets divide the periods, and shift binds at ff, where hold is tightest and setup keeps more than 20 ns of
-slack. No source latency is set in the model sessions, because a source latency of 0 on the generated clocks
-would drop the divider path from clk_map and clk_us.
+the budgets divide the periods. shift and capture bind at ff, where hold is tightest, because their setup has
+ample slack at every corner. The sign-off command's worst setup slack at ss was 22.326 ns in shift and 19.820 ns
+in capture, where the path runs from scan_en to the test enable of a clock gate. No source latency is set in the
+model sessions, because a source latency of 0 on the generated clocks would drop the divider path from clk_map
+and clk_us.
 
-``scripts/check_handoff.py`` passes when every rule below holds, and prints one line a rule. In the release 1.1
-run it gave 13 passed, 0 failed. The comparison of the SDCs covered 398 port slacks in func and 422 in shift at
-each corner (the func views have no arc at scan_out), with a largest difference of 0.6 ps.
+``scripts/check_handoff.py`` passes when every rule below holds, and prints one line a rule. In the release 1.2 run
+it gave 14 passed, 0 failed. The comparison of the SDCs covered 398 port slacks in func, 422 in shift and 424 in
+capture at each corner, with a largest difference of 0.5 ps. The func views have no arc at scan_out, and only the
+capture views have arcs at scan_en.
 
 .. list-table::
    :header-rows: 1
@@ -1063,6 +1125,10 @@ each corner (the func views have no arc at scan_out), with a largest difference 
      - a model lacks the cell, a port or a direction of the netlist, has a pin more, or shares its library name
    * - each Liberty is of its corner
      - a model's nominal voltage or temperature is not that of its corner
+   * - each Liberty times the test ports that its mode leaves free, and no other
+     - a model lacks test_mode or scan_en, has an arc at a test port that the block's SDC of its mode holds by
+       case analysis, or lacks a setup or a hold check against the mode's clock at one that the SDC leaves free
+       (scan_en in capture)
    * - each SPEF has every port with its direction
      - a SPEF names another design, or its ports differ from the netlist's
    * - no SDC sets a driving cell, each creates a clock
@@ -1083,7 +1149,7 @@ each corner (the func views have no arc at scan_out), with a largest difference 
 ``make -f tools/flow.mk handoff-tests`` runs ``tests/handoff/run.py``. It links the hand-off views into a
 folder for each case, replaces one file, runs the check and passes when the expected rules fail, or when
 nothing fails for the unedited set. It then places the abstract in a small top and routes every pin to a port
-of its own. The runner ends with ``N passed, N failed``, and gave 15 passed, 0 failed in the release 1.1 run.
+of its own. The runner ends with ``N passed, N failed``, and gave 20 passed, 0 failed in the release 1.2 run.
 
 .. list-table:: Cases of the hand-off tests
    :header-rows: 1
@@ -1111,23 +1177,35 @@ of its own. The runner ends with ``N passed, N failed``, and gave 15 passed, 0 f
    * - merged GDS before the pin shapes are copied
      - GDS (the pin shapes of met2 and met3 have no drawing copy)
    * - func SDC at ss with the upstream budget 0.5 ns later
-     - plain SDC (``dba_func.sdc`` is now the file of no corner), SDC slacks (us_alloc[0] setup slack +24.610
-       against +25.110 ns with the block's SDC)
+     - plain SDC (``dba_func.sdc`` is now the file of no corner), SDC slacks (us_alloc[0] setup slack +24.613
+       against +25.113 ns with the block's SDC)
    * - shift SDC of ss in place of the one of ff
-     - plain SDC, SDC slacks (frame_sync hold slack +2.087 against +0.221 ns at ff)
+     - plain SDC, SDC slacks (frame_sync hold slack +2.105 against +0.233 ns at ff)
+   * - shift Liberty in place of the capture one at ff
+     - Liberty ports (library name), Liberty test ports (scan_en has no setup or hold arc to test_clk)
+   * - capture Liberty in place of the shift one at ss
+     - Liberty ports (library name), Liberty test ports (scan_en is held in shift but has 2 arcs)
+   * - capture Liberty of tt in place of the one of ff
+     - Liberty ports (library name), Liberty corner
+   * - capture SDC at ss without the input delays of scan_en
+     - SDC slacks (scan_en timed in one session only, for setup and for hold)
+   * - capture SDC of ss in place of the one of ff
+     - plain SDC (``dba_capture.sdc`` is now the file of no corner), SDC slacks (frame_sync hold slack +2.105
+       against +0.233 ns at ff)
    * - abstract in R0 and in MX, row halo of 2.72 um
      - 219 of 219 nets routed, no violation
    * - abstract in R0 without a row halo
-     - 219 of 219 nets routed, 42 shorts at the block's edge, as expected
+     - 219 of 219 nets routed, 44 shorts at the block's edge, as expected
 
 Status
 ------
 
-The figures of this document, but the densities of section Fill and density, are those of the release 1.1
-layout, built by ``make signoff`` at commit 0b28758. In that run the sign-off command gave SIGNOFF PASS and every
-project check passed, and the hand-off views, the hand-off check and tests and the four-copy timing were built
-and passed on the same layout. The earlier sign-off runs of the gated layout are described in the run record
-Release 1.1 sign-off. The open items that touch the chip are these:
+The figures of this document, but the densities of section Fill and density, are those of the release 1.2 layout,
+built by ``make signoff`` at commit 30ae74d. In that run the sign-off command gave SIGNOFF PASS in func, shift and
+capture and every project check passed, and the hand-off views, the hand-off check and tests and the four-copy
+timing were built and passed on the same layout. The first sign-off run with mode capture, which failed only the
+record check against the figures of release 1.1, is described in the run record Capture mode. The open items that
+touch the chip are these:
 
 * Every 700 um window of the block is below the kit's minimum density on every layer, and the block has no fill
   (section Fill and density).

@@ -549,8 +549,8 @@ test_mode is static through a test, so it stays a case in both test modes. scan_
 last shift edge and rises after the capture edge, so its change must reach every scan flop's SCE pin and every
 gate's test enable (SCE) between two edges. Capture therefore times scan_en as an input at the port budget,
 with no case analysis on it, and with it the chains' own paths, which are those of shift. The test program can
-change scan_en at any point up to 20.0 ns after the edge that ends a shift or a capture, and needs no dead
-cycle. A trial of the sign-off timing with this mode on the routed layout of release 1.1 gave +20.53 ns of
+change scan_en at any point from the edge that ends a shift or a capture until 20.0 ns after that edge's mean
+arrival at the block's registers, and needs no dead cycle. A trial of the sign-off timing with this mode on the routed layout of release 1.1 gave +20.53 ns of
 setup at ss on the worst scan_en path (to an SCE pin), and the gates' clock pins, 1.5 to 2.0 ns ahead of the
 registers, are not counted among the port registers whose arrival must lie near the mean. The alternative,
 scan_en held by case in both test modes and bounded by dead cycles with a check of the project's own, was not
