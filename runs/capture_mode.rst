@@ -40,8 +40,9 @@ after global routing passed one delay cell that hold repair had put on a test-co
 Capture added no hold cells. The repairs inserted 375 hold buffers against 384 in release 1.1, the layout has 37
 fewer placed cells, and no hold miss between trees was left to fix. The func setup slack fell from +1.229 to
 +1.041 ns at ss, on a path in grant lane 0's multiplier (``s1_factor`` to ``s2_product_high``). The flow repairs
-no positive slack, so the figure follows the placement of the repairs' cells, which the new order of the
-test-control repair moved. Power is unchanged.
+no positive slack, so the figure follows where the repairs' cells land, and both changes of this release move
+them: the capture scenes in every repair and the test-control repair ahead of timing repair. Which of the two
+moved this path was not separated. Power is unchanged.
 
 .. list-table:: Release 1.1 and the first sign-off run with capture (sign-off figures, flow figures where named)
    :header-rows: 1

@@ -258,3 +258,13 @@ ideal clocks, later rows with the tree. The record named in the last column give
      - 34,129
      - 372,795
      - capture_mode.rst
+   * - make signoff from a clean checkout with the locked limits (commit 30ae74d), release 1.2
+     - GDS, whole sign-off in func, shift and capture, SIGNOFF PASS, hand-off and release runs
+     - +1.041
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 34,129
+     - 372,795
+     - capture_mode.rst, signoff_release_1_2.rst
