@@ -113,6 +113,10 @@ The hand-off SDCs of this build name commit 30ae74d with uncommitted changes. Th
 checkout was ``doc/clock_pairs.rst``, which the clock-pair table of ``make signoff`` writes before the
 hand-off runs.
 
+Commit b4c1c25 corrected a comment in the tool layer's make include, which the layout's stage digests read.
+``make -f tools/flow.mk final`` at that commit rebuilt the layout from the floorplan on and gave the same final
+DEF (sha256 7297ad19575d). The sign-off command was not run again on that rebuild.
+
 What was not run on this build: the flow checks and their tests and the equivalence of the placed netlist,
 which ``make ci`` runs and which passed at commit 5a20b9c (the same layout inputs) in a clean clone with an
 empty HOME in 8 minutes 43 seconds.
