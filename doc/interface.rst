@@ -398,7 +398,7 @@ Register map
      - CTRL
      - RW
      - 0
-     - bit 0 ENABLE, bit 1 FEC
+     - bit 0 ENABLE, bit 1 FEC, bits 3:2 IDLE (busy threshold, specification section Allocation rules)
    * - 0x2004
      - MIN_GRANT
      - RW
@@ -496,6 +496,9 @@ Register map
      - 0
      - interval records added
 
+CTRL bits 3:2 (IDLE) read back as written. Only rst_core_n clears them; hresetn, rst_us_n and rst_map_n leave
+them as they are. With IDLE at 0 every port and register behaves as in release 1.2.
+
 Counters are 32 bits and stop at their largest value. Writes to the read-only registers STATUS, LEVEL, BURSTS and
 LATENCY_LAST are ignored with OKAY. Unused bits read 0. Any other address gets ERROR.
 
@@ -522,7 +525,8 @@ Requests that meet
      - used from the first update sweep that reads the word after the write; whether that is the running frame
        or the next one depends on the cycle, and is free; a frame never mixes the old and new word
    * - bus write to a setting during a computation
-     - used from the next frame start
+     - used from the next frame start; a write of IDLE in mid-frame leaves both lanes on the snapshot's value
+       until the frame ends, and CTRL reads the new value at once
    * - bus write to grant state or history while the engine runs
      - ERROR, nothing changes
    * - bus read of grant state or history during a computation

@@ -67,8 +67,8 @@ description, section AHB-Lite slave, derives the figure).
 Settings snapshot
 ~~~~~~~~~~~~~~~~~
 
-At each frame start the sequencer copies the settings registers (ENABLE, FEC, MIN_GRANT, OVERHEAD, RESERVE,
-FACTOR and ALLOC_BASE) into a snapshot that the whole computation and its map use. A bus write to a setting
+At each frame start the sequencer copies the settings registers (ENABLE, FEC, IDLE, MIN_GRANT, OVERHEAD,
+RESERVE, FACTOR and ALLOC_BASE) into a snapshot that the whole computation and its map use. A bus write to a setting
 therefore takes effect from the next frame start. SLA words are read once per frame, in the update sweep, so a
 bus write to an SLA word takes effect from the first update sweep that reads that word after the write, and a
 frame never mixes two provisionings of one allocation.
@@ -90,8 +90,10 @@ Floor
 Demand of an enabled allocation
   With ``r`` the received bytes and ``d`` the idle bytes of ``u``:
 
-  * If ``u`` has its seen flag set and ``8 * d < r + d``, the allocation left under an eighth of its window idle,
-    and its grant is multiplied: ``x = (g * factor[class] + 7) / 8``, where ``factor`` is in eighths.
+  * If ``u`` has its seen flag set and ``(8 << IDLE) * d < r + d``, the allocation is *busy*: it left less than
+    the idle share that IDLE selects of its window idle, and its grant is multiplied:
+    ``x = (g * factor[class] + 7) / 8``, where ``factor`` is in eighths. IDLE is the two-bit field of CTRL, taken
+    from the snapshot, so both lanes use one value through a frame.
   * Otherwise the grant steps down. An allocation with no record in the frame (seen flag clear) counts as
     wholly idle, with ``r = 0``. The target is ``t = max(floor, (r + r / 4 + 7) / 8)``, which leaves about a
     fifth of the window idle at the measured load. Then ``x = g - (g - t) / 2`` when ``g > t``, else ``x = g``.
@@ -99,7 +101,30 @@ Demand of an enabled allocation
 
   The idle share is taken against the allocation's own intervals in the measured frame, because the grant in
   force in that frame was computed two frames earlier. A source of steady load therefore settles at a grant
-  between ``t`` and ``t + 1`` and does not oscillate.
+  between ``t`` and ``t + 1`` and does not oscillate. This holds at every value of IDLE, because the step-down
+  target leaves about a fifth of the window idle, more than the largest busy share of an eighth. A share above a
+  fifth would have no steady grant: with a quarter, a source of 400 bytes a frame has target 63 words and 104
+  idle bytes, counts as busy (416 < 504), doubles to 126 words, steps down to 65 and is multiplied again in
+  every second frame.
+
+  .. list-table:: Busy test by IDLE
+     :header-rows: 1
+
+     * - IDLE
+       - busy when
+       - idle share
+     * - 0 (reset)
+       - ``8 * d < r + d``
+       - under an eighth, as in release 1.2
+     * - 1
+       - ``16 * d < r + d``
+       - under a sixteenth
+     * - 2
+       - ``32 * d < r + d``
+       - under a thirty-second
+     * - 3
+       - ``64 * d < r + d``
+       - under a sixty-fourth
 
 Demand of a disabled allocation
   Demand, floor and the grant are 0, and the allocation gets no structure.
@@ -433,8 +458,8 @@ domains, asynchronously, since the divided clocks stop.
 
 What each reset alone does:
 
-* rst_core_n: the engine stops, the tables are cleared after release, settings and counters return to their
-  reset values, and the AHB side answers every access with ERROR at once until the clearing ends. STATUS bits 3
+* rst_core_n: the engine stops, the tables are cleared after release, settings (IDLE included), their snapshot
+  and counters return to their reset values, and the AHB side answers every access with ERROR at once until the clearing ends. STATUS bits 3
   and 4 read 1, since the clk_map and clk_us sides stay in reset while the divided clocks are stopped. With
   rst_map_n and rst_us_n high, both bits fall within eight clk_us cycles of the first rising clk_us edge after
   the divider starts.
