@@ -309,3 +309,52 @@ reading, whose findings are D1 to D5. G1 and G2 are findings of a review of rele
      - The release run of release 1.2 is made from a clean checkout with the locked files beside it, as CI has
        them.
      - release run record of release 1.2
+
+Release 1.3
+-----------
+
+The plan of the idle-threshold change (specification, sections Allocation rules and Engineering change of
+release 1.3) had one review by reading, whose findings are E1 to E5.
+
+.. list-table:: Findings on the idle-threshold change
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A busy share above a fifth has no steady grant. With a quarter, a source of 400 bytes a frame has target
+       63 words and 104 idle bytes, counts as busy (416 < 504), doubles to 126 words, steps down to 65 and is
+       multiplied again, forever.
+     - high
+     - The shares are an eighth and below (IDLE 0 to 3), under the fifth that the step-down target leaves idle.
+     - ``usage``: a steady source settles between ``t`` and ``t + 1`` at each IDLE value
+   * - E2
+     - The bench has twelve runs, the most that the sign-off command takes, so a new run fails the design check.
+     - high
+     - The new cases go into the usage, bus and resets runs.
+     - sign-off design and bench checks of the change's configuration
+   * - E3
+     - The bus run writes ones to CTRL and expects 0x3, which the patched RTL reads as 0xF.
+     - medium
+     - The patched testbench expects 0xF. This is the one release 1.2 check that changes.
+     - ``bus``; the bench of release 1.2 fails on the patched RTL at that check alone
+   * - E4
+     - The frozen check's placement item fails on any start cell that the change removes or that legalization
+       moves after a resize, and its clock-tree item on a new sink or clock buffer.
+     - high
+     - The stage locks every start cell and leaves it untouched, so none is moved or resized. The removed cells
+       and the four new flops stand in the except list of the frozen table, grouped by cause, and the goals of
+       the configuration bound every count.
+     - sign-off frozen and goals checks of the change
+   * - E5
+     - The four new flops make the clk_core chains longer than the 564 shift edges that the integration notes
+       give the chip, and the chain list of the frozen layout is one flop short for the change.
+     - medium
+     - The new flops go into clk_core chains only, the chains of 563 flops first. The stage writes its own
+       chain list, which the chain check, the scan shift and the four-state check of the change read, and the
+       integration notes give the new lengths.
+     - chain check and scan shift on the change's layout; integration notes, section Scan chains

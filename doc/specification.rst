@@ -895,3 +895,89 @@ reason from a report, a review or a failing test.
 Release 1.1 changed the RTL for the clock gating of section Power and clock gating, after the review of its plan
 (design review, section Release 1.1), and for the findings C3, C8 and C9 of that review. Its files last changed
 in commit ba3bc02. Every bench run of release 1.0 passes unchanged on it.
+
+Release 1.2 froze the RTL again: the RTL, testbench, reference model and design description of release 1.2
+(commit 4ff4141) are kept unchanged, so that make rebuilds the release 1.2 layout exactly.
+
+Engineering change of release 1.3
+---------------------------------
+
+The programmable idle threshold (CTRL bits 3:2, section Allocation rules) is made as an engineering change order
+on the routed release 1.2 database. Every cell and wire that the change does not need stays where the signed-off
+layout put it. The change to the RTL, the reference model and the testbench is kept in ``eco/`` as patches on the
+frozen files, which make applies to a copy under ``build/eco/src``. ``eco/design.json`` names the patched files
+and the same twelve bench runs.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - change
+   * - ``u_registers.set_idle[1:0]``
+     - clk_core behind the register gate, as the other settings
+     - new, CTRL bits 3:2, cleared by rst_core_n
+   * - ``u_core.u_sequencer.idle_select[1:0]``
+     - clk_core, the sequencer's ungated clock, as the rest of the snapshot
+     - new, snapshot of IDLE at frame start, cleared by rst_core_n
+   * - ``u_core.g_lane[0:1].u_lane.s1_busy``
+     - clk_core behind the lane's gate
+     - next state: the busy test with the idle bytes shifted by ``idle_select``
+   * - ``u_registers.bus_rdata[3:2]``
+     - clk_core behind the register gate
+     - next state: CTRL reads IDLE in bits 3:2
+
+No other register changes its next state. The four new flops are scan flops of the kind that their group uses,
+clocked from a leaf of the subtree that clocks the group today, and stitched into the clk_core chains, the three
+chains of 563 flops first. The clk_core chains then hold 5,077 flops, and the longest has 565, one more shift
+edge than release 1.2 needs (integration notes, section Scan chains).
+
+Timing of the busy test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The busy test sits in the lane's first stage, behind the registered usage read and the window adder. On the
+release 1.2 layout, with the sign-off parasitics at ss in func, the path to ``s1_busy`` has +1.569 ns of setup
+slack in lane 1 and +3.330 ns in lane 0, and starts at the usage table select ``current_table``, which steers
+both the received and the idle bytes into the adder. IDLE is constant through a frame, so the select of the
+shift comes from the snapshot register and never lies on the path through the adder. The shift acts on the idle
+bytes alone, in parallel with the adder, so the data path through the adder gains no level of logic and only the
+comparator is two bits wider. The form was therefore kept as a shift of the idle bytes by the snapshot.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+A synthesis of the patched RTL with the frozen script gives 18,936 cells against 18,854 for release 1.2 (+82,
+of which 4 flops). The stage does not use that netlist's placement. Its plan (``flow/eco/plan.py``) finds the
+changed and new registers by comparing the next-state functions of the new netlist with those of the routed
+database, by bit-parallel random simulation from the same register, macro and port values, and copies each
+changed cone from the new netlist down to the nets of the database that carry the same function. It gives the
+figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+     - bound in the change's sign-off configuration
+   * - cells added: cone cells and new flops, then buffers of repair on the changed nets
+     - 210, with about one buffer for every two changed nets
+     - 420
+   * - cells removed: dead cells of the four old cones
+     - 147
+     - 160
+   * - start cells resized or moved
+     - 0, every start cell is locked and untouched
+     - 0
+   * - nets rerouted: changed, new and removed nets
+     - about 1,150
+     - 1,250
+
+The copied cones are small: 20 and 17 cells for the two read data bits and 92 and 97 cells for the two busy
+tests, whose comparator now needs the full window adder. The plan also tries to join the old next state to one
+net of the new netlist with an OR (the read data) or an AND (the busy test), and keeps the copy where that costs
+fewer cells, as it does for all four. The repair buffers come from the copied cells, which are of the smallest
+drive, and from start cells that drive a far new load. The bounds were set from the plan's counts and from the
+first trial of the stage (run record Idle-threshold change), before any sign-off run of the change.
