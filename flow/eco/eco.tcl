@@ -16,6 +16,15 @@ foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [[$inst getMaster] getName]
 }
 
+# the router follows every net that changes from here on
+foreach entry $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  lassign [split $entry =] layer adjustment
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
 # netlist edits of the plan
 source $::env(ECO_EDITS)
 global_connect
@@ -68,22 +77,33 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if { ![dict exists $changed_nets [$net getName]] } {
+  if { ![dict exists $changed_nets [$net getName]] && [$net getSigType] ni {POWER GROUND} } {
     $net setDoNotTouch 1
   }
 }
 detailed_placement
 check_placement -verbose
 
-# repair of the new nets
+# repair of the new nets, on the placement first and then on their global routes
+# On the placement alone the estimate read 0.39 ns where the extraction of
+# the routed nets gave 0.42 ns against the 0.40 ns limit, so design repair
+# runs again on the global routes, with a margin on slew and load.
 estimate_parasitics -placement
 report_modes "after the edits"
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+global_route -end_incremental
+
+global_route -start_incremental
+estimate_parasitics -global_routing
+report_modes "on the global routes"
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 report_modes "after repair"
 
 # nets whose pins changed lose their wires
@@ -113,15 +133,7 @@ foreach name [dict keys $changed_nets] {
 }
 utl::report "eco: $rerouted nets to route"
 
-# incremental routing of those nets
-foreach entry $::env(ROUTE_LAYER_ADJUSTMENTS) {
-  lassign [split $entry =] layer adjustment
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
-global_route -end_incremental
+# antenna repair on the global routes, then the detailed route of those nets
 repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin 30
 detailed_route -or_seed 1 -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_DRC_REPORT)
 check_antennas
@@ -137,6 +149,7 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
+global_connect
 check_placement -verbose
 write_db $::env(ECO_ODB)
 write_def $::env(ECO_DEF)

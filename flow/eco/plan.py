@@ -14,11 +14,13 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import Netlist, read_liberty  # noqa: E402
-from signatures import MASK, Signatures, is_macro, is_sequential  # noqa: E402
+from prove import Prover  # noqa: E402
+from signatures import MASK, PATTERNS, TIE, Signatures, is_macro, is_sequential  # noqa: E402
 
 REGISTER_PINS = ('D', 'DE', 'RESET_B', 'SET_B', 'CLK', 'GATE')
 PHYSICAL = re.compile(r'^sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap|diode)')
 INVERTER = 'sky130_fd_sc_hd__inv_1'
+MIN_SHARE = 16
 
 
 def read_locations(def_path):
@@ -70,6 +72,11 @@ def tcl(name):
     return '{' + name + '}'
 
 
+def database_name(name):
+    """the database keeps the brackets of an escaped Verilog name escaped"""
+    return name.replace('[', '\\[').replace(']', '\\]')
+
+
 class Plan:
     def __init__(self, args):
         directions, functions = read_liberty(args.liberty)
@@ -81,10 +88,10 @@ class Plan:
         if unknown:
             raise SystemExit(f'plan: no Liberty for {sorted(unknown)}')
         self.directions = directions
+        self.functions = functions
         self.new_values = Signatures(self.new, functions)
         self.db_values = Signatures(self.db, functions)
         self.locations = read_locations(args.def_file)
-        self.chains = read_chains(args.chains)
         self.clock_nets = set()
 
         # every database net by its value, clock and scan nets left out
@@ -94,9 +101,15 @@ class Plan:
                 continue
             self.by_value.setdefault(self.db_values.of(net), []).append(net)
 
+        self.banned = set()
+        self.chains_file = args.chains
+
+    def reset(self):
+        self.chains = read_chains(self.chains_file)
         self.cells = []
         self.nets = []
         self.built = {}
+        self.matches = []
         self.connections = []
         self.disconnections = []
         self.touched_nets = set()
@@ -113,7 +126,7 @@ class Plan:
                 return self.locations[instance]
         return None
 
-    def nearest(self, candidates, near):
+    def nearest(self, net, candidates, near):
         # a port's own net would lose its port buffer, and a delay cell is there for hold
         def key(net):
             place = self.net_location(net)
@@ -121,7 +134,8 @@ class Plan:
             master = self.db.cells.get(driver[0], '')
             delayed = master.startswith(('sky130_fd_sc_hd__dlygate', 'sky130_fd_sc_hd__dlymetal'))
             return (driver[0] == '<port>', delayed, distance(place, near) if place and near else 0, net)
-        return min(candidates, key=key)
+        allowed = [c for c in candidates if (net, c) not in self.banned]
+        return min(allowed, key=key) if allowed else None
 
     def new_net(self, hint):
         name = f'eco_net_{len(self.nets)}'
@@ -141,32 +155,50 @@ class Plan:
         driver = self.new.driver.get(net)
         if driver and driver[0] in self.new_registers:
             result = self.new_registers[driver[0]]['outputs'][driver[1]]
-        elif value in self.by_value:
-            result = self.nearest(self.by_value[value], near)
+        elif not self.informative(net):
+            result = self.copy(net, near)
+        elif value in self.by_value and self.nearest(net, self.by_value[value], near):
+            result = self.nearest(net, self.by_value[value], near)
+            self.matches.append((net, result, False))
             self.touched_nets.add(result)
-        elif (~value & MASK) in self.by_value:
-            source = self.nearest(self.by_value[~value & MASK], near)
+        elif (~value & MASK) in self.by_value and self.nearest(net, self.by_value[~value & MASK], near):
+            source = self.nearest(net, self.by_value[~value & MASK], near)
+            self.matches.append((net, source, True))
             self.touched_nets.add(source)
             cell = self.new_cell(INVERTER, near, 'inverted ' + source)
             result = self.new_net(net)
             cell['pins'] = {'A': source, 'Y': result}
         else:
-            if driver is None or driver[0] == '<port>':
-                raise SystemExit(f'plan: {net} has no counterpart in the database and no cell to copy')
-            instance = driver[0]
-            master = self.new.cells[instance]
-            if is_sequential(master) or is_macro(master):
-                raise SystemExit(f'plan: {net} comes from {instance}, which the database lacks')
-            cell = self.new_cell(master, near, instance)
-            for pin, bits in self.new.pins[instance].items():
-                if self.directions[master].get(pin) == 'output':
-                    cell['pins'][pin] = self.new_net(bits[0])
-                    self.built[bits[0]] = cell['pins'][pin]
-            result = self.built[net]
-            for pin, input_net in self.new_values.inputs(instance).items():
-                cell['pins'][pin] = self.build(input_net, near)
+            result = self.copy(net, near)
         self.built[net] = result
         return result
+
+    def informative(self, net):
+        """a net of logic that is constant or nearly so in every pattern may differ from a database net with the
+        same values in a case that the patterns missed, so it is copied, never matched; ties are constants"""
+        driver = self.new.driver.get(net)
+        if driver and driver[0] in self.new.cells and self.new.cells[driver[0]] == TIE:
+            return True
+        ones = bin(self.new_values.of(net)).count('1')
+        return MIN_SHARE <= ones <= PATTERNS - MIN_SHARE
+
+    def copy(self, net, near):
+        """a copy of the cell that drives net in the new netlist, its inputs built in turn"""
+        driver = self.new.driver.get(net)
+        if driver is None or driver[0] == '<port>':
+            raise SystemExit(f'plan: {net} has no counterpart in the database and no cell to copy')
+        instance = driver[0]
+        master = self.new.cells[instance]
+        if is_sequential(master) or is_macro(master):
+            raise SystemExit(f'plan: {net} comes from {instance}, which the database lacks')
+        cell = self.new_cell(master, near, instance)
+        for pin, bits in self.new.pins[instance].items():
+            if self.directions[master].get(pin) == 'output':
+                cell['pins'][pin] = self.new_net(bits[0])
+                self.built[bits[0]] = cell['pins'][pin]
+        for pin, input_net in self.new_values.inputs(instance).items():
+            cell['pins'][pin] = self.build(input_net, near)
+        return self.built[net]
 
     def cost(self, net, seen=None):
         """the number of cells that build would add for net"""
@@ -178,7 +210,7 @@ class Plan:
         driver = self.new.driver.get(net)
         if driver and driver[0] in self.new_registers:
             return 0
-        if value in self.by_value:
+        if self.informative(net) and value in self.by_value:
             return 0
         if (~value & MASK) in self.by_value:
             return 1
@@ -252,6 +284,7 @@ class Plan:
         return [c for c in same_clock if c.startswith(module)] or same_clock
 
     def run(self, args):
+        self.reset()
         added, changed = self.registers()
         self.report = {'added_registers': added, 'changed_registers': [i for i, _ in changed]}
 
@@ -430,8 +463,14 @@ class Plan:
         lines.append('')
         db_nets = set(self.db.driver) | set(self.db.loads)
 
+        new_register_nets = {net for r in self.new_registers.values() for net in r['outputs'].values()}
+
         def net_command(net):
-            return f'[eco_existing {tcl(net)}]' if net in db_nets else f'[eco_net {tcl(net)}]'
+            if net in db_nets:
+                return f'[eco_existing {tcl(net)}]'
+            if net in new_register_nets:
+                return f'[eco_net {tcl(database_name(net))}]'
+            return f'[eco_net {tcl(net)}]'
 
         lines.append('# pins that leave the old cones and the chains')
         for instance, pin, net in self.disconnections:
@@ -440,7 +479,8 @@ class Plan:
         lines.append('# new registers')
         for name, register in self.new_registers.items():
             x, y = self.places[name]
-            lines.append(f'set inst [odb::dbInst_create $block [$db findMaster {register["master"]}] {tcl(name)}]')
+            lines.append(f'set inst [odb::dbInst_create $block [$db findMaster {register["master"]}] '
+                         f'{tcl(database_name(name))}]')
             lines.append(f'$inst setLocation {x} {y}')
             lines.append('$inst setPlacementStatus PLACED')
             for pin, net in register['pins'].items():
@@ -512,6 +552,7 @@ def main():
     parser.add_argument('--chains', required=True, help='chain list of the start database')
     parser.add_argument('--domain', default='clk_core', help='clock domain of the chains that take new registers')
     parser.add_argument('--liberty', nargs='+', required=True)
+    parser.add_argument('--solver', default='z3', help='SMT solver that reads SMT-LIB 2 on its input')
     parser.add_argument('--edits', required=True)
     parser.add_argument('--chains-out', required=True)
     parser.add_argument('--nets-out', required=True)
@@ -519,7 +560,23 @@ def main():
     parser.add_argument('--except-out', required=True, help="the frozen check's exceptions, as TOML")
     args = parser.parse_args()
     plan = Plan(args)
-    plan.run(args)
+    prover = Prover(args.solver, plan.functions)
+
+    # every net of the database that stands in for one of the new netlist is proved to carry the same function;
+    # a pair that fails is barred and the plan made again
+    for round_number in range(1, 21):
+        plan.run(args)
+        queries = [(plan.new, plan.new_values, new_net, plan.db, plan.db_values, db_net, inverted)
+                   for new_net, db_net, inverted in plan.matches]
+        proved = prover.check(queries)
+        failed = [(new_net, db_net) for (new_net, db_net, _), ok in zip(plan.matches, proved) if not ok]
+        print(f'plan: round {round_number}, {len(proved)} nets of the database proved, {len(failed)} refuted')
+        if not failed:
+            break
+        plan.banned.update(failed)
+    else:
+        raise SystemExit('plan: matches still refuted after 20 rounds')
+    plan.report['proved_matches'] = len(plan.matches)
     plan.write(args)
 
 

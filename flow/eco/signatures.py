@@ -1,7 +1,11 @@
 import random
 import re
 
-PATTERNS = 2048
+# blocks of patterns with a share of ones from 1/2 down to 1/16 and up to
+# 15/16, so that decodes of many bits, such as one register address, are hit
+BLOCK = 512
+SHARES = ((1, 1), (1, 1), (1, 2), (2, 2), (1, 3), (2, 3), (1, 4), (2, 4))
+PATTERNS = BLOCK * len(SHARES)
 MASK = (1 << PATTERNS) - 1
 TIE = 'sky130_fd_sc_hd__conb_1'
 
@@ -21,7 +25,16 @@ def compile_function(text):
 
 
 def source_value(key):
-    return random.Random(key).getrandbits(PATTERNS)
+    """random words of a source, drawn from its name: in each block the AND (kind 1) or the OR (kind 2) of
+    one to four uniform words"""
+    draw = random.Random(key)
+    value = 0
+    for index, (kind, words) in enumerate(SHARES):
+        block = draw.getrandbits(BLOCK)
+        for _ in range(words - 1):
+            block = block & draw.getrandbits(BLOCK) if kind == 1 else block | draw.getrandbits(BLOCK)
+        value |= block << (index * BLOCK)
+    return value
 
 
 class Signatures:
