@@ -77,7 +77,7 @@ ECO_GDS = $(ECO_BUILD)/gds/$(DESIGN_NAME).gds
 ECO_CHAIN_FILE = $(ECO_BUILD)/scan/chains.txt
 ECO_FILL_CELLS ?= sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 ECO_GDS_FILES = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(ADDITIONAL_GDS)
-KLAYOUT_TECH = $(WORK)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/base/klayout.lyt
+ECO_KLAYOUT_TECH = $(ECO_BUILD)/gds/klayout.lyt
 
 eco-layout: $(ECO_DEF) $(ECO_GDS) $(ECO_CHAIN_FILE)
 
@@ -101,10 +101,18 @@ $(ECO_CHAIN_FILE): $(ECO_DEF)
 	cp $(ECO_PLAN)/chains.txt $@
 
 # GDS: cells and SRAMs merged into the DEF, pin shapes copied to the drawing datatype
-$(ECO_GDS): $(ECO_DEF)
+# The technology file names the LEFs relative to the DEF's folder, so the
+# change has its own, made as the flow makes the frozen one.
+$(ECO_KLAYOUT_TECH): $(ECO_DEF)
+	@mkdir -p $(dir $@)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/$(PLATFORM).lyt --output $@ \
+	  --lef-files $(WORK)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/base/klayout_tech.lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --reference-dir $(dir $(ECO_DEF))
+
+$(ECO_GDS): $(ECO_DEF) $(ECO_KLAYOUT_TECH)
 	@mkdir -p $(dir $@)
 	$(KLAYOUT) -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(ECO_DEF) -rd in_files="$(ECO_GDS_FILES)" \
-	  -rd seal_file="" -rd out_file=$(ECO_BUILD)/gds/merged.gds -rd tech_file=$(KLAYOUT_TECH) -rd layer_map= \
+	  -rd seal_file="" -rd out_file=$(ECO_BUILD)/gds/merged.gds -rd tech_file=$(ECO_KLAYOUT_TECH) -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/gds/merge.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/gds/merge.log; exit 1; }
 	$(KLAYOUT) -zz -r $(DBA_ROOT)/flow/pin_shapes.py -rd input=$(ECO_BUILD)/gds/merged.gds -rd output=$@ \
