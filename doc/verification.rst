@@ -7,7 +7,8 @@ specification. The sign-off command builds it with Verilator and runs it in four
 coverage on the RTL, and gatesim on the synthesized and final netlists. The netlists and the layout are also
 covered by the project checks (section Project checks) and by the logic group of the sign-off command, and the
 clock gates of release 1.1 by the checks of section Clock gating. The testbench does not look inside the
-design, and it neither reads nor writes files. It is unchanged from release 1.0.
+design, and it neither reads nor writes files. It is unchanged from release 1.0 to release 1.2, and release 1.3
+patches it (section Release 1.3).
 
 The figures in this document come from the release 1.1 run, ``make signoff`` from a clean checkout of commit
 0b28758 (sign-off folder ``build/signoff/dba``), which the run record Release 1.1 sign-off describes, unless
@@ -968,6 +969,93 @@ Not covered
        caught only because the same signal opens the compute gates (section Mutants).
    * - gating outside the bench's stimulus
      - The gating comparison is a simulation of the twelve bench runs (section Clock gating).
+
+Release 1.3
+-----------
+
+The idle threshold of release 1.3 changes the testbench and the reference model by patches on the frozen files
+(``eco/idle_threshold_tb.patch``, ``eco/idle_threshold_model.patch``), written from the specification by an
+engineer who did not write the RTL patch. ``eco/design.json`` runs them on the patched RTL with the same twelve
+runs. The model's settings gain IDLE (reset 0), taken into the snapshot at frame start, and its busy test becomes
+``(8 << IDLE) * d < r + d``. Every CTRL write of the testbench sets the model's IDLE, and every CTRL read expects
+``{IDLE, FEC, ENABLE}``. The one release 1.2 check that changes is the bus run's write of ones to CTRL, which now
+reads back 0xF (finding E3 of the design review).
+
+.. list-table:: New cases
+   :header-rows: 1
+   :widths: 12 88
+
+   * - run
+     - case
+   * - usage
+     - Allocations 64 to 79 get the same fixed record in every frame. For each threshold (8, 16, 32 and 64 times
+       the idle bytes) each lane has one allocation just busy (``r + d = T * d + 1``) and one just not busy
+       (``r + d = T * d``), with 1 to 5 idle bytes and a maximum of 24 words. They are checked at IDLE 0 in frames
+       8 and 9 and at IDLE 1, 2 and 3 for four frames each: a busy allocation doubles or sits at its maximum, any
+       other keeps or lowers its grant, and every structure equals the model's.
+   * - usage
+     - Allocations 80 and 81 are never busy. Their idle counts (4,096 and 2,048 bytes) put the threshold product
+       into bits 18 and 17 at IDLE 3, so a product cut short would read them as busy.
+   * - usage
+     - Steady sources 38 (even lane) and 41 (odd lane) settle at IDLE 0, then at each later IDLE value their load
+       drops so that the target falls by 3 words. Each steps down twice and must then hold one grant for three
+       frames, between ``t`` and ``t + 1`` (finding E1). Allocation 38 was a default allocation in release 1.2.
+   * - bus
+     - CTRL written with IDLE 0 to 3 and ones in the unused bits reads back ``{IDLE, FEC, ENABLE}`` exactly.
+   * - bus
+     - Allocations 200 and 201 are busy at IDLE 0 and not at IDLE 3. A write of 0xD lands 20 clk_core cycles
+       after us_sof (the bench fails itself if it ends later than 60 cycles after). CTRL reads 0xD at once, both
+       allocations are still busy in the running frame, and neither is busy in the next.
+   * - resets
+     - With IDLE 2 set, CTRL reads 0x9 after hresetn, after rst_map_n and after rst_us_n, and the maps after
+       those resets treat allocations 504 and 505, busy only below IDLE 2, as not busy. After the rst_core_n
+       trials CTRL reads 0.
+
+The watchdogs of three runs were raised for the longer runs: bus from 75,000 to 120,000 cycles, usage from
+112,000 to 240,000 and resets from 150,000 to 210,000.
+
+Results of the patched bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the patched RTL all twelve runs pass in 15.8 s together (usage 3.1 s and resets 3.0 s the longest), and the
+usage, bus and resets runs also pass with seeds 2 to 7. Coverage reaches 1,008 of 1,008 lines and 433 of 433
+branches. The mutant check passes with 28 of 30 and 16 of 20 in control logic caught (one more in each proved
+to change no output). Its survivors are mutants 8, 9, 98, 102, 103 and 108, which release 1.2 has as well (section
+Mutants). The default draw puts no mutant into the new logic. Four further draws that left the other modules
+unmutated put four there (three on the CTRL write in ``dba_registers`` and ``idle_scaled[17]`` stuck at 1 in lane
+1), and all four were caught. Those draws were run outside the project, so no file of the project repeats them.
+They also left survivors in logic that release 1.2 already had (the core's table access and slot timer, the
+sequencer's abandon and compute enable, lane 1's ``s1_limit`` bits 9 and 10), which are listed here and were not
+acted on.
+
+On the frozen RTL the patched bench fails in three runs, and passes the other nine::
+
+    bus     setting 2000 after writing ones (2000): expected 0000000f, read 00000003
+    usage   map 11 structure 32: expected id 240 ... stop 2919 crc b8, seen id 240 ... stop 3039 crc 99
+            (allocation 64 still busy at IDLE 1: 24 words in place of 9)
+    resets  CTRL after hresetn (2000): expected 00000009, read 00000001
+
+The release 1.2 bench on the patched RTL fails only at the bus run's read-back of CTRL (expected 0x3, read 0xF),
+which is finding E3.
+
+Weaknesses of the new cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The specification's statement that a steady source settles between ``t`` and ``t + 1`` holds when the grant
+  comes down from above. A grant that is no longer busy but still below ``t`` keeps its value (``x = g``): with 400
+  bytes a frame at IDLE 3 and a factor of 2, a grant of 26 words becomes 52 and stays there (``t`` = 63), and
+  release 1.2 does the same at IDLE 0 (29 becomes 58). A congested frame that caps a grant can land it in that
+  range too, and the range widens as IDLE rises. The bench checks settling from above only.
+* Bits 19 and 20 of the threshold product are not reached. They need 8,192 or more idle bytes of one allocation
+  in one frame, which the frame has no room for beside the other intervals.
+* The exact boundaries are tested with small counts only (at most 5 idle and 127 received bytes), so that every
+  target stays below the maximum. Large counts are tested through the two wide allocations, on the side that is
+  never busy.
+* The write of IDLE in mid-frame is tested once, from 0 to 3, early in the update sweep. The cycle at which a write
+  near a frame start takes effect is free in the interface description and is not checked, and a write during
+  the final sweep cannot be told apart, because the busy test runs only in the update sweep.
+* Whether rst_core_n clears the snapshot of IDLE cannot be seen at the ports, because the first frame after
+  rst_core_n is held. The CTRL read-back shows that rst_core_n clears IDLE itself.
 
 Open items
 ----------
