@@ -151,6 +151,13 @@ foreach net [$block getNets] {
 }
 global_connect
 check_placement -verbose
+set added_file [open $::env(ECO_ADDED) w]
+foreach inst [$block getInsts] {
+  if { ![dict exists $start_cells [$inst getName]] && ![[$inst getMaster] isFiller] } {
+    puts $added_file [$inst getName]
+  }
+}
+close $added_file
 write_db $::env(ECO_ODB)
 write_def $::env(ECO_DEF)
 set physical {}
