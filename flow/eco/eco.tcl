@@ -133,9 +133,17 @@ foreach name [dict keys $changed_nets] {
 }
 utl::report "eco: $rerouted nets to route"
 
-# antenna repair on the global routes, then the detailed route of those nets
-repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin 30
+# detailed route of those nets, then antenna repair on the routed wires
+# Repair on the global routes would also take the unchanged nets, whose
+# global routes are drawn anew in this session and differ from their wires,
+# and give them jumpers and new wires. The routed wires of the start pass.
 detailed_route -or_seed 1 -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_DRC_REPORT)
+set antenna_rounds 0
+while { [check_antennas] && $antenna_rounds < 3 } {
+  repair_antennas $::env(ANTENNA_DIODE)
+  detailed_route -or_seed 1 -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_DRC_REPORT)
+  incr antenna_rounds
+}
 check_antennas
 
 # fill, and the final database with nothing left untouched
