@@ -31,7 +31,7 @@ $(ECO_SRC)/applied: $(ECO_STAMPS)/sources.sum
 ECO_NETLIST = $(ECO_BUILD)/synth/$(DESIGN_NAME).v
 ECO_SYNTH_INPUTS = $(ECO_SRC)/applied $(SDC_FILE) $(SLOW_LIB_FILES) $(ADDITIONAL_LEFS) $(DBA_ROOT)/tools/synth.tcl
 
-.PHONY: eco-synth eco-plan eco-layout eco-reports
+.PHONY: eco-synth eco-plan eco-layout eco-reports eco-image
 
 eco-synth: $(ECO_NETLIST)
 
@@ -88,7 +88,7 @@ $(ECO_STAMPS)/layout.sum: $(ECO_STAMPS)/plan.sum FORCE
 $(ECO_DEF): $(ECO_STAMPS)/layout.sum | $(ECO_PLAN)/edits.tcl
 	@mkdir -p $(ECO_RESULTS) $(dir $@) $(dir $(ECO_FINAL_NETLIST)) $(ECO_BUILD)/reports
 	ECO_START_ODB=$(ECO_START_ODB) ECO_EDITS=$(ECO_PLAN)/edits.tcl ECO_NETS=$(ECO_PLAN)/nets.txt \
-	  ECO_ODB=$(ECO_ODB) ECO_DEF=$@.new ECO_NETLIST=$(ECO_FINAL_NETLIST) \
+	  ECO_ODB=$(ECO_ODB) ECO_DEF=$@.new ECO_NETLIST=$(ECO_FINAL_NETLIST) ECO_ADDED=$(ECO_BUILD)/reports/added_cells.txt \
 	  ECO_DRC_REPORT=$(ECO_BUILD)/reports/route_drc.rpt FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYOUT) $(DBA_ROOT)/flow/eco/eco.tcl > $(ECO_BUILD)/reports/eco.log 2>&1 \
@@ -136,3 +136,25 @@ $(ECO_REPORTS)/eco_%.txt: $(ECO_DEF) $(REPORT_INPUTS)
 
 # checks and hand-off of the change's layout
 include $(DBA_ROOT)/tools/eco_checks.mk
+
+# pictures of the change's layout, its added cells highlighted
+ECO_IMAGES = $(ECO_BUILD)/images
+
+eco-image: $(ECO_IMAGES)/eco_routing.png
+
+$(ECO_IMAGES)/eco_routing.png: $(ECO_DEF) $(DBA_ROOT)/flow/eco/image.tcl
+	@mkdir -p $(ECO_IMAGES)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_DEF) IMAGE_STEM=$(ECO_IMAGES)/eco \
+	  IMAGE_ADDED=$(ECO_BUILD)/reports/added_cells.txt IMAGE_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  $(IMAGE_EXE) -exit $(DBA_ROOT)/flow/eco/image.tcl > $(ECO_IMAGES)/image.log 2>&1 \
+	  || { tail -20 $(ECO_IMAGES)/image.log; exit 1; }
+	test -s $@ || { grep -i warn $(ECO_IMAGES)/image.log; exit 1; }
+
+# the patched testbench fails on the frozen RTL in the runs that test the change, and passes on the patched RTL
+ECO_BENCH_FAILS ?= bus usage resets
+
+.PHONY: eco-bench-frozen
+
+eco-bench-frozen: $(ECO_SRC)/applied
+	$(PYTHON) $(DBA_ROOT)/tests/eco/bench_on_frozen.py --config signoff/dba_eco.toml \
+	  --expect-fail $(ECO_BENCH_FAILS) --work $(ECO_BUILD)/bench-on-frozen
