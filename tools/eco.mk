@@ -158,3 +158,15 @@ ECO_BENCH_FAILS ?= bus usage resets
 eco-bench-frozen: $(ECO_SRC)/applied
 	$(PYTHON) $(DBA_ROOT)/tests/eco/bench_on_frozen.py --config signoff/dba_eco.toml \
 	  --expect-fail $(ECO_BENCH_FAILS) --work $(ECO_BUILD)/bench-on-frozen
+
+# the frozen check's exceptions in the change's configuration are those that the plan writes
+.PHONY: eco-except-check
+
+eco-except-check: $(ECO_PLAN)/edits.tcl
+	@sed -n '/^except = \[/,/^\]/p' $(DBA_ROOT)/signoff/dba_eco.toml > $(ECO_PLAN)/configured_except.toml
+	@if cmp -s $(ECO_PLAN)/configured_except.toml $(ECO_PLAN)/frozen_except.toml; then \
+	  echo "except list: PASS, $$(grep -c '"' $(ECO_PLAN)/frozen_except.toml) lines as the plan writes them"; \
+	else \
+	  diff $(ECO_PLAN)/configured_except.toml $(ECO_PLAN)/frozen_except.toml | head -20; \
+	  echo "except list: FAIL, signoff/dba_eco.toml differs from $(ECO_PLAN)/frozen_except.toml"; exit 1; \
+	fi

@@ -87,7 +87,7 @@ eco-gate-activity: $(ECO_DESIGN)
 	  --work $(ECO_CHECKS)/gating/activity
 
 # every check runs, and the target fails at the end if any failed
-ECO_OWN_CHECKS = eco-clocks eco-clock-pairs eco-gating-checks eco-chains eco-scan-shift eco-xcheck \
+ECO_OWN_CHECKS = eco-except-check eco-clocks eco-clock-pairs eco-gating-checks eco-chains eco-scan-shift eco-xcheck \
   eco-check-final eco-gating-compare eco-gate-activity
 
 eco-own-checks:
