@@ -1,28 +1,54 @@
 SIGNOFF ?= signoff
 CONFIG = signoff/dba.toml
+ECO_CONFIG = signoff/dba_eco.toml
 PYTHON ?= python3
 FLOW = $(MAKE) --no-print-directory -f tools/flow.mk
+ECO = $(MAKE) --no-print-directory -f tools/eco.mk
 OUT = build/signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 CLOCK_SPEFS = CLOCK_SPEF_SLOW=build/flow/clocks/slow.spef CLOCK_SPEF_FAST=build/flow/clocks/fast.spef
 # the clock measurement and the clock-pair table of make signoff read the sign-off run's own extraction
 SIGNOFF_SPEFS = CLOCK_SPEF_SLOW=$(OUT)/dba/parasitics/ss_100C_1v60.spef CLOCK_SPEF_FAST=$(OUT)/dba/parasitics/ff_n40C_1v95.spef
+ECO_SIGNOFF_SPEFS = ECO_CLOCK_SPEF_SLOW=$(OUT)/dba_eco/parasitics/ss_100C_1v60.spef \
+  ECO_CLOCK_SPEF_FAST=$(OUT)/dba_eco/parasitics/ff_n40C_1v95.spef
 
-.PHONY: ci gating function function-ci synth floorplan place image final flowcheck flowcheck-tests equiv early \
-  floorplan-check own-tests tools-present signoff own-checks handoff chip-sta chip-sta-tests clean
+.PHONY: ci gating function function-eco function-ci eco-bench-frozen synth floorplan place image final flowcheck flowcheck-tests \
+  equiv early floorplan-check own-tests tools-present signoff own-checks eco-layout eco-own-checks handoff \
+  handoff-tests chip-sta chip-sta-tests clean
 
 # continuous integration
-ci: function-ci place flowcheck flowcheck-tests equiv early floorplan-check own-tests gating
+ci: function-ci eco-bench-frozen place flowcheck flowcheck-tests equiv early floorplan-check own-tests gating
+
+# function checks of release 1.2 and of the change side by side, four jobs each
+FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 
 function-ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(OUT)/function
+	$(ECO) eco-sources
+	@mkdir -p $(OUT)
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) -j 4 --out $(OUT)/function \
+	  > $(OUT)/function.log 2>&1 & frozen=$$!; \
+	$(SIGNOFF) run $(ECO_CONFIG) --only $(FUNCTION_CHECKS) -j 4 --out $(OUT)/function-eco \
+	  > $(OUT)/function-eco.log 2>&1 & change=$$!; \
+	wait $$frozen || status=1; \
+	wait $$change || status=1; \
+	cat $(OUT)/function.log $(OUT)/function-eco.log; \
+	exit $$status
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(OUT)/function
 
+function-eco:
+	$(ECO) eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(OUT)/function-eco
+
+# the patched testbench fails on the frozen RTL where it tests the change
+eco-bench-frozen:
+	$(ECO) eco-bench-frozen
+
 # flow
-synth floorplan place image final handoff:
+synth floorplan place image final:
 	$(FLOW) $@
 
 flowcheck flowcheck-tests equiv tools-present:
@@ -63,13 +89,36 @@ own-checks: final
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(OWN_CHECKS)"
 
+# the change of release 1.3 on the frozen layout, and the own checks of its layout
+eco-layout:
+	$(ECO) eco-layout
+
+eco-own-checks:
+	$(ECO) eco-own-checks
+
+# The change's layout is built after the frozen layout's checks. When it fails,
+# the change's sign-off and own checks have nothing to judge and count as failed.
 signoff: final
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(OUT)/dba || status=1; \
 	$(MAKE) --no-print-directory own-checks CLOCK_SPEFS="$(SIGNOFF_SPEFS)" || status=1; \
+	if $(ECO) eco-layout; then \
+	  $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(OUT)/dba_eco || status=1; \
+	  $(ECO) eco-own-checks $(ECO_SIGNOFF_SPEFS) || status=1; \
+	else \
+	  echo "the change's layout failed, so its sign-off and own checks did not run"; status=1; \
+	fi; \
 	exit $$status
 
-# four copies in a small top, timed with the chip SDCs on the hand-off views of the final layout
+# hand-off views of release 1.3 from the change's layout, with the check that its abstract is that of release 1.2
+handoff:
+	$(ECO) eco-layout
+	$(ECO) eco-handoff
+
+handoff-tests:
+	$(ECO) eco-handoff-tests
+
+# four copies in a small top, timed with the chip SDCs on the hand-off views of the change's layout
 HANDOFF ?= build/handoff
 CHIP_STA ?= build/chip-sta
 CELL_LIB_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -78,7 +127,7 @@ CHIP_SDC_SHIFT = constraints/chip/dba_x4_shift.sdc
 CHIP_SDC_CAPTURE = constraints/chip/dba_x4_capture.sdc
 
 chip-sta:
-	$(FLOW) handoff-views HANDOFF=$(HANDOFF)
+	$(ECO) eco-handoff-views HANDOFF=$(HANDOFF)
 	$(PYTHON) scripts/chip_sta.py --handoff $(HANDOFF) --cell-libs $(CELL_LIB_DIR) \
 	  --sdc func=$(CHIP_SDC_FUNC) --sdc shift=$(CHIP_SDC_SHIFT) --sdc capture=$(CHIP_SDC_CAPTURE) \
 	  --work $(CHIP_STA)/run
@@ -86,10 +135,10 @@ chip-sta:
 # each multicycle of func and each timing control of capture dropped in turn, a misspelt pin and a chip input
 # without a budget must fail
 chip-sta-tests:
-	$(FLOW) handoff-views HANDOFF=$(HANDOFF)
+	$(ECO) eco-handoff-views HANDOFF=$(HANDOFF)
 	$(PYTHON) tests/chip/run.py --func-sdc $(CHIP_SDC_FUNC) --shift-sdc $(CHIP_SDC_SHIFT) \
 	  --capture-sdc $(CHIP_SDC_CAPTURE) \
 	  --handoff $(HANDOFF) --cell-libs $(CELL_LIB_DIR) --work $(CHIP_STA)/tests
 
 clean:
-	rm -rf build/flow build/signoff build/handoff build/handoff-tests build/chip-sta
+	rm -rf build/flow build/signoff build/handoff build/handoff-tests build/chip-sta build/eco-checks

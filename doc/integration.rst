@@ -6,6 +6,15 @@ and placed four times on the OLT chip, once for each GPON port. Every copy is th
 set of timing views. Each copy has its own clock, reset, frame_sync, AHB, upstream, map and scan connections,
 and its supply is taken from the ends of its met5 straps on the west and east edges.
 
+Release 1.3 adds the programmable idle threshold (CTRL bits 3:2, the specification, section Allocation rules) as
+an engineering change on the routed release 1.2 layout. Nothing changes in the LEF. The outline, the signal pins
+with their shapes, directions and antenna data, and the supply pins are those of release 1.2, and ``make handoff``
+fails if the abstract of the change's layout differs from the release 1.2 abstract in its size or in any pin
+(section Hand-off views). The four new flops are scan flops on the clk_core chains, so the chains grow and the
+longest holds 565 flops, which needs one more shift edge in the test program (section Scan chains). The ports,
+their budgets and the three modes are unchanged. The hand-off views and the four-copy timing of release 1.3 are
+built from the change's layout in ``build/eco``. The other figures of this document are those of release 1.2.
+
 Release 1.2 adds a third timing mode, capture, for the capture cycle of a scan test (sections Modes and Capture
 cycle). In capture test_mode is held high and scan_en is timed as an input against test_clk. The mode is carried
 through the block's constraints, the layout flow, the hand-off views and the timing of four copies. The RTL, the
@@ -598,11 +607,50 @@ Modes
      - as in shift, with rst_us_n and rst_map_n acting through their synchronizers
 
 test_mode is static and is held by the chip for the whole of a mode. Each copy has twelve chains (scan_in and
-scan_out 0 to 11). Chains 0 to 8 hold the clk_core registers (563 or 564 flops each), chain 9 the clk_map
-registers (116), chain 10 the clk_us registers (163) and chain 11 the hclk registers (140), so the four copies
-bring 48 chains to the chip's test controller. test_mode high with scan_en low is the capture cycle of a scan
-test (the specification, section Modes), in which the clock gates follow their functional enables (section
-Clocks). Each of the three modes has its own constraints and timing views.
+scan_out 0 to 11, section Scan chains), so the four copies bring 48 chains to the chip's test controller. test_mode
+high with scan_en low is the capture cycle of a scan test (the specification, section Modes), in which the clock
+gates follow their functional enables (section Clocks). Each of the three modes has its own constraints and timing
+views.
+
+Scan chains
+-----------
+
+Each chain runs from scan_in[N] to scan_out[N] through the registers of one clock domain, in the order of the chain
+list that the layout writes (``build/eco/scan/chains.txt`` in release 1.3). A chain of N flops is loaded or
+unloaded with N test_clk edges.
+
+.. list-table:: Flops on each chain
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - release 1.2
+     - release 1.3
+   * - 0, 3, 6
+     - clk_core
+     - 563 each
+     - 564, 565, 564
+   * - 1, 2, 4, 5, 7, 8
+     - clk_core
+     - 564 each
+     - 564 each
+   * - 9
+     - clk_map
+     - 116
+     - 116
+   * - 10
+     - clk_us
+     - 163
+     - 163
+   * - 11
+     - hclk
+     - 140
+     - 140
+
+In release 1.3 the four new flops (``u_registers.set_idle[1:0]`` and ``u_core.u_sequencer.idle_select[1:0]``) are
+stitched into the three chains of 563 flops, two of them into chain 3. The clk_core chains then hold 5,077 flops,
+and the longest, chain 3, holds 565, so the test program needs 565 shift edges to load or unload a pattern, one
+more than in release 1.2. Every other flop keeps its chain and its order within it.
 
 Capture cycle
 -------------
@@ -614,7 +662,7 @@ this order:
 
 1. With test_clk low, test_mode rises, and it stays high until the test ends. rst_core_n and hresetn are then
    ignored. rst_us_n and rst_map_n are held high, or driven by the test controller within the test budget.
-2. scan_en rises, and the chains are loaded with at most 564 test_clk edges.
+2. scan_en rises, and the chains are loaded with at most 565 test_clk edges (564 in release 1.2).
 3. scan_en falls after the last shift edge. It is an input of mode capture with the port budget (not before
    the edge, and at most 20.0 ns after the mean arrival of test_clk at the block's registers), so the capture
    edge may be the next test_clk edge, and no dead cycle is needed.
@@ -965,10 +1013,10 @@ The copies' capture views carry a setup and a hold check at scan_en and no arc a
 
 The four-copy run times the copies in a small top, ``dba_x4``, in which flops of the chip drive and sample every
 data pin and chains of delay cells stand for the chip's clock tree (run record Four copies timed with the chip
-constraints). ``make chip-sta`` runs it on the views in ``build/handoff``. The target first brings those views up
-to date from the layout in ``build/flow``, so HANDOFF and FLOW_BUILD must be given together when the views come
-from another layout. The figures below come from ``make chip-sta`` and its tests in the release 1.2 run
-(``build/chip-sta``), on the views that ``make handoff`` built there.
+constraints). ``make chip-sta`` runs it on the views in ``build/handoff``. From release 1.3 the target first brings
+those views up to date from the change's layout in ``build/eco``, so HANDOFF and ECO_BUILD must be given together
+when the views come from another layout. The figures below come from ``make chip-sta`` and its tests in the release
+1.2 run (``build/chip-sta``), on the views that ``make handoff`` built there.
 
 In func, each copy holds its scan outputs low, and its func views have no arc to them, so the func SDC puts case
 analysis 0 on the copies' scan_out pins. Without it the chip's flops that sample them were 48 unconstrained
@@ -1031,11 +1079,16 @@ misspelt in its input delays. Every edit fails both corners with a problem line 
 Hand-off views
 --------------
 
-``make handoff`` brings the layout up to date (``final``) and then builds and checks the views in
-``build/handoff``. ``make -f tools/flow.mk handoff-views`` builds the views in HANDOFF from the layout in
-FLOW_BUILD (``build/flow`` unless given) as it stands, and ``handoff-check`` builds them and runs the check. The views are rebuilt when the content of the final
-database, GDS or netlist, of the mode SDCs, of the Liberty files, of the RC rules or of the hand-off scripts
-changes. The tools that run each step are listed in Tools, sections Steps and Make targets.
+From release 1.3 ``make handoff`` brings the change's layout up to date (``eco-layout``, which brings the release
+1.2 layout up to date first), builds the views from it in ``build/handoff`` and checks them. It then writes the
+abstract of the release 1.2 layout to ``build/eco-checks/frozen-views`` and compares the two abstracts
+(``scripts/compare_lef.py``). The comparison fails when the sizes differ, when a pin is missing or added, or when a
+pin differs in a shape, its direction, its use or its antenna data. ``make -f tools/flow.mk handoff`` still builds
+and checks the views of the release 1.2 layout. ``make -f tools/flow.mk handoff-views`` builds the views in HANDOFF
+from the layout in FLOW_BUILD (``build/flow`` unless given) as it stands, and ``handoff-check`` builds them and
+runs the check. The views are rebuilt when the content of the final database, GDS or netlist, of the mode SDCs, of
+the Liberty files, of the RC rules or of the hand-off scripts changes. The tools that run each step are listed in
+Tools, sections Steps and Make targets.
 
 .. list-table::
    :header-rows: 1
@@ -1196,6 +1249,31 @@ of its own. The runner ends with ``N passed, N failed``, and gave 20 passed, 0 f
      - 219 of 219 nets routed, no violation
    * - abstract in R0 without a row halo
      - 219 of 219 nets routed, 44 shorts at the block's edge, as expected
+
+``make handoff-tests`` runs the same cases on the release 1.3 views in ``build/handoff``. Its merged GDS before the
+pin shapes are copied is made from the change's GDS by taking the drawing copies of the pin shapes out again
+(``tests/handoff/unpinned_gds.py``). It then runs ``tests/lef/run.py``, which edits the change's abstract and
+passes when the comparison with the release 1.2 abstract fails on every edit and passes on the abstract as built.
+
+.. list-table:: Cases of the abstract comparison's tests
+   :header-rows: 1
+
+   * - change's abstract
+     - comparison fails on
+   * - as built
+     - nothing
+   * - map_ready one met3 track along the east edge
+     - the pin's shapes
+   * - without the pin hresp
+     - a missing pin
+   * - one site wider
+     - the size
+   * - scan_en an output
+     - the pin's direction
+   * - antenna gate area of frame_sync doubled
+     - the pin's antenna data
+   * - a copy of test_mode named spare_in
+     - an added pin
 
 Status
 ------
