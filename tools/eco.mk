@@ -162,7 +162,10 @@ eco-bench-frozen: $(ECO_SRC)/applied
 # the frozen check's exceptions in the change's configuration are those that the plan writes
 .PHONY: eco-except-check
 
-eco-except-check: $(ECO_PLAN)/edits.tcl
+# It reads the plan as it stands and builds nothing, so that the settings of
+# the own checks on make's command line cannot rebuild the layouts.
+eco-except-check:
+	@test -f $(ECO_PLAN)/frozen_except.toml || { echo "except list: FAIL, no plan in $(ECO_PLAN)"; exit 1; }
 	@sed -n '/^except = \[/,/^\]/p' $(DBA_ROOT)/signoff/dba_eco.toml > $(ECO_PLAN)/configured_except.toml
 	@if cmp -s $(ECO_PLAN)/configured_except.toml $(ECO_PLAN)/frozen_except.toml; then \
 	  echo "except list: PASS, $$(grep -c '"' $(ECO_PLAN)/frozen_except.toml) lines as the plan writes them"; \
