@@ -13,3 +13,17 @@ dba,setup_slack_ns,1.04096
 dba,synth_cells,18854
 dba,timed_endpoints,43604
 dba,wire_length_um,2.08213e+06
+dba_eco,bench_map_latency_cycles,1870
+dba_eco,cell_area_um2,374936
+dba_eco,core_area_um2,4.43295e+06
+dba_eco,die_area_um2,4.45466e+06
+dba_eco,excepted_endpoints,188
+dba_eco,exceptions,11
+dba_eco,hold_slack_ns,0.116001
+dba_eco,max_delays_ns,12.86
+dba_eco,period_ns,12.86
+dba_eco,power_mw,75.0281
+dba_eco,setup_slack_ns,1.03991
+dba_eco,synth_cells,18928
+dba_eco,timed_endpoints,43636
+dba_eco,wire_length_um,2.12309e+06
