@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Plans a functional change on a routed database: finds the registers whose next state differs between the
-database's netlist and a new synthesis, copies their fan-in cones from the new netlist down to the signals that
-the database already carries, lists the cells that die, places the new cells near their cones, and stitches the
-new registers into the scan chains. Writes the edits as a Tcl file of database commands, the new chain list and
-a report."""
+"""plan of a functional change on a routed database"""
 
 import argparse
 import json

@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""The patched testbench must fail on the frozen RTL in the runs that test the idle threshold, and pass there in
-every other run, and it must pass everywhere on the patched RTL. The frozen RTL is named in a copy of the change's
-design description under the work folder."""
+"""the patched testbench on the frozen RTL and on the patched RTL"""
 
 import argparse
 import json
