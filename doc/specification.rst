@@ -949,8 +949,8 @@ comparator is two bits wider. The form was therefore kept as a shift of the idle
 Size of the change
 ~~~~~~~~~~~~~~~~~~
 
-A synthesis of the patched RTL with the frozen script gives 18,936 cells against 18,854 for release 1.2 (+82,
-of which 4 flops). The stage does not use that netlist's placement. Its plan (``flow/eco/plan.py``) finds the
+A synthesis of the patched RTL with the frozen script gives 18,928 cells against 18,854 for release 1.2 (+74,
+of which 4 flops), as the sign-off command counts them. The stage does not use that netlist's placement. Its plan (``flow/eco/plan.py``) finds the
 changed and new registers by comparing the next-state functions of the new netlist with those of the routed
 database, by bit-parallel random simulation from the same register, macro and port values, and copies each
 changed cone from the new netlist down to the nets of the database that carry the same function. It gives the
@@ -962,22 +962,27 @@ figures below.
    * - item
      - plan
      - bound in the change's sign-off configuration
+     - release 1.3 layout
    * - cells added: cone cells and new flops, then buffers of repair on the changed nets
-     - 210, with about one buffer for every two changed nets
+     - 216 (212 cone cells, 4 flops), with about one buffer for every two changed nets
      - 420
+     - 405 (188 repair buffers, 1 hold buffer)
    * - cells removed: dead cells of the four old cones
      - 147
      - 160
+     - 147
    * - start cells resized or moved
      - 0, every start cell is locked and untouched
      - 0
+     - 0
    * - nets rerouted: changed, new and removed nets
-     - about 1,150
+     - about 1,000
      - 1,250
+     - 936
 
 The copied cones are small: 20 and 17 cells for the two read data bits and 92 and 97 cells for the two busy
 tests, whose comparator now needs the full window adder. The plan also tries to join the old next state to one
 net of the new netlist with an OR (the read data) or an AND (the busy test), and keeps the copy where that costs
 fewer cells, as it does for all four. The repair buffers come from the copied cells, which are of the smallest
 drive, and from start cells that drive a far new load. The bounds were set from the plan's counts and from the
-first trial of the stage (run record Idle-threshold change), before any sign-off run of the change.
+trials of the stage (run record Idle-threshold change), before the first full sign-off run of the change.
