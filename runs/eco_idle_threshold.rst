@@ -122,4 +122,31 @@ The clock-pin slew at tt rose from 128 to 134 ps (limit 150 ps), and the worst p
 flop ``u_registers.set_idle[0]``, which its leaf reaches with a longer wire than the start's sinks.
 
 Not checked in the trials: the bench, coverage, mutants and gatesim, whose patches came later, and the project's
-own checks on the change's layout. Those ran in the full sign-off run of the change.
+own checks on the change's layout.
+
+Abstract and the first full run
+-------------------------------
+
+The comparison of the change's abstract with release 1.2's failed on the layout of trial 3: the pins
+``us_class[2]``, ``[6]``, ``[9]`` and ``[15]`` kept their shapes, but their antenna data moved from met3 to met4.
+None of these nets belongs to the change. The stage had repaired antennas on global routes, which the session
+draws anew for every net, and those of the unchanged nets differ from their wires, so the repair found about 250
+violations, gave those nets jumpers and had them rerouted. The stage now routes the changed nets first and repairs
+antennas on the routed wires, after ``check_antennas``, which finds none on the start's wires. The abstract then
+equalled release 1.2's, and the rerouted nets fell from 1,171 to 936 with the same cells::
+
+    size 2470.2 by 1803.36 um and 221 pins with their shapes, directions, uses and antenna data as in the reference
+    lef compare: PASS
+
+The first full sign-off run of the change's configuration (``signoff run signoff/dba_eco.toml --record``, with the
+patched bench) then gave SIGNOFF PASS, 30 checks passed, and wrote the change's rows of ``runs/signoff.csv``. Its
+figures are those of the release run (run record Release 1.3 sign-off). The own checks of the change passed on its
+SPEFs in 59 s, and the chain check and scan shift went through 5,496 flops on twelve chains.
+
+.. image:: ../doc/images/dba_eco_added.png
+   :width: 640
+   :alt: cells added by the change, highlighted over the release 1.3 layout
+
+The picture shows the 405 cells that the change added, highlighted among the start's cells
+(``make -f tools/eco.mk eco-image``). The new flops sit at the centre of gravity of their cones: the CTRL flops at
+(1,355, 952) and (1,367, 952) um, the snapshot flops at (1,191, 998) and (1,226, 985) um.
