@@ -268,3 +268,43 @@ ideal clocks, later rows with the tree. The record named in the last column give
      - 34,129
      - 372,795
      - capture_mode.rst, signoff_release_1_2.rst
+   * - idle-threshold change on the release 1.2 database, trial 1
+     - change stage to GDS, sign-off layout and timing checks: grid, parasitics, electrical, power, ir, lvs and equiv fail; DRC counts the broken GDS
+     - +1.040
+     - 0
+     - +0.116
+     - 0
+     - 23,708
+     - 34,354
+     - 374,604
+     - eco_idle_threshold.rst
+   * - idle-threshold change, trial 2
+     - change stage to GDS, sign-off checks: grid, electrical and equiv fail
+     - +1.041
+     - 0
+     - +0.116
+     - 0
+     - not run
+     - 34,373
+     - 374,628
+     - eco_idle_threshold.rst
+   * - idle-threshold change, trial 3
+     - change stage to GDS, every sign-off check run passes; the abstract comparison fails on four us_class pins
+     - +1.040
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 34,387
+     - 374,936
+     - eco_idle_threshold.rst
+   * - idle-threshold change, first full sign-off run (antennas repaired on the routed wires)
+     - change stage to GDS, whole sign-off of the change, SIGNOFF PASS, figures recorded
+     - +1.040
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 34,387
+     - 374,936
+     - eco_idle_threshold.rst
