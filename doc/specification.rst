@@ -944,7 +944,7 @@ slack in lane 1 and +3.330 ns in lane 0, and starts at the usage table select ``
 both the received and the idle bytes into the adder. IDLE is constant through a frame, so the select of the
 shift comes from the snapshot register and never lies on the path through the adder. The shift acts on the idle
 bytes alone, in parallel with the adder, so the data path through the adder gains no level of logic and only the
-comparator is two bits wider. The form was therefore kept as a shift of the idle bytes by the snapshot.
+comparator is three bits wider (21 bits against 18). The form was therefore kept as a shift of the idle bytes by the snapshot.
 
 Size of the change
 ~~~~~~~~~~~~~~~~~~
