@@ -308,3 +308,13 @@ ideal clocks, later rows with the tree. The record named in the last column give
      - 34,387
      - 374,936
      - eco_idle_threshold.rst
+   * - make signoff from a clean checkout with the locked files (commit 36eff12), release 1.3
+     - release 1.2 layout and the change to GDS, whole sign-off of both, SIGNOFF PASS twice, hand-off and release runs
+     - +1.040
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 34,387
+     - 374,936
+     - signoff_release_1_3.rst
