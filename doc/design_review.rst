@@ -358,3 +358,48 @@ release 1.3) had one review by reading, whose findings are E1 to E5.
        chain list, which the chain check, the scan shift and the four-state check of the change read, and the
        integration notes give the new lengths.
      - chain check and scan shift on the change's layout; integration notes, section Scan chains
+
+Release 1.4
+-----------
+
+The plan of the finishing stage (specification, section Finishing stage of release 1.4) had one review by reading,
+whose findings are F1 to F4.
+
+.. list-table:: Findings on the spare cells, decaps and fill
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A spare flop with a tied clock pin is an unclocked register pin to the timer, so 27 of them fail the
+       constrained check in every mode.
+     - high
+     - Each spare flop is clocked from the nearest ungated clk_core leaf net, held in reset by its tie cell, and
+       excepted in the frozen table as a new sink of the tree.
+     - sign-off constrained and frozen checks of the stage; spare check (every spare flop on a clock net)
+   * - F2
+     - Decaps are about 85% li1. With 40% cell cover and decaps in 95% of the free sites a window reaches about
+       71% li1, over the 60% maximum, which the sign-off deck's whole-die figure (about 54%) does not show.
+     - high
+     - Decaps are budgeted per 70 um tile against both FOM and li1, with the kit's ef decap of 52% li1 where FOM
+       is wanted and the fd decaps only where li1 is short. Windows that cannot meet FOM beside the SRAMs are
+       listed with their figure.
+     - density measurement of every window on the final GDS
+   * - F3
+     - The platform's fill rules put no met1 fill between the 2.72 um rails and bring met5 to about 26% against
+       45%.
+     - high
+     - Shapes and spacing are chosen per layer: met1 bars between the rails and on the tracks, met5 bars along
+       the straps. Windows still short are listed with their figure.
+     - density measurement and fill-rule check on the final GDS
+   * - F4
+     - A grid over the logic band alone leaves the capture flops and address drivers along the macro faces up to
+       about 560 um from a spare, and a gate on an SRAM pin net must sit within about 70 um of it.
+     - medium
+     - Clusters also go into the fences of every macro face, and coverage is measured as Manhattan distance
+       from every logic cell.
+     - spare check (one cluster for each macro face, worst distance)

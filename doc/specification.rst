@@ -986,3 +986,189 @@ net of the new netlist with an OR (the read data) or an AND (the busy test), and
 fewer cells, as it does for all four. The repair buffers come from the copied cells, which are of the smallest
 drive, and from start cells that drive a far new load. The bounds were set from the plan's counts and from the
 trials of the stage (run record Idle-threshold change), before the first full sign-off run of the change.
+
+Finishing stage of release 1.4
+-------------------------------
+
+Release 1.4 adds spare cells, decaps and metal fill to the routed release 1.3 layout in one more stage
+(``flow/finish``), so that later changes can be made in the metal layers alone and the block meets the kit's
+density rules. The function, the ports and pins, the outline, the place of every existing cell and the buffers
+of the clock tree stay as release 1.3 has them, and the abstract stays equal to release 1.2's. The stage runs in
+this order: spare cells and their placement, routing of the tie nets and of the spare flops' clocks, decaps and
+plain fill in the rows, antenna check, metal fill, supply connection. Its plan (``flow/finish/plan.py``) reads the
+release 1.3 DEF and the density of its GDS in 70 um tiles.
+
+Spare cells
+~~~~~~~~~~~
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - cells
+     - area (um2)
+   * - two each of nand2_1, nor2_1 and inv_1
+     - 22.5
+   * - mux2_1, a21oi_1, o21ai_1 and buf_4
+     - 28.8
+   * - sdfrtp_1, the scan flop with reset that the design uses
+     - 31.3
+   * - conb_1, whose low output holds every input of the cluster
+     - 3.8
+   * - total, 12 cells
+     - 86.3
+
+The clusters stand in three groups:
+
+* A grid of 9 columns by 3 rows over the logic band between the two macro rows, 274 um apart in x from
+  x = 139 um and 291 um apart in y from y = 609 um (27 clusters).
+* One cluster in the fences of each macro face, where the capture flops and the address drivers sit. Every
+  face of the eight SRAMs carries fences, so these are 32 clusters. Each goes into the fence of its face that lies
+  nearest the middle of the face and has room for twice its area, and joins that fence's group.
+* One more cluster wherever a logic cell would still be more than 300 um of Manhattan distance from a cluster.
+  The plan adds four, in the channels between the macros at the north and south edges.
+
+The 63 clusters hold 756 cells and 5,439 um2. In the plan the worst Manhattan distance from a logic cell to the
+nearest cluster is 294 um, at the north-west corner beyond the usage table. A gate on an SRAM pin net must sit
+within about 70 um of the pin, so a metal-only change on such a net uses the cluster of that face.
+
+Every input of a cluster, the flop's D, SCD, SCE and RESET_B among them, is tied to the low output of the
+cluster's conb_1, so the spare flop is held in reset. Outputs stay open. A flop with a tied clock pin is an
+unclocked register pin to the timer, so each spare flop is clocked from the ungated clk_core leaf net with the
+flop clock pin nearest to it. Those nets are found by a walk from the clk_core port through buffers, inverters,
+delay cells and the clock mux, which stops at the clock gates and at flops, so that no spare flop sits behind a
+clock gate or on a divided clock. The spare flops are new sinks of the clock tree and lie on no scan chain. The
+tie cells get the kit's placement padding of one site on each side.
+
+The fillers are removed, every existing cell is locked, and the detailed placer puts the spares into free sites
+near their planned places. Only the 63 tie nets and the leaf nets that gained a spare flop are routed again.
+Nothing is repaired, so the spares stay as placed. The spares count as placed cells: 5,439 um2 over the core of
+4,432,952 um2 raise the routed utilization by 0.12 points, from 48.11% to about 48.23%, within 48% +/- 0.25
+points.
+
+Decaps and plain fill
+~~~~~~~~~~~~~~~~~~~~~
+
+The kit's density rules are judged in windows of 700 x 700 um stepped by 70 um, so a window is 10 x 10 tiles of
+the grid that starts at the die's lower-left corner. Filler space gets decaps where FOM needs them and plain fill
+cells elsewhere. Two decaps of the kit serve, and decaps count neither as placed cells nor toward utilization.
+
+.. list-table:: Decaps, shares of the cell's area
+   :header-rows: 1
+
+   * - cell
+     - li1
+     - FOM
+     - used for
+   * - sky130_ef_sc_hd__decap_12 (12 sites)
+     - 52%
+     - 50%
+     - FOM at little li1
+   * - sky130_fd_sc_hd__decap_8 (8 sites), and decap_6, 4 and 3 at the ends of gaps
+     - 87% to 95%
+     - 42% to 48%
+     - li1 where a window is short of it
+   * - sky130_fd_sc_hd__fill_1 to fill_8, the plain fill
+     - 12.5% (the rails)
+     - none
+     - the rest
+
+A decap of the fd library in every free site would put li1 near 70% in the logic band, over its maximum of 60%,
+while the whole-die figure that the sign-off deck judges stays near 54%. The plan therefore budgets the decap area
+of each tile. First, the window furthest under 38% FOM gets the decap area that it lacks, shared among its tiles
+by their free area, until every window reaches 38% or its tiles are full (95% of the filler space, the rest being
+gaps too short for a decap). Then, where a window is under 39% li1, decaps of low li1 in its tiles are traded for
+decaps of high li1. Windows overlap, so each step also helps the neighbours. The stage places the decaps in the
+row gaps of each tile until the tile's budget of each kind is spent, leaves the fences to plain fill, and fills
+the rest with plain fill cells.
+
+The macros bound what the rows can do. An SRAM averages 13% FOM and 21% li1 over its area, and a window near the
+macro rows is up to 58% SRAM. Even with decaps in every free site such a window stays under 33% FOM. These windows
+are listed as open (``tb/pending``) with their figure.
+
+Metal fill
+~~~~~~~~~~
+
+Fill goes only on layers and in areas that the abstract already obstructs: met1 to met5 over the whole outline,
+less the pin shapes. The abstract and the LEF therefore stay those of release 1.2. Fill is planned on the GDS of
+the placed layout (``flow/finish/fill.py``), in two passes per layer. The first places large shapes where the layer
+is open, kept well clear of other metal. The second places narrow bars on the routing tracks where the layer is
+crowded, each kept clear of the first pass's shapes. Of the candidates, each tile keeps just enough to bring its
+windows to the aim, the first pass's shapes before the second's, spread evenly over the tile. The extraction takes
+fill for grounded metal, so every point of density above the aim costs wire capacitance.
+
+.. list-table:: Fill shapes (um)
+   :header-rows: 1
+
+   * - layer
+     - first pass
+     - second pass, on the tracks
+     - kept from other metal
+     - aim
+   * - met1
+     - bars 4.0 x 1.44, one in each row between the rails, every 4.4
+     - bars 1.5 x 0.17 on the horizontal tracks, every 1.8
+     - 0.4, then 0.2
+     - 38% to 56%
+   * - met2
+     - bars 1.2 x 4.0, every 1.6 x 4.4
+     - bars 0.2 x 1.5 on the vertical tracks, every 1.8
+     - 0.4, then 0.2
+     - 38% to 56%
+   * - met3
+     - squares of 2.0, every 2.6
+     - bars 2.0 x 0.3 on the horizontal tracks, every 2.4
+     - 0.8, then 0.3
+     - 38% to 56%
+   * - met4
+     - squares of 2.0, every 2.6
+     - bars 0.5 x 2.0 on the vertical tracks, every 2.4
+     - 0.8, then 0.3
+     - 38% to 56%
+   * - met5
+     - two bars of 20 x 3.15 between each pair of straps, 4.75 apart, every 21.6
+     - none
+     - 2.0
+     - 48% to 72%
+
+The platform's fill (3 um squares kept 3 um from other metal and 70 um from the outline) puts no met1 fill between
+the rails, which are 0.48 um wide every 2.72 um, and brings met5 to about 26% beside its 1.6 um straps every
+13.6 um. The met1 bars therefore sit between the rails, one to a row, and the met5 bars run along the straps, two
+to each 12 um gap. The second pass reaches the crowded logic band, where the first pass finds little room. Between
+fill shapes of one pass and of two passes the spacing is at least the layer's minimum (0.14 um on met1 and met2,
+0.3 um on met3 and met4, 1.6 um on met5), and every shape has at least the layer's minimum width and area.
+
+Fill on met1 and met2 stays off the SRAMs, whose own wiring uses those layers and whose timing views know of no
+fill beside their bit and word lines. On met3, met4 and met5, where the SRAMs have only their supply and pin
+wiring, fill also covers the macros, kept clear of their shapes like any other metal. Without it a window that
+is 58% SRAM could not reach 35% on met3 and met4. A window near the macro rows averages only about 25% met1 and
+met2 over its SRAM part, so some of those windows stay under 35% on met2, and are listed as open.
+
+Keep-off from the outline: 1.5 um on met1 to met4 and 3.2 um on met5. A copy stands in channels of at least
+24.5 um (integration notes, section Four copies), the chip's rows stop one row height (2.72 um) from every copy
+edge, and the chip's wires keep their minimum spacing from the abstract's obstructions, which cover the whole
+outline. A chip shape at the edge is then at least its spacing plus the keep-off from any fill, and the keep-off
+is larger than every spacing rule of its layer, wide metal included.
+
+The fill-rule check (``scripts/check_fill.py``) holds every fill shape to the kit's width, area and spacing rules
+of its layer, against other fill and against all drawn metal of the layer, since the sign-off DRC deck does not
+read the fill layers and the sign-off LVS checks them for shorts only. The density measurement
+(``scripts/layer_density.py``) reads the final GDS and judges every window of FOM, li1 and met1 to met5.
+
+Size of the stage
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+     - bound in the stage's sign-off configuration
+   * - cells added: the spares
+     - 756 (63 clusters of 12)
+     - 800
+   * - start cells removed, resized or moved
+     - 0, every start cell is locked and nothing is repaired
+     - 0
+   * - nets rerouted: tie nets and clock leaf nets with a spare flop
+     - at most 126 (63 and at most 63)
+     - 150
