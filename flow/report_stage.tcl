@@ -17,6 +17,7 @@ switch $::env(REPORT_PARASITICS) {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
   extraction { extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules }
+  spef { read_spef $::env(REPORT_SPEF) }
 }
 
 # cell counts
@@ -31,7 +32,7 @@ set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
-  if { [$master getType] eq "BLOCK" } {
+  if { [$master getType] eq "BLOCK" && ![string match sky130_ef_sc_hd__* [$master getName]] } {
     incr macros
     set macro_area [expr {$macro_area + $area}]
   } elseif { [$master getType] eq "CORE_WELLTAP" } {

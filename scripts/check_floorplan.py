@@ -19,6 +19,7 @@ SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")
 SRAM_SMALL = "sky130_sram_1kbyte_1rw1r_32x256_8"
 SRAM_LARGE = "sky130_sram_2kbyte_1rw1r_32x512_8"
 TABLE_ORDER = ("usage", "sla", "grant", "history")
+PHYSICAL_BLOCK_PREFIX = "sky130_ef_sc_hd__"
 DIVIDER = "u_clocks.u_divider.u_*_flop"
 FLOP = re.compile(r"^sky130_fd_sc_hd__(e?df[a-z]+)_\d+$")
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e?df[a-z]+)_\d+$")
@@ -175,6 +176,11 @@ def read_def(path):
     return design
 
 
+def is_macro(name, master):
+    # the kit's physical-only decap and fill cells of the ef library carry the class BLOCK
+    return master["class"].startswith("BLOCK") and not name.startswith(PHYSICAL_BLOCK_PREFIX)
+
+
 def macro_box(component, macros):
     width, height = macros[component["master"]]["size"]
     if component["orient"] in ("E", "W", "FE", "FW"):
@@ -253,7 +259,7 @@ def area_split(design, macros):
             continue
         width, height = master["size"]
         kind = master["class"]
-        if kind.startswith("BLOCK"):
+        if is_macro(component["master"], master):
             totals["macros"] += width * height
         elif kind == "CORE WELLTAP":
             totals["taps"] += width * height
@@ -301,7 +307,7 @@ def check_macros(report, placed, macros):
     found = 0
     for component in placed["components"]:
         master = macros.get(component["master"])
-        if master is None or not master["class"].startswith("BLOCK"):
+        if master is None or not is_macro(component["master"], master):
             continue
         found += 1
         match = TABLE.search(component["name"])
@@ -380,7 +386,7 @@ def check_keepouts(report, placed, macros, rows):
     intruders = []
     for component in placed["components"]:
         master = macros.get(component["master"])
-        if master is None or master["class"].startswith("BLOCK") or component.get("location") is None:
+        if master is None or is_macro(component["master"], master) or component.get("location") is None:
             continue
         x, y = component["location"]
         width, height = master["size"]
