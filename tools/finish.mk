@@ -1,0 +1,159 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))eco.mk
+
+# release 1.4: spare cells, decaps and metal fill, as a stage on the routed release 1.3 layout
+FINISH_BUILD ?= $(DBA_ROOT)/build/finish
+FINISH_STAMPS = $(FINISH_BUILD)/stamps
+FINISH_PLAN = $(FINISH_BUILD)/plan
+FINISH_RESULTS = $(FINISH_BUILD)/results
+FINISH_REPORTS = $(FINISH_BUILD)/reports
+FINISH_PLACED_ODB = $(FINISH_RESULTS)/placed.odb
+FINISH_PLACED_DEF = $(FINISH_BUILD)/def/placed.def
+FINISH_ODB = $(FINISH_RESULTS)/finish.odb
+FINISH_DEF = $(FINISH_BUILD)/def/$(DESIGN_NAME)_finish.def
+FINISH_NETLIST = $(FINISH_BUILD)/final/$(DESIGN_NAME).v
+FINISH_GDS = $(FINISH_BUILD)/gds/$(DESIGN_NAME).gds
+FINISH_PLACED_GDS = $(FINISH_BUILD)/gds/placed.gds
+FINISH_CHAIN_FILE = $(FINISH_BUILD)/scan/chains.txt
+FINISH_THREADS ?= 8
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FINISH_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+FINISH_EF_CELLS = sky130_ef_sc_hd__decap_12
+FINISH_KIT_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+FINISH_FILL_CELLS ?= sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+.PHONY: finish-plan finish-layout finish-reports finish-density finish-fill-check
+
+# plan: the start's density in tiles, the spare clusters and the decap budget
+finish-plan: $(FINISH_PLAN)/spares.tcl
+
+$(FINISH_STAMPS)/plan.sum: $(ECO_STAMPS)/layout.sum FORCE
+	$(call digest,$(ECO_STAMPS)/layout.sum $(DBA_ROOT)/flow/finish/plan.py $(DBA_ROOT)/scripts/layer_density.py \
+	  $(DBA_ROOT)/scripts/check_floorplan.py,)
+
+# The start is under the density minimums, so the measurement's exit 1 is
+# expected here. Exit 2 means that it could not measure.
+$(FINISH_PLAN)/spares.tcl: $(FINISH_STAMPS)/plan.sum | $(ECO_GDS) $(ECO_DEF)
+	@mkdir -p $(FINISH_PLAN)
+	$(KLAYOUT_PYTHON) $(DBA_ROOT)/scripts/layer_density.py $(ECO_GDS) --threads $(FINISH_THREADS) \
+	  --tiles-csv $(FINISH_PLAN)/tiles.csv > $(FINISH_PLAN)/start_density.txt; \
+	  code=$$?; cat $(FINISH_PLAN)/start_density.txt; test $$code -le 1
+	$(PYTHON) $(DBA_ROOT)/flow/finish/plan.py --def $(ECO_DEF) --lef $(FINISH_LEFS) --tiles $(FINISH_PLAN)/tiles.csv \
+	  --spares $@.new --decaps $(FINISH_PLAN)/decaps.tcl --report $(FINISH_PLAN)/plan.json | tee $(FINISH_PLAN)/plan.log
+	mv $@.new $@
+
+# the stage, first session: spares and their routing, decaps and fillers, antenna check
+finish-layout: $(FINISH_DEF) $(FINISH_GDS) $(FINISH_CHAIN_FILE)
+
+$(FINISH_STAMPS)/placed.sum: $(FINISH_STAMPS)/plan.sum FORCE
+	$(call digest,$(FINISH_STAMPS)/plan.sum $(DBA_ROOT)/flow/finish/finish.tcl,$(FINISH_FILL_CELLS) $(LAYOUT_OVERRIDES))
+
+$(FINISH_PLACED_DEF): $(FINISH_STAMPS)/placed.sum | $(FINISH_PLAN)/spares.tcl $(ECO_DEF)
+	@mkdir -p $(FINISH_RESULTS) $(dir $@) $(FINISH_REPORTS)
+	FINISH_START_ODB=$(ECO_ODB) FINISH_SPARES=$(FINISH_PLAN)/spares.tcl FINISH_DECAPS=$(FINISH_PLAN)/decaps.tcl \
+	  FINISH_PLACED_ODB=$(FINISH_PLACED_ODB) FINISH_PLACED_DEF=$@.new FINISH_ADDED=$(FINISH_REPORTS)/added_cells.txt \
+	  FINISH_DRC_REPORT=$(FINISH_REPORTS)/route_drc.rpt FILL_CELLS="$(FINISH_FILL_CELLS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(FINISH_THREADS) $(DBA_ROOT)/flow/finish/finish.tcl \
+	  > $(FINISH_REPORTS)/finish.log 2>&1 || { tail -30 $(FINISH_REPORTS)/finish.log; exit 1; }
+	grep -E '^finish:|ANT-|DPL-|DRT-0199' $(FINISH_REPORTS)/finish.log || true
+	mv $@.new $@
+
+# GDS of the placed layout, which the fill plan reads
+$(FINISH_BUILD)/gds/ef_cells.gds: $(FINISH_KIT_GDS) $(DBA_ROOT)/flow/finish/gds_setup.py
+	@mkdir -p $(dir $@)
+	$(KLAYOUT_PYTHON) $(DBA_ROOT)/flow/finish/gds_setup.py cells --kit-gds $(FINISH_KIT_GDS) \
+	  --cells $(FINISH_EF_CELLS) --out $@
+
+FINISH_GDS_FILES = $(ECO_GDS_FILES) $(FINISH_BUILD)/gds/ef_cells.gds
+
+# $(1) DEF, $(2) technology file, $(3) merged GDS, $(4) GDS with pin shapes, $(5) log stem
+define finish_stream
+	$(KLAYOUT) -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(1) -rd in_files="$(FINISH_GDS_FILES)" \
+	  -rd seal_file="" -rd out_file=$(3) -rd tech_file=$(2) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(5)_merge.log 2>&1 || { tail -20 $(5)_merge.log; exit 1; }
+	$(KLAYOUT) -zz -r $(DBA_ROOT)/flow/pin_shapes.py -rd input=$(3) -rd output=$(4) \
+	  > $(5)_pins.log 2>&1 || { tail -20 $(5)_pins.log; exit 1; }
+endef
+
+# The technology files name the LEFs relative to the DEF's folder.
+$(FINISH_BUILD)/gds/klayout.lyt: $(FINISH_PLACED_DEF) $(DBA_ROOT)/flow/finish/gds_setup.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/$(PLATFORM).lyt --output $@.base \
+	  --lef-files $(WORK)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/base/klayout_tech.lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --reference-dir $(dir $(FINISH_PLACED_DEF))
+	$(PYTHON) $(DBA_ROOT)/flow/finish/gds_setup.py technology --tech $@.base --out $@
+
+$(FINISH_PLACED_GDS): $(FINISH_PLACED_DEF) $(FINISH_BUILD)/gds/klayout.lyt $(FINISH_BUILD)/gds/ef_cells.gds
+	$(call finish_stream,$(FINISH_PLACED_DEF),$(FINISH_BUILD)/gds/klayout.lyt,$(FINISH_BUILD)/gds/placed_merged.gds,$@,$(FINISH_BUILD)/gds/placed)
+
+# metal fill, planned on the placed GDS
+$(FINISH_PLAN)/fill.txt: $(FINISH_PLACED_GDS) $(DBA_ROOT)/flow/finish/fill.py
+	$(KLAYOUT_PYTHON) $(DBA_ROOT)/flow/finish/fill.py --gds $(FINISH_PLACED_GDS) --def $(FINISH_PLACED_DEF) \
+	  --lef $(ADDITIONAL_LEFS) --out $@.new --report $(FINISH_PLAN)/fill.json --threads $(FINISH_THREADS) \
+	  | tee $(FINISH_PLAN)/fill.log
+	mv $@.new $@
+
+# the stage, second session: fill and supply connection, final database, DEF and netlist
+$(FINISH_DEF): $(FINISH_PLAN)/fill.txt $(DBA_ROOT)/flow/finish/fill.tcl
+	@mkdir -p $(dir $(FINISH_NETLIST))
+	FINISH_PLACED_ODB=$(FINISH_PLACED_ODB) FINISH_FILL=$(FINISH_PLAN)/fill.txt FINISH_ODB=$(FINISH_ODB) \
+	  FINISH_DEF=$@.new FINISH_NETLIST=$(FINISH_NETLIST) \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(FINISH_THREADS) $(DBA_ROOT)/flow/finish/fill.tcl \
+	  > $(FINISH_REPORTS)/fill.log 2>&1 || { tail -30 $(FINISH_REPORTS)/fill.log; exit 1; }
+	grep -E '^finish:|DPL-' $(FINISH_REPORTS)/fill.log || true
+	mv $@.new $@
+
+$(FINISH_GDS): $(FINISH_DEF) $(FINISH_BUILD)/gds/klayout.lyt $(FINISH_BUILD)/gds/ef_cells.gds
+	$(call finish_stream,$(FINISH_DEF),$(FINISH_BUILD)/gds/klayout.lyt,$(FINISH_BUILD)/gds/merged.gds,$@,$(FINISH_BUILD)/gds/final)
+	cat $(FINISH_BUILD)/gds/final_pins.log
+
+# the spares are on no chain, so the chains are the change's
+$(FINISH_CHAIN_FILE): $(FINISH_DEF) $(ECO_CHAIN_FILE)
+	@mkdir -p $(dir $@)
+	cp $(ECO_CHAIN_FILE) $@
+
+# timing of the stage, one mode and one corner a session, on the database's own extraction
+FINISH_REPORT_CORNERS = slow fast typ
+FINISH_STAGE_REPORTS = $(foreach mode,$(REPORT_MODES),$(foreach corner,$(FINISH_REPORT_CORNERS),$(FINISH_REPORTS)/finish_$(mode)_$(corner).txt))
+
+finish-reports: $(FINISH_STAGE_REPORTS)
+
+$(FINISH_REPORTS)/finish_%.txt: $(FINISH_DEF) $(REPORT_INPUTS)
+	@mkdir -p $(FINISH_REPORTS)
+	mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
+	REPORT_CORNER=$$corner REPORT_MODE=$$mode REPORT_TREE=1 REPORT_PARASITICS=extraction \
+	  ODB_FILE=$(FINISH_ODB) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT) $(DBA_ROOT)/flow/report_stage.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -E '^[a-z0-9_]+( -?[0-9.]+)+$$|^(corner|mode) ' $@.log > $@
+
+# the fill's effect on timing: the kit's RC rules at ss and ff extract the
+# layout with its fill and the same layout before the fill, and each mode is
+# timed on both
+FINISH_TIMING = $(FINISH_BUILD)/fill-timing
+FINISH_TIMING_VARIANTS = placed filled
+FINISH_TIMING_ODB_placed = $(FINISH_PLACED_ODB)
+FINISH_TIMING_ODB_filled = $(FINISH_ODB)
+FINISH_RC_slow = $(RC_RULES_SLOW)
+FINISH_RC_fast = $(RC_RULES_FAST)
+FINISH_TIMING_REPORTS = $(foreach variant,$(FINISH_TIMING_VARIANTS),$(foreach mode,$(REPORT_MODES),\
+  $(foreach corner,slow fast,$(FINISH_TIMING)/$(variant)_$(mode)_$(corner).txt)))
+
+.PHONY: finish-fill-timing
+
+finish-fill-timing: $(FINISH_TIMING_REPORTS)
+	$(PYTHON) $(DBA_ROOT)/scripts/fill_timing.py --reports $(FINISH_TIMING) --modes $(REPORT_MODES) \
+	  --spefs $(FINISH_TIMING) --out $(FINISH_TIMING)/fill_timing.rst
+
+$(FINISH_TIMING)/%.spef: $(FINISH_DEF)
+	@mkdir -p $(FINISH_TIMING)
+	variant=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
+	CLOCK_ODB=$(FINISH_TIMING_ODB_$(firstword $(subst _, ,$*))) CLOCK_DEF= CLOCK_RC_RULES=$(FINISH_RC_$(lastword $(subst _, ,$*))) \
+	  CLOCK_SPEF=$@ $(LAYOUT) $(DBA_ROOT)/scripts/clock_spef.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+.SECONDEXPANSION:
+$(FINISH_TIMING)/%.txt: $(FINISH_DEF) $(REPORT_INPUTS) \
+  $(FINISH_TIMING)/$$(firstword $$(subst _, ,$$*))_$$(lastword $$(subst _, ,$$*)).spef
+	variant=$(firstword $(subst _, ,$*)); mode=$(word 2,$(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
+	REPORT_CORNER=$$corner REPORT_MODE=$$mode REPORT_TREE=1 REPORT_PARASITICS=spef \
+	  REPORT_SPEF=$(FINISH_TIMING)/$${variant}_$${corner}.spef ODB_FILE=$(FINISH_TIMING_ODB_$(firstword $(subst _, ,$*))) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) $(DBA_ROOT)/flow/report_stage.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -E '^[a-z0-9_]+( -?[0-9.]+)+$$|^(corner|mode) ' $@.log > $@
