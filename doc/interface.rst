@@ -499,6 +499,10 @@ Register map
 CTRL bits 3:2 (IDLE) read back as written. Only rst_core_n clears them; hresetn, rst_us_n and rst_map_n leave
 them as they are. With IDLE at 0 every port and register behaves as in release 1.2.
 
+A higher IDLE counts fewer allocations as busy. The grant of a steady source that comes down from above settles
+at ``t`` or ``t + 1`` words, and a grant below ``t`` that is not busy is kept as it is, at every IDLE value
+(specification, section Allocation rules).
+
 Counters are 32 bits and stop at their largest value. Writes to the read-only registers STATUS, LEVEL, BURSTS and
 LATENCY_LAST are ignored with OKAY. Unused bits read 0. Any other address gets ERROR.
 

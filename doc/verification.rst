@@ -990,7 +990,7 @@ reads back 0xF (finding E3 of the design review).
    * - usage
      - Allocations 64 to 79 get the same fixed record in every frame. For each threshold (8, 16, 32 and 64 times
        the idle bytes) each lane has one allocation just busy (``r + d = T * d + 1``) and one just not busy
-       (``r + d = T * d``), with 1 to 5 idle bytes and a maximum of 24 words. They are checked at IDLE 0 in frames
+       (``r + d = T * d``), with 1 to 5 idle bytes and a maximum of 27 words. They are checked at IDLE 0 in frames
        8 and 9 and at IDLE 1, 2 and 3 for four frames each: a busy allocation doubles or sits at its maximum, any
        other keeps or lowers its grant, and every structure equals the model's.
    * - usage
@@ -1000,6 +1000,10 @@ reads back 0xF (finding E3 of the design review).
      - Steady sources 38 (even lane) and 41 (odd lane) settle at IDLE 0, then at each later IDLE value their load
        drops so that the target falls by 3 words. Each steps down twice and must then hold one grant for three
        frames, between ``t`` and ``t + 1`` (finding E1). Allocation 38 was a default allocation in release 1.2.
+   * - usage
+     - After IDLE 3 the loads of allocations 38 and 41 rise to 480 and 400 bytes, which lifts their targets to 75
+       and 63 words, above the settled grants of 67 and 55 words. Neither grant is busy, so each must keep its
+       value for three frames (``x = g``, the specification, section Allocation rules).
    * - bus
      - CTRL written with IDLE 0 to 3 and ones in the unused bits reads back ``{IDLE, FEC, ENABLE}`` exactly.
    * - bus
@@ -1011,24 +1015,25 @@ reads back 0xF (finding E3 of the design review).
        those resets treat allocations 504 and 505, busy only below IDLE 2, as not busy. After the rst_core_n
        trials CTRL reads 0.
 
-The watchdogs of three runs were raised for the longer runs: bus from 75,000 to 120,000 cycles, usage from
-112,000 to 240,000 and resets from 150,000 to 210,000.
+The watchdogs of four runs were raised for the longer runs: bus from 75,000 to 120,000 cycles, map from 112,000
+to 150,000, usage from 112,000 to 280,000 and resets from 150,000 to 210,000.
 
 Results of the patched bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the patched RTL all twelve runs pass in 15.8 s together (usage 3.1 s and resets 3.0 s the longest), and the
-usage, bus and resets runs also pass with seeds 2 to 7. Coverage reaches 1,008 of 1,008 lines and 433 of 433
-branches. The mutant check passes with 28 of 30 and 16 of 20 in control logic caught (one more in each proved
-to change no output). Its survivors are mutants 8, 9, 98, 102, 103 and 108, which release 1.2 has as well (section
-Mutants). The default draw puts no mutant into the new logic. Four further draws that left the other modules
-unmutated put four there (three on the CTRL write in ``dba_registers`` and ``idle_scaled[17]`` stuck at 1 in lane
-1), and all four were caught. Those draws were run outside the project, so no file of the project repeats them.
-They also left survivors in logic that release 1.2 already had (the core's table access and slot timer, the
-sequencer's abandon and compute enable, lane 1's ``s1_limit`` bits 9 and 10), which are listed here and were not
-acted on.
+The figures below come from ``signoff run signoff/dba_eco.toml --only design,bench,mutants,coverage -j 4`` after
+``make eco-sources``, on the testbench patch with the cases of section Mutant draws on the changed modules. On
+the patched RTL all twelve runs pass in 18.9 s together (``rtl_simulation_s``). The same command on the patch
+before those cases gave 12.2 s on the same machine, and the release run of the change gave 15.8 s. The usage,
+bus, resets, map and floors runs also pass with seeds 2 to 7, in runs of the simulator made outside the sign-off
+command on the bench as it builds it. Coverage reaches 1,008 of 1,008 lines and 433 of 433 branches. The mutant
+check passes with 28 of 30 and 16 of 20 in control logic caught (one more in each proved to change no output).
+Its survivors are mutants 8, 9, 98, 102, 103 and 108, which release 1.2 has as well (section Mutants). The
+default draw puts no mutant into the new logic, and the draws of section Mutant draws on the changed modules do.
 
-On the frozen RTL the patched bench fails in three runs, and passes the other nine::
+``make eco-bench-frozen`` on the patch with the cases of section Mutant draws on the changed modules ends with 24
+checks passed and none failed. On the frozen RTL the patched bench fails in three runs, and passes the other
+nine::
 
     bus     setting 2000 after writing ones (2000): expected 0000000f, read 00000003
     usage   map 11 structure 32: expected id 240 ... stop 2919 crc b8, seen id 240 ... stop 3039 crc 99
@@ -1041,11 +1046,12 @@ which is finding E3.
 Weaknesses of the new cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The specification's statement that a steady source settles between ``t`` and ``t + 1`` holds when the grant
-  comes down from above. A grant that is no longer busy but still below ``t`` keeps its value (``x = g``): with 400
-  bytes a frame at IDLE 3 and a factor of 2, a grant of 26 words becomes 52 and stays there (``t`` = 63), and
-  release 1.2 does the same at IDLE 0 (29 becomes 58). A congested frame that caps a grant can land it in that
-  range too, and the range widens as IDLE rises. The bench checks settling from above only.
+* A grant that is not busy and lies below ``t`` keeps its value (``x = g``), in release 1.2 as well, and a steady
+  source settles between ``t`` and ``t + 1`` only when its grant comes down from above. The specification,
+  section Allocation rules, said that every steady source settles there and now states both cases. The usage run
+  checks settling from above at each IDLE value and a grant kept below a raised target at IDLE 3. A grant that a
+  multiplication lands below ``t`` (26 words doubled to 52 with 400 bytes a frame at IDLE 3) and one that a
+  congested frame caps there are not run.
 * Bits 19 and 20 of the threshold product are not reached. They need 8,192 or more idle bytes of one allocation
   in one frame, which the frame has no room for beside the other intervals.
 * The exact boundaries are tested with small counts only (at most 5 idle and 127 received bytes), so that every
@@ -1056,6 +1062,223 @@ Weaknesses of the new cases
   the final sweep cannot be told apart, because the busy test runs only in the update sweep.
 * Whether rst_core_n clears the snapshot of IDLE cannot be seen at the ports, because the first frame after
   rst_core_n is held. The CTRL read-back shows that rst_core_n clears IDLE itself.
+
+Mutant draws on the changed modules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The default draw of the change's configuration falls on all modules and puts no mutant into the logic of release
+1.3. Four further draws keep every module that the change leaves as it is free of mutants, so that each draw of 30
+and 20 falls into the five modules that the RTL patch changes: ``dba``, ``dba_core``, ``dba_grant_lane``,
+``dba_registers`` and ``dba_sequencer``. Their configuration is ``signoff/dba_eco_mutants.toml``, which includes
+the limits of the specification and names ``eco/design.json``. It has one ``[[mutants.keep]]`` entry, with its
+reason, for each unchanged module that the changed ones instantiate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - kept module
+     - instantiated by
+   * - ``dba_ahb_slave``, ``dba_burst_monitor``, ``dba_clocks``, ``dba_grant_crossing``, ``dba_map_builder``,
+       ``dba_record_crossing``
+     - ``dba``. The buffers, divider, muxes, delay lines and reset synchronizers inside ``dba_clocks`` and the
+       CRC inside ``dba_map_builder`` stay unmutated with them.
+   * - ``dba_level_search``, ``dba_usage_accumulator``, ``dba_sram_256x32``, ``dba_sram_512x32``
+     - ``dba_core``
+   * - ``dba_clock_gate``
+     - ``dba_core`` (lanes and search) and ``dba_registers``
+   * - ``dba_sync``
+     - ``dba_registers`` (the synchronizers of the bus handshake)
+
+``make eco-mutants`` writes the patched sources and then runs ``signoff run signoff/dba_eco_mutants.toml --only
+mutants --seed N -j 4`` for the seeds 105, 166, 170 and 253, each into ``build/signoff/eco-mutants-N``. It fails
+when a draw fails, and it is not part of ``make ci``. The four draws took 14 min 52 s and 13 min 5 s in the two
+runs below.
+
+The seeds were chosen among 1 to 399 from the draw of each seed, listed outside the project without running the
+bench. Each of the four puts three to six mutants onto the lines that the RTL patch changes (the CTRL write,
+read-back and reset of ``set_idle``, the snapshot ``idle_select``, and ``idle_scaled`` and the busy test in the
+lanes), and together they reach all three parts. They hold 17 such mutants, 7 in the CTRL field, 4 in the snapshot
+and 6 in the lanes (5 of them in lane 0).
+
+.. list-table:: Draws on the changed modules, ``make eco-mutants``
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - seed
+     - release 1.3 logic, caught of drawn
+     - all modules, first run
+     - control, first run
+     - all modules, with the new cases
+     - control, with the new cases
+   * - 105
+     - 4 of 4
+     - 25 of 30 (fail)
+     - 18 of 20
+     - 27 of 30
+     - 18 of 20
+   * - 166
+     - 2 of 3
+     - 23 of 30 (fail)
+     - 17 of 20
+     - 23 of 30 (fail)
+     - 18 of 20
+   * - 170
+     - 4 of 4
+     - 27 of 30
+     - 16 of 20
+     - 28 of 30
+     - 18 of 20
+   * - 253
+     - 6 of 6
+     - 28 of 30
+     - 16 of 20
+     - 30 of 30
+     - 16 of 20
+
+The first run is ``make eco-mutants`` on the testbench patch before the cases below. It left 30 survivors over the
+four draws and failed the bar of 85% over all modules with seeds 105 and 166. The second run is the same command
+on the patch with those cases. Every count is from ``build/signoff/eco-mutants-N/mutants/mutants.csv`` of the run.
+Mutants proved equivalent and replaced were, over all modules and in control logic, 1 and 0 with seed 105, 1 and 3
+with 166, 1 and 0 with 170, and 0 and 1 with 253, in both runs. The second run left 22 survivors, and seed 166
+still fails the bar with 23 of 30, since no port test reaches six of its seven survivors over all modules (below).
+So ``make eco-mutants`` ends in an error, as it must while a draw fails. The mutants of the release 1.3 logic were
+all caught in the first run, by the test_clock, bus, provision, usage and workload runs, except mutant 25 of seed
+166, ``idle_select`` never reset, which no port shows (section Weaknesses of the new cases, last item).
+
+The survivors of the first run below got a new case, and the second run catches each of them (mutants with their
+seed):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - mutant
+     - change
+     - case and run that catches it
+   * - 3 (105)
+     - bit 1 of the lane 0 ceiling stuck at 0
+     - usage: the threshold allocations have a maximum of 27 words, where every other maximum of the bench has
+       bit 1 clear. Busy allocations sit at the maximum.
+   * - 27 (105)
+     - bit 0 of RESERVE lost in the map's room
+     - floors: an overfull frame with RESERVE 1,893 (odd) leaves 8 words at the first dropped allocation of 9
+       words. The map must hold 57 structures.
+   * - 107 (166)
+     - abandonment refused while the last grant waits in the hand-over register
+     - map: map_ready low from the fifth structure before the end of a map, then rst_map_n after the final sweep.
+       The last grant is not handed over, so the map counts as abandoned.
+   * - 7 (170)
+     - bit 6 of the overhead lost in a structure's start
+     - provision: OVERHEAD 69 in place of 5 for the later frames
+   * - 101 (170)
+     - the grant queue does not shift its third entry of lane 1
+     - map: one more map with map_ready low 40 cycles in 50, at the end of the run, when the grants of the run
+       differ. The two earlier maps with such lows did not catch it.
+   * - 108 (170)
+     - records accepted while the tables clear after rst_core_n
+     - resets: frame_sync starts 20 cycles after an rst_core_n release, with the first us_sof 700 words later, and
+       40 one-word records arrive while the tables clear. They must be dropped without a count (RECORDS reads 0
+       after the first frame). The testbench now drives a scheduled word also before the first us_sof.
+   * - 18 (253)
+     - an allocation that does not fit does not start the drop
+     - floors: an overfull frame with RESERVE 1,902 drops the first allocation of an ONU (11 words with its
+       overhead) with 10 words left. The next one (9 words) would fit and must be dropped as well, so the map
+       holds 56 structures.
+   * - 22 (253)
+     - address bit 9 ignored in the register decode
+     - bus: ERROR is also expected at 0x2080, 0x2200, 0x2400, 0x2800 and 0x3000, one address bit above the
+       register words each
+
+No test at the ports reaches the survivors below. They need counts that the simulation cannot reach, change only
+timing that the interface description leaves free or power, give the same value, or change a value that a later
+step overwrites before it is used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - mutant
+     - change
+     - why no port shows it
+   * - 14 (105), 23 (166)
+     - counters wrap at their largest value, bit 16 of OVERFULL stuck at 0
+     - Need 2^32 events, or 65,536 overfull frames, as mutant 8 of section Mutants.
+   * - 21 (105), 12 (166)
+     - slot timer open outside sweeps only, or always open
+     - One table slot in 16 never binds with a single AHB master, since an access reaches the core at least 18
+       cycles after the one before it was served and the timer runs for 15 (section Not covered).
+   * - 105 (170)
+     - bubble hold counter ends after one cycle
+     - A waiting GRANT or HISTORY read then puts further bubbles into the lanes' issue. The read is still served
+       when the first bubble reaches the write-back, and the extra bubbles only lengthen the sweep by a few
+       cycles.
+   * - 19, 95 (166)
+     - write conflict test inverted, or never true
+     - Every write during a sweep is served in the cycle of its bubble, in which the lanes issue nothing, because
+       the bubble hold and the slot timer have run out before the next access arrives.
+   * - 90, 102 (253)
+     - bank port seen busy for SLA and HISTORY accesses, and an access served again while in service
+     - Accesses wait for a bubble or are repeated with the same address and data. A repeated read returns the
+       word of a later cycle, which the interface description leaves free during a computation, and the wait
+       stays within the 20 wait states that the bus run checks.
+   * - 100 (253)
+     - ``sweep_active`` always high
+     - Opens the compute gates and the slot rules outside sweeps, where the lanes issue nothing. It changes power,
+       which the gating checks of section Clock gating cover, and nothing at the ports.
+   * - 102 (105)
+     - the hand-over register counted as busy while empty and the crossing full
+     - A structure waits one cycle longer in the pending register. The same structures reach the port in the
+       same order, and LATENCY_LAST stays inside its window.
+   * - 101 (105)
+     - room updated for disabled allocations and after the drop
+     - A disabled allocation has grant 0 and starts no burst in every frame, held ones included, because the
+       update sweep writes both from the SLA table before the final sweep reads them. After the drop the room is
+       not read again.
+   * - 6 (166)
+     - bit 11 of the lane 0 floor stuck at 0
+     - Floors have 10 bits. A bus write of a grant state word while stopped can set bit 11, but the next update
+       sweep rewrites it before the final sweep reads it.
+   * - 24 (170)
+     - ``g >= t`` in place of ``g > t`` for the step-down
+     - At ``g = t`` the step-down subtracts ``(g - t) / 2 = 0``, so the grant is the same.
+   * - 23 (105), 14 and 25 (166)
+     - ``ev_latency``, the snapshot of FACTOR and ``idle_select`` never reset
+     - The snapshot is loaded at every frame start before a computation reads it, and ``ev_latency`` takes the
+       handover flag, which its reset clears, at the first clk_core edge of the reset. The core stays in reset
+       for at least two edges after release.
+
+These survivors stay open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - mutant
+     - change
+     - reason
+   * - 106 (170), 92 (253)
+     - abandonment delayed until the hand-over register holds a grant, and refused after the drop point of an
+       overfull map
+     - A reset of the map side after the last hand-over of an overfull map, while the final sweep still passes
+       the allocations after the drop point, is counted as an abandonment by the RTL and not by the mutants. The
+       specification, section Abandoned maps, says that such a reset is not counted (section Open items). The
+       bench drives no rst_map_n there.
+   * - 26 (166)
+     - bit 4 of the snapshot of RESERVE inverted in every cycle outside a frame start
+     - The room and the capacity take either value by the parity of the cycle in which they are loaded. In the
+       frames of the runs, and in two trial frames of the floors run with a table read at the frame start, that
+       parity gave the written value. No case has been found that moves it.
+   * - 91 (166)
+     - the held request address loaded at every edge of the register clock
+     - The AHB side holds the address while the request is high. A write cut by hresetn could land at the address
+       of the next transfer only if the core took it after the cut, the next address phase came and a counter
+       event clocked the registers, all before the write is served, about two clk_core cycles. A trial with a
+       record on every clk_us edge during the ten hresetn trials of the resets run did not catch it.
+   * - 12 (170)
+     - ``read_valid`` of lane 0 never reset
+     - The three-stage valid pipeline is flushed by the clock edges of a reset that lasts three clk_core edges.
+       A shorter rst_core_n during a lane read might leave a stale valid, which was not tried.
 
 Open items
 ----------
@@ -1075,3 +1298,11 @@ that the testbench uses until the point is settled.
        engine must flag it as overfull as well.
      - The floors and workload runs keep the pattern of the case with numbers scaled so that the floors fit.
        Raising the minimum grant to 9 words in the floors run shows the overfull path.
+   * - rst_map_n after the last hand-over of an overfull map
+     - The specification, section Abandoned maps, does not count a reset of the map side after the last hand-over.
+       The RTL counts it while the final sweep still passes the allocations after the drop point. In a trial
+       outside the project, the floors run on the patched RTL with a copy of the testbench that resets the map
+       side right after the last of 56 structures was taken read ABANDONED 0 before and 1 after, with all 8
+       dropped allocations counted in DROPPED. Mutants 106 (seed 170) and 92 (seed 253) of section Mutant draws
+       on the changed modules behave as the specification says there.
+     - No run resets the map side in that part of an overfull frame.
