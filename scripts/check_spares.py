@@ -106,11 +106,30 @@ def is_logic(component, masters):
     return True
 
 
+def write_map(path, clusters, centres, clocks):
+    kinds = {"grid": "logic band grid", "face": "macro face", "cover": "cover"}
+    lines = [".. written by scripts/check_spares.py --map from the finished layout", "",
+             ".. list-table:: Spare clusters, centre of their cells (um)", "   :header-rows: 1", "",
+             "   * - cluster", "     - group", "     - x", "     - y", "     - spare flop clocked by"]
+    for cluster in clusters:
+        name = cluster["name"]
+        if name not in centres:
+            continue
+        group = kinds.get(cluster.get("kind"), cluster.get("kind", ""))
+        if cluster.get("kind") == "face":
+            group = f"{cluster['macro'].replace('u_core.', '').replace('.u_ram', '')}, {cluster['face']} face"
+        lines += [f"   * - ``{name}``", f"     - {group}", f"     - {centres[name][0]:.0f}",
+                  f"     - {centres[name][1]:.0f}", f"     - ``{clocks.get(name, '')}``"]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--plan", required=True, help="plan.json of the stage's plan")
+    parser.add_argument("--map", help="write the spare map as a reStructuredText table")
     args = parser.parse_args()
 
     report = Report()
@@ -128,6 +147,7 @@ def main():
     for role, master in CLUSTER:
         wanted[master] = wanted.get(master, 0) + 1
     centres = {}
+    clocks = {}
     incomplete, untied, driven, unclocked, misplaced = [], [], [], [], []
     for cluster in clusters:
         name = cluster["name"]
@@ -155,6 +175,7 @@ def main():
                               if other_pin == "CLK" and not other.startswith("spare_")]
                     if net is None or not others:
                         unclocked.append(f"{instance}/{pin} on {net}")
+                    clocks[name] = net
                 elif info["direction"] == "INPUT":
                     if net != tie_net:
                         untied.append(f"{instance}/{pin} on {net}")
@@ -191,6 +212,8 @@ def main():
         detail += f" at {worst_at[0]} ({worst_at[1][0]:.0f}, {worst_at[1][1]:.0f})"
     report.rule(f"every logic cell within {COVERAGE_LIMIT_UM:.0f} um (Manhattan) of a cluster",
                 bool(centres) and worst <= COVERAGE_LIMIT_UM, detail)
+    if args.map:
+        write_map(args.map, clusters, centres, clocks)
     print(f"spares: {len(centres)} clusters, {sum(wanted.values()) * len(centres)} cells; "
           f"{'PASS' if report.failed == 0 else 'FAIL'}")
     return 1 if report.failed else 0

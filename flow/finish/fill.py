@@ -43,8 +43,16 @@ LAYERS = {
                          "space": 0.3}]},
     "met5": {"gds": 72, "fill": (59, 28), "keep_off": 3.2, "over_macros": True, "aim": (0.48, 0.72),
              "passes": [{"pattern": [(0.0, 0.05, 20.0, 3.2), (0.0, 4.8, 20.0, 7.95)], "pitch": (21.6, 13.6),
+                         "origin": "straps", "space": 2.0},
+                        {"pattern": [(0.0, 0.05, 4.0, 3.2), (0.0, 4.8, 4.0, 7.95)], "pitch": (5.6, 13.6),
                          "origin": "straps", "space": 2.0}]},
 }
+# Fill keeps this far from the clock nets' wires on their own layer, because
+# the extraction takes fill for grounded metal and the clock insertion at ss
+# has little room under its limit (specification, section Metal fill).
+CLOCK_SPACE = 1.0
+HALF_WIDTH = {"met1": 0.07, "met2": 0.07, "met3": 0.15, "met4": 0.15, "met5": 0.8}
+
 # spacing of a later pass's shapes from an earlier pass's, per layer
 FILL_SPACE = {"met1": 0.14, "met2": 0.14, "met3": 0.3, "met4": 0.3, "met5": 1.6}
 DRAWN_DATATYPES = (20, 16)
@@ -68,6 +76,44 @@ def read_def(path):
     if not rows:
         fail(f"{path} has no rows")
     return die, rows, macros
+
+
+def clock_wires(path):
+    """rectangles of the routed wires of every clock net, per layer, in um"""
+    text = open(path).read()
+    scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    nets = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.S | re.M)
+    if nets is None:
+        fail(f"{path} has no NETS section")
+    wires = {}
+    count = 0
+    for entry in nets.group(1).split(";"):
+        if "+ USE CLOCK" not in entry or "+ ROUTED" not in entry:
+            continue
+        count += 1
+        routes = entry.split("+ ROUTED", 1)[1]
+        routes = re.sub(r"RECT\s*\([^)]*\)", " ", routes)
+        for piece in re.split(r"\bNEW\b", routes):
+            words = piece.split()
+            if not words or words[0] not in HALF_WIDTH:
+                continue
+            layer = words[0]
+            points = []
+            x = y = None
+            for px, py in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", piece):
+                x = x if px == "*" else int(px) / scale
+                y = y if py == "*" else int(py) / scale
+                points.append((x, y))
+            half = HALF_WIDTH[layer]
+            for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                wires.setdefault(layer, []).append((min(x0, x1) - half, min(y0, y1) - half,
+                                                    max(x0, x1) + half, max(y0, y1) + half))
+            if len(points) == 1:
+                x0, y0 = points[0]
+                wires.setdefault(layer, []).append((x0 - half, y0 - half, x0 + half, y0 + half))
+    if count == 0:
+        fail(f"{path} has no routed clock net")
+    return wires, count
 
 
 def macro_sizes(paths):
@@ -134,7 +180,7 @@ def pattern_origin(layout, cell, name, spec, step, die, rows, tracks):
     return die[0], die[1]
 
 
-def candidates(layout, cell, name, spec, die, rows, tracks, macro_boxes, threads):
+def candidates(layout, cell, name, spec, die, rows, tracks, macro_boxes, clocks, threads):
     """for each pass, every pattern shape that keeps its spacing from the layer's shapes, from the shapes of the
     earlier passes, from the outline and, where asked, from the SRAMs"""
     dbu = layout.dbu
@@ -168,6 +214,9 @@ def candidates(layout, cell, name, spec, die, rows, tracks, macro_boxes, threads
     if not spec["over_macros"]:
         for box in macro_boxes:
             blocked.shapes(blocked_layer).insert(db.Box(*(um(value) for value in box)))
+    for x0, y0, x1, y1 in clocks.get(name, []):
+        blocked.shapes(blocked_layer).insert(db.Box(um(x0 - CLOCK_SPACE), um(y0 - CLOCK_SPACE),
+                                                    um(x1 + CLOCK_SPACE), um(y1 + CLOCK_SPACE)))
 
     processor = db.TilingProcessor()
     processor.dbu = dbu
@@ -328,6 +377,8 @@ def main():
 
     die, rows, macros = read_def(args.def_file)
     tracks = read_tracks(args.def_file)
+    clocks, clock_nets = clock_wires(args.def_file)
+    print(f"clock nets: {clock_nets}, {sum(len(v) for v in clocks.values())} wire segments kept clear", flush=True)
     sizes = macro_sizes(args.lef)
     macro_boxes = []
     for name, master, x, y, orient in macros:
@@ -355,7 +406,7 @@ def main():
         handle.write("# written by flow/finish/fill.py: layer x0 y0 x1 y1 in nm\n")
         for name in args.layers:
             spec = LAYERS[name]
-            passes = candidates(layout, cell, name, spec, die, rows, tracks, macro_boxes, args.threads)
+            passes = candidates(layout, cell, name, spec, die, rows, tracks, macro_boxes, clocks, args.threads)
             drawn = drawn_areas(layout, cell, spec, die, tiles_x, tiles_y, args.threads)
             kept, windows = choose(passes, drawn, die, spec, dbu)
             for box in kept:

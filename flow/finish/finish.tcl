@@ -76,7 +76,9 @@ check_placement -verbose
 
 # ungated clk_core leaf nets: the walk from the clk_core port passes buffers,
 # inverters, delay cells and the clock mux, and stops at clock gates and
-# flops, so the divided clocks and the gated branches are left out
+# flops, so the divided clocks and the gated branches are left out. A leaf
+# drives register clock pins only, which leaves out the root net and its
+# divider flops.
 set clock_buffer {^sky130_fd_sc_hd__(clkbuf|clkinv|clkinvlp|buf|inv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s|mux2)_[0-9]+$}
 set pending [list [[$block findBTerm clk_core] getNet]]
 set seen {}
@@ -88,6 +90,12 @@ while { $pending ne {} } {
     continue
   }
   dict set seen [$net getName] 1
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential] } {
+      set leaf 0
+    }
+  }
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
       continue
@@ -95,7 +103,7 @@ while { $pending ne {} } {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if { [$master isSequential] } {
-      if { [[$iterm getMTerm] getName] eq "CLK" && ![string match spare_* [$inst getName]] } {
+      if { $leaf && [[$iterm getMTerm] getName] eq "CLK" && ![string match spare_* [$inst getName]] } {
         lappend leaf_pins [list $net {*}[$iterm getAvgXY]]
       }
     } elseif { [regexp $clock_buffer [$master getName]] } {
@@ -107,7 +115,7 @@ while { $pending ne {} } {
     }
   }
 }
-utl::report "finish: [llength $leaf_pins] flop clock pins on [llength [lsort -unique [lmap pin $leaf_pins {[lindex $pin 0] getName}]]] ungated clk_core nets"
+utl::report "finish: [llength $leaf_pins] flop clock pins on [llength [lsort -unique [lmap pin $leaf_pins {[lindex $pin 0] getName}]]] ungated clk_core leaf nets"
 
 # each spare flop joins the leaf net of the nearest such clock pin
 set clock_nets {}
@@ -157,10 +165,12 @@ while { [check_antennas] && $antenna_rounds < 3 } {
 # kind. Fences count as taken, so that no decap sits in a region it does not
 # belong to, and plain fill covers them.
 set budget {}
+set spills {}
 foreach tile $decap_tiles {
-  lassign $tile x0 y0 x1 y1 low high
+  lassign $tile x0 y0 x1 y1 low high spill
   set key [expr {int(floor($x0 / 70.0))}],[expr {int(floor($y0 / 70.0))}]
   dict set budget $key [list [expr {$low * $dbu * $dbu}] [expr {$high * $dbu * $dbu}]]
+  dict set spills $key $spill
 }
 set decap_kinds [lmap kind $decap_masters {lmap name $kind {$db findMaster $name}}]
 set occupied {}
@@ -213,7 +223,12 @@ foreach row [$block getRows] {
         if { $left <= 0 } {
           continue
         }
-        foreach master $masters {
+        # a low-li1 budget that the gap is too short for takes the smaller decaps
+        set candidates $masters
+        if { $kind == 0 && [dict get $spills $tile_key] } {
+          lappend candidates {*}[lindex $decap_kinds 1]
+        }
+        foreach master $candidates {
           if { $x + [$master getWidth] <= $start } {
             set placed $master
             break

@@ -39,8 +39,9 @@ SMALL_DECAPS = ["sky130_fd_sc_hd__decap_6", "sky130_fd_sc_hd__decap_4", "sky130_
 FILL_LI1 = 0.125
 FOM_RANGE = (0.33, 0.57)
 LI1_RANGE = (0.35, 0.60)
-FOM_AIM = 0.38
+FOM_AIM = 0.40
 LI1_AIM = (0.39, 0.56)
+SPILL_LI1 = 0.50
 DECAP_REACH = 0.95
 
 
@@ -278,15 +279,23 @@ def plan_decaps(tiles, free):
     # FOM with decaps of low li1, then li1 by trading some of them for decaps of high li1
     raise_windows("fom", FOM_AIM, low_fom, lambda key: reach[key] - low[key] - high[key], add_low)
     raise_windows("li1", LI1_AIM[0], high_li1 - low_li1, lambda key: low[key], swap_to_high)
+    # A tile may put high-li1 decaps into gaps too short for a low-li1 one
+    # only where every window over it keeps room under the li1 maximum.
+    spill = {key: True for key in tiles}
+    for index, keys in enumerate(all_windows):
+        if density(index, "li1") > SPILL_LI1:
+            for key in keys:
+                spill[key] = False
     result = []
     for index, keys in enumerate(all_windows):
         result.append({"window": list(keys[0]), "fom": density(index, "fom"), "li1": density(index, "li1")})
-    return low, high, result
+    return low, high, spill, result
 
 
-def write_decaps(path, tiles, low, high):
+def write_decaps(path, tiles, low, high, spill):
     with open(path, "w") as handle:
-        handle.write("# written by flow/finish/plan.py: tile x0 y0 x1 y1 (um), then the area of each decap kind\n")
+        handle.write("# written by flow/finish/plan.py: tile x0 y0 x1 y1 (um), the area of each decap kind, and 1 where\n"
+                     "# short gaps may take high-li1 decaps against the low-li1 budget\n")
         handle.write(f"set decap_masters {{{{{DECAPS['low_li1'][0]}}} {{{DECAPS['high_li1'][0]} {' '.join(SMALL_DECAPS)}}}}}\n")
         handle.write("set decap_tiles {\n")
         for key in sorted(tiles):
@@ -294,7 +303,7 @@ def write_decaps(path, tiles, low, high):
                 continue
             ix, iy = key
             handle.write(f"  {{{ix * TILE_UM:.2f} {iy * TILE_UM:.2f} {(ix + 1) * TILE_UM:.2f} {(iy + 1) * TILE_UM:.2f}"
-                         f" {low[key]:.1f} {high[key]:.1f}}}\n")
+                         f" {low[key]:.1f} {high[key]:.1f} {int(spill[key])}}}\n")
         handle.write("}\n")
 
 
@@ -329,8 +338,8 @@ def main():
     if args.tiles:
         tiles = read_tiles(args.tiles)
         free = free_areas(design, masters, tiles)
-        low, high, result = plan_decaps(tiles, free)
-        write_decaps(args.decaps, tiles, low, high)
+        low, high, spill, result = plan_decaps(tiles, free)
+        write_decaps(args.decaps, tiles, low, high, spill)
         fom = [item["fom"] for item in result]
         li1 = [item["li1"] for item in result]
         report["decaps"] = {"low_li1_um2": round(sum(low.values())), "high_li1_um2": round(sum(high.values())),
