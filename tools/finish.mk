@@ -157,3 +157,82 @@ $(FINISH_TIMING)/%.txt: $(FINISH_DEF) $(REPORT_INPUTS) \
 	  REPORT_SPEF=$(FINISH_TIMING)/$${variant}_$${corner}.spef ODB_FILE=$(FINISH_TIMING_ODB_$(firstword $(subst _, ,$*))) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) $(DBA_ROOT)/flow/report_stage.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -E '^[a-z0-9_]+( -?[0-9.]+)+$$|^(corner|mode) ' $@.log > $@
+
+# own checks of the finished layout: those of release 1.3 on its files, then
+# density, fill rules and spares
+FINISH_CHECKS ?= $(DBA_ROOT)/build/finish-checks
+FINISH_CLOCK_SPEF_SLOW ?= $(FINISH_CHECKS)/clocks/slow.spef
+FINISH_CLOCK_SPEF_FAST ?= $(FINISH_CHECKS)/clocks/fast.spef
+FINISH_LAYOUT_SETTINGS = ECO_LAYOUT_ODB=$(FINISH_ODB) ECO_LAYOUT_DEF=$(FINISH_DEF) ECO_LAYOUT_NETLIST=$(FINISH_NETLIST) \
+  ECO_LAYOUT_GDS=$(FINISH_GDS) ECO_LAYOUT_CHAINS=$(FINISH_CHAIN_FILE) ECO_CHECKS=$(FINISH_CHECKS) \
+  ECO_CLOCK_PAIRS_DOC=$(DBA_ROOT)/doc/clock_pairs_finish.rst \
+  ECO_CLOCK_SPEF_SLOW=$(FINISH_CLOCK_SPEF_SLOW) ECO_CLOCK_SPEF_FAST=$(FINISH_CLOCK_SPEF_FAST)
+FINISH_ECO_CHECKS = eco-clocks eco-clock-pairs eco-gating-checks eco-chains eco-scan-shift eco-xcheck eco-check-final \
+  eco-gating-compare eco-gate-activity
+# keep-off of the fill from the outline, as flow/finish/fill.py draws it
+FINISH_KEEP_OFF = met1=1.5 met2=1.5 met3=1.5 met4=1.5 met5=3.2
+FINISH_FILLED = met1,met2,met3,met4,met5
+FINISH_OWN = finish-density finish-fill-check finish-spares finish-spares-tests
+
+.PHONY: finish-own-checks finish-clock-spef finish-spares finish-spares-tests
+
+finish-clock-spef:
+	$(ECO_MAKE) eco-clock-spef $(FINISH_LAYOUT_SETTINGS)
+
+finish-density:
+	$(KLAYOUT_PYTHON) $(DBA_ROOT)/scripts/layer_density.py $(FINISH_GDS) --threads $(FINISH_THREADS)
+
+finish-fill-check:
+	$(KLAYOUT_PYTHON) $(DBA_ROOT)/scripts/check_fill.py $(FINISH_GDS) --threads $(FINISH_THREADS) \
+	  --filled $(FINISH_FILLED) $(foreach entry,$(FINISH_KEEP_OFF),--keep-off $(entry))
+
+finish-spares:
+	$(PYTHON) $(DBA_ROOT)/scripts/check_spares.py --def $(FINISH_DEF) --lef $(FINISH_LEFS) --plan $(FINISH_PLAN)/plan.json \
+	  --map $(DBA_ROOT)/doc/spare_map.rst
+
+finish-spares-tests:
+	$(PYTHON) $(DBA_ROOT)/tests/spares/run.py --def $(FINISH_PLACED_DEF) --lef $(FINISH_LEFS) \
+	  --plan $(FINISH_PLAN)/plan.json --work $(FINISH_CHECKS)/spares-tests
+
+# every check runs, and the target fails at the end if any failed
+finish-own-checks:
+	@failed=""; \
+	$(if $(filter $(FINISH_CHECKS)/%,$(FINISH_CLOCK_SPEF_SLOW) $(FINISH_CLOCK_SPEF_FAST)), \
+	  $(FINISH_MAKE) finish-clock-spef || failed=" finish-clock-spef";) \
+	for check in $(FINISH_ECO_CHECKS); do \
+	  $(ECO_MAKE) $$check $(FINISH_LAYOUT_SETTINGS) || failed="$$failed $$check"; \
+	done; \
+	for check in $(FINISH_OWN); do \
+	  $(FINISH_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of the finished layout failed:$$failed"; exit 1; fi; \
+	echo "own checks of the finished layout passed: $(FINISH_ECO_CHECKS) $(FINISH_OWN)"
+
+FINISH_MAKE = $(MAKE) --no-print-directory -f $(DBA_ROOT)/tools/finish.mk
+
+# hand-off views of release 1.4 from the finished layout, with the abstract held to release 1.2's
+.PHONY: finish-handoff finish-handoff-views finish-handoff-tests
+
+finish-handoff-views:
+	$(ECO_MAKE) eco-handoff-views $(FINISH_LAYOUT_SETTINGS)
+
+finish-handoff:
+	$(ECO_MAKE) eco-handoff $(FINISH_LAYOUT_SETTINGS)
+
+finish-handoff-tests:
+	$(ECO_MAKE) eco-handoff-tests $(FINISH_LAYOUT_SETTINGS)
+
+# pictures of the finished layout, the spares highlighted
+FINISH_IMAGES = $(FINISH_BUILD)/images
+
+.PHONY: finish-image
+
+finish-image: $(FINISH_IMAGES)/finish_routing.png
+
+$(FINISH_IMAGES)/finish_routing.png: $(FINISH_DEF) $(DBA_ROOT)/flow/eco/image.tcl
+	@mkdir -p $(FINISH_IMAGES)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINISH_DEF) IMAGE_STEM=$(FINISH_IMAGES)/finish \
+	  IMAGE_ADDED=$(FINISH_REPORTS)/added_cells.txt IMAGE_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  $(IMAGE_EXE) -exit $(DBA_ROOT)/flow/eco/image.tcl > $(FINISH_IMAGES)/image.log 2>&1 \
+	  || { tail -20 $(FINISH_IMAGES)/image.log; exit 1; }
+	test -s $@ || { grep -i warn $(FINISH_IMAGES)/image.log; exit 1; }
