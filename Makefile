@@ -4,6 +4,9 @@ ECO_CONFIG = signoff/dba_eco.toml
 PYTHON ?= python3
 FLOW = $(MAKE) --no-print-directory -f tools/flow.mk
 ECO = $(MAKE) --no-print-directory -f tools/eco.mk
+FINISH = $(MAKE) --no-print-directory -f tools/finish.mk
+FINISH_CONFIG = signoff/dba_finish.toml
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 OUT = build/signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
@@ -12,9 +15,12 @@ CLOCK_SPEFS = CLOCK_SPEF_SLOW=build/flow/clocks/slow.spef CLOCK_SPEF_FAST=build/
 SIGNOFF_SPEFS = CLOCK_SPEF_SLOW=$(OUT)/dba/parasitics/ss_100C_1v60.spef CLOCK_SPEF_FAST=$(OUT)/dba/parasitics/ff_n40C_1v95.spef
 ECO_SIGNOFF_SPEFS = ECO_CLOCK_SPEF_SLOW=$(OUT)/dba_eco/parasitics/ss_100C_1v60.spef \
   ECO_CLOCK_SPEF_FAST=$(OUT)/dba_eco/parasitics/ff_n40C_1v95.spef
+FINISH_SIGNOFF_SPEFS = FINISH_CLOCK_SPEF_SLOW=$(OUT)/dba_finish/parasitics/ss_100C_1v60.spef \
+  FINISH_CLOCK_SPEF_FAST=$(OUT)/dba_finish/parasitics/ff_n40C_1v95.spef
 
 .PHONY: ci gating function function-eco function-ci eco-bench-frozen synth floorplan place image final flowcheck flowcheck-tests \
-  equiv early floorplan-check own-tests tools-present signoff own-checks eco-layout eco-own-checks handoff \
+  equiv early floorplan-check own-tests tools-present signoff own-checks eco-layout eco-own-checks finish-layout \
+  finish-own-checks finish-fill-timing eco-mutants handoff \
   handoff-tests chip-sta chip-sta-tests clean
 
 # continuous integration
@@ -47,6 +53,21 @@ function-eco:
 eco-bench-frozen:
 	$(ECO) eco-bench-frozen
 
+# mutant draws on the modules that the change touches, the others kept as written (not in ci)
+ECO_MUTANT_CONFIG = signoff/dba_eco_mutants.toml
+ECO_MUTANT_SEEDS = 105 166 170 253
+
+eco-mutants:
+	$(ECO) eco-sources
+	@mkdir -p $(OUT)
+	@failed=""; \
+	for seed in $(ECO_MUTANT_SEEDS); do \
+	  $(SIGNOFF) run $(ECO_MUTANT_CONFIG) --only mutants --seed $$seed -j 4 --out $(OUT)/eco-mutants-$$seed \
+	    || failed="$$failed $$seed"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutant draws failed, seeds:$$failed"; exit 1; fi; \
+	echo "mutant draws passed, seeds: $(ECO_MUTANT_SEEDS)"
+
 # flow
 synth floorplan place image final:
 	$(FLOW) $@
@@ -64,6 +85,8 @@ floorplan-check: place
 # negative tests of the project's own checks that need no routed layout
 own-tests:
 	$(FLOW) xcheck-tests
+	$(KLAYOUT_PYTHON) scripts/test_layer_density.py
+	$(KLAYOUT_PYTHON) scripts/test_check_fill.py
 
 # clock gating: the gated RTL against the same RTL with every gate open, the closed share of each gate in the
 # workload, and the negative tests of both
@@ -96,8 +119,19 @@ eco-layout:
 eco-own-checks:
 	$(ECO) eco-own-checks
 
-# The change's layout is built after the frozen layout's checks. When it fails,
-# the change's sign-off and own checks have nothing to judge and count as failed.
+# the finishing stage of release 1.4 on the change's layout, its own checks and the fill's effect on timing
+finish-layout:
+	$(FINISH) finish-layout
+
+finish-own-checks:
+	$(FINISH) finish-own-checks
+
+finish-fill-timing:
+	$(FINISH) finish-fill-timing
+
+# Each later layout is built after the checks of the one it starts from. When
+# a layout fails, its sign-off and own checks have nothing to judge and count
+# as failed.
 signoff: final
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(OUT)/dba || status=1; \
@@ -105,20 +139,27 @@ signoff: final
 	if $(ECO) eco-layout; then \
 	  $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(OUT)/dba_eco || status=1; \
 	  $(ECO) eco-own-checks $(ECO_SIGNOFF_SPEFS) || status=1; \
+	  if $(FINISH) finish-layout; then \
+	    $(SIGNOFF) run $(FINISH_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(OUT)/dba_finish || status=1; \
+	    $(FINISH) finish-own-checks $(FINISH_SIGNOFF_SPEFS) || status=1; \
+	    $(FINISH) finish-fill-timing || status=1; \
+	  else \
+	    echo "the finished layout failed, so its sign-off and own checks did not run"; status=1; \
+	  fi; \
 	else \
-	  echo "the change's layout failed, so its sign-off and own checks did not run"; status=1; \
+	  echo "the change's layout failed, so its sign-off and own checks and the finishing stage did not run"; status=1; \
 	fi; \
 	exit $$status
 
-# hand-off views of release 1.3 from the change's layout, with the check that its abstract is that of release 1.2
+# hand-off views of release 1.4 from the finished layout, with the check that its abstract is that of release 1.2
 handoff:
-	$(ECO) eco-layout
-	$(ECO) eco-handoff
+	$(FINISH) finish-layout
+	$(FINISH) finish-handoff
 
 handoff-tests:
-	$(ECO) eco-handoff-tests
+	$(FINISH) finish-handoff-tests
 
-# four copies in a small top, timed with the chip SDCs on the hand-off views of the change's layout
+# four copies in a small top, timed with the chip SDCs on the hand-off views of the finished layout
 HANDOFF ?= build/handoff
 CHIP_STA ?= build/chip-sta
 CELL_LIB_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -127,7 +168,7 @@ CHIP_SDC_SHIFT = constraints/chip/dba_x4_shift.sdc
 CHIP_SDC_CAPTURE = constraints/chip/dba_x4_capture.sdc
 
 chip-sta:
-	$(ECO) eco-handoff-views HANDOFF=$(HANDOFF)
+	$(FINISH) finish-handoff-views HANDOFF=$(HANDOFF)
 	$(PYTHON) scripts/chip_sta.py --handoff $(HANDOFF) --cell-libs $(CELL_LIB_DIR) \
 	  --sdc func=$(CHIP_SDC_FUNC) --sdc shift=$(CHIP_SDC_SHIFT) --sdc capture=$(CHIP_SDC_CAPTURE) \
 	  --work $(CHIP_STA)/run
@@ -135,10 +176,11 @@ chip-sta:
 # each multicycle of func and each timing control of capture dropped in turn, a misspelt pin and a chip input
 # without a budget must fail
 chip-sta-tests:
-	$(ECO) eco-handoff-views HANDOFF=$(HANDOFF)
+	$(FINISH) finish-handoff-views HANDOFF=$(HANDOFF)
 	$(PYTHON) tests/chip/run.py --func-sdc $(CHIP_SDC_FUNC) --shift-sdc $(CHIP_SDC_SHIFT) \
 	  --capture-sdc $(CHIP_SDC_CAPTURE) \
 	  --handoff $(HANDOFF) --cell-libs $(CELL_LIB_DIR) --work $(CHIP_STA)/tests
 
 clean:
-	rm -rf build/flow build/signoff build/handoff build/handoff-tests build/chip-sta build/eco-checks
+	rm -rf build/flow build/signoff build/handoff build/handoff-tests build/chip-sta build/eco-checks build/eco \
+	  build/finish build/finish-checks
