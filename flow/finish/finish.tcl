@@ -260,6 +260,77 @@ foreach row [$block getRows] {
   }
 }
 utl::report "finish: decaps [join [lmap {name count} $placed_decaps {list $count $name}] {, }]"
+# wells beside the ef decaps
+# The sign-off LVS reads the ef decap as a black box, so it sees the n-well of
+# a row cut at each one. Every stretch of a row between two of them must hold a
+# tap cell, or its well is untied there. An ef decap that closes a stretch
+# without a tap becomes the fd decap of the same width, which joins the
+# stretch to the next.
+set ef_name sky130_ef_sc_hd__decap_12
+set fd_master [$db findMaster sky130_fd_sc_hd__decap_12]
+set marks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getName] eq $ef_name } {
+    set kind ef
+  } elseif { [$master getType] eq "CORE_WELLTAP" } {
+    set kind tap
+  } else {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend marks [$box yMin] [list [$box xMin] [$box xMax] $kind $inst]
+}
+set swapped 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if { ![dict exists $marks [$row_box yMin]] } {
+    continue
+  }
+  set items {}
+  foreach item [dict get $marks [$row_box yMin]] {
+    if { [lindex $item 0] >= [$row_box xMin] && [lindex $item 1] <= [$row_box xMax] } {
+      lappend items $item
+    }
+  }
+  set items [lsort -integer -index 0 $items]
+  lappend items [list [$row_box xMax] [$row_box xMax] end ""]
+  set start [$row_box xMin]
+  set tied 0
+  set opened {}
+  foreach item $items {
+    lassign $item x0 x1 kind inst
+    if { $kind eq "tap" } {
+      set tied 1
+      set opened {}
+      continue
+    }
+    if { $x0 > $start && !$tied } {
+      # An untied stretch: the ef decap that closes it becomes an fd decap,
+      # and the stretch runs on to the next tap. At the row's end, the ef
+      # decaps since the last tap become fd decaps instead.
+      set targets [expr {$kind eq "ef" ? [list $inst] : $opened}]
+      foreach target $targets {
+        set name [$target getName]
+        set location [$target getLocation]
+        set orient [$target getOrient]
+        odb::dbInst_destroy $target
+        set target [odb::dbInst_create $block $fd_master $name]
+        $target setOrient $orient
+        $target setLocation {*}$location
+        $target setPlacementStatus FIRM
+        incr swapped
+      }
+      if { $kind eq "ef" } {
+        continue
+      }
+    }
+    set start $x1
+    set tied 0
+    lappend opened $inst
+  }
+}
+utl::report "finish: $swapped ef decaps made fd decaps, so that every stretch of well between ef decaps holds a tap"
 filler_placement $::env(FILL_CELLS)
 foreach inst $locked {
   $inst setPlacementStatus PLACED
