@@ -6,6 +6,14 @@ and placed four times on the OLT chip, once for each GPON port. Every copy is th
 set of timing views. Each copy has its own clock, reset, frame_sync, AHB, upstream, map and scan connections,
 and its supply is taken from the ends of its met5 straps on the west and east edges.
 
+Release 1.4 finishes the release 1.3 layout for tape-out with a stage of its own on the routed database: 63
+clusters of spare cells for metal-only changes (section Spare cells), decaps in the rows, and metal fill on met1 to
+met5 (section Fill and density). The function, the ports, the pins with their shapes and antenna data, the outline,
+the place of every existing cell and the clock tree's buffers are those of release 1.3, and ``make handoff`` fails
+if the abstract differs from release 1.2's. The spare flops are on no scan chain, so the chains are those of
+release 1.3. The hand-off views and the four-copy timing of release 1.4 are built from the finished layout in
+``build/finish``.
+
 Release 1.3 adds the programmable idle threshold (CTRL bits 3:2, the specification, section Allocation rules) as
 an engineering change on the routed release 1.2 layout. Nothing changes in the LEF. The outline, the signal pins
 with their shapes, directions and antenna data, and the supply pins are those of release 1.2, and ``make handoff``
@@ -232,6 +240,26 @@ The chip's rows must stop at least one row height (2.72 um) from every edge of a
 touches the north or south edge reaches 0.24 um into the block with its rails. In the trial route of the
 hand-off tests, 22 antenna diodes that the router put against the north and south edges gave 44 shorts with the
 obstructions (one on li1 and one on met1 at each diode) without the halo, and none with it.
+
+Spare cells
+-----------
+
+Release 1.4 places 63 clusters of spare cells for changes that are made in the metal layers alone. Each cluster
+holds two each of nand2_1, nor2_1 and inv_1, one each of mux2_1, a21oi_1, o21ai_1 and buf_4, one sdfrtp_1 and the
+conb_1 whose low output holds every spare input of the cluster (86.3 um2). Outputs are open. Each spare flop is
+clocked from the ungated clk_core leaf net nearest to it and held in reset, and lies on no scan chain. 27 clusters
+stand on a grid of 9 x 3 over the logic band, 32 in the fences of the eight SRAMs' faces (one for each face), and
+4 in the channels between the macros at the north and south edges. On the finished layout the worst Manhattan
+distance from a logic cell to the centre of the nearest cluster is given by the spare check (section Status).
+
+A metal-only change takes a spare gate by cutting its input from the cluster's tie net and wiring it to the nets
+of the change, and wires its open output. A gate on an SRAM pin net should come from the cluster of that macro
+face. A spare flop is used by cutting D, and RESET_B or SCE as needed, from the tie net. Its clock pin is already
+on a leaf of the clk_core tree, so it needs no new clock wiring, but it stays off the scan chains unless the
+change also restitches a chain, and the test program must then count it. The tie nets and the spare flops' clock
+connections are the only wires of the spares.
+
+.. include:: spare_map.rst
 
 Clocks
 ------
@@ -616,7 +644,9 @@ Scan chains
 -----------
 
 Each chain runs from scan_in[N] to scan_out[N] through the registers of one clock domain, in the order of the chain
-list that the layout writes (``build/eco/scan/chains.txt`` in release 1.3). A chain of N flops is loaded or
+list that the layout writes (``build/eco/scan/chains.txt`` in release 1.3, the same list in
+``build/finish/scan/chains.txt`` in release 1.4). The 63 spare flops of release 1.4 are on no chain: their scan
+enable, scan input and data input are tied low and they are held in reset, so they neither shift nor capture. A chain of N flops is loaded or
 unloaded with N test_clk edges.
 
 .. list-table:: Flops on each chain
@@ -904,88 +934,102 @@ chip, and 43.3 mV remain for the chip's grid from its supply to the channel stra
 Fill and density
 ~~~~~~~~~~~~~~~~
 
-The abstract obstructs every layer over the whole outline, and the block has no fill. The chip's fill step must
-treat each outline as a blockage on every layer that it fills (diffusion, poly, li1 and met1 to met5), because
-fill there would land on the block's own shapes, which the abstract hides.
+From release 1.4 the block carries its own fill: decaps and plain fill cells in the rows, and metal fill on met1
+to met5 (specification, section Finishing stage of release 1.4). The abstract obstructs every layer over the whole
+outline, and the chip's fill step must treat each outline as a blockage on every layer that it fills (diffusion,
+poly, li1 and met1 to met5), because fill there would land on the block's own shapes and fill, which the abstract
+hides. The block keeps its metal fill 1.5 um inside the outline on met1 to met4 and 3.2 um on met5, so the chip's
+wires and fill may come up to the outline at their own spacing from it.
 
-The kit's density rules are checked in windows. Its Magic density check (``libs.tech/magic/check_density.py``)
-takes windows of 700 x 700 um stepped by 70 um, counts drawn shapes and fill, and asks for 35% to 60% on li1 and
-met1 to met4 and 45% to 76% on met5. Its KLayout deck (``libs.tech/klayout/drc/met_min_ca_density.lydrc``) checks
-the same maxima over the whole chip only, as a clear area of at least 40% on li1 to met4 and 24% on met5. The
-drc check of the sign-off command runs the KLayout deck on the block and passes, and nothing runs the Magic
-check.
+The kit's density rules are judged in windows of 700 x 700 um stepped by 70 um: FOM 33% to 57%, li1 and met1 to
+met4 35% to 60%, met5 45% to 76%. Its KLayout deck (``libs.tech/klayout/drc/met_min_ca_density.lydrc``), which the
+sign-off command runs with ``[decks] density``, judges the whole die only. ``scripts/layer_density.py`` measures
+every window of FOM (diff, tap and FOM fill), li1 and met1 to met5 on a GDS, drawn and pin datatypes and the
+layer's fill, prints the whole-die density and the worst window of each layer, and exits 1 when any window is out
+of range (2 when the GDS can't be measured). ``scripts/test_layer_density.py`` holds it to cells of known density
+and to bad inputs (13 passed, 0 failed). On the unfilled release 1.3 GDS it fails on every window of every layer.
 
-``scripts/layer_density.py`` measures a GDS in the windows of the Magic check. It counts, for each layer, the
-datatypes that the KLayout deck counts and the layer's fill, and prints the density of the whole cell and of its
-lowest and highest window. It is a measurement and not a check, so it exits 0 whatever the densities are, and 2
-when the GDS is missing or unreadable or has no single top cell to measure. ``scripts/test_layer_density.py`` runs
-it on such files and on a small cell of known density, and gave 5 passed, 0 failed. Neither is part of ``make ci``.
-The densities below are those of release 1.0 and have not been measured on the GDS of release 1.1 or 1.2. They come
-from ``$PYTHON_EXE scripts/layer_density.py`` at commit b7a6592 on the GDS of the layout at the fixed outline of
-commit 9cc165f (final DEF of sha256 dd7b4bb0e004), which ``make signoff`` writes to ``build/flow/gds/dba.gds``,
-with 459 windows. The layouts of releases 1.1 and 1.2 hold about 0.5% and 0.3% more cell area on the same outline.
-
-.. list-table:: Density of the block in 700 um windows, release 1.0 (commit 9cc165f)
+.. list-table:: Density of the block in 700 um windows (459 windows)
    :header-rows: 1
 
    * - layer
-     - whole outline
-     - lowest window
-     - highest window
      - rule
-     - windows outside the rule
-     - largest share of a window over the block
+     - release 1.3, whole die
+     - release 1.3, worst window
+     - release 1.4, whole die
+     - release 1.4, lowest window
+     - release 1.4, highest window
+     - release 1.4, windows out of range
+   * - FOM
+     - 33% to 57%
+     - 7.7%
+     - 0.6%
+     - 28.9%
+     - 24.1%
+     - 43.2%
+     - 227
    * - li1
+     - 35% to 60%
      - 14.0%
-     - 7.3%
-     - 24.0%
-     - 35% to 60%
-     - 459
-     - 47%
+     - 7.2%
+     - 40.2%
+     - 38.1%
+     - 55.0%
+     - 0
    * - met1
-     - 20.4%
-     - 16.4%
-     - 28.0%
      - 35% to 60%
-     - 459
-     - 57%
+     - 20.5%
+     - 16.5%
+     - 37.6%
+     - 29.7%
+     - 55.9%
+     - 84
    * - met2
-     - 10.1%
-     - 1.2%
-     - 15.3%
      - 35% to 60%
-     - 459
-     - 43%
+     - 10.2%
+     - 1.3%
+     - 35.0%
+     - 25.3%
+     - 53.8%
+     - 201
    * - met3
+     - 35% to 60%
      - 5.1%
      - 1.1%
-     - 11.4%
-     - 35% to 60%
-     - 459
-     - 42%
+     - 39.0%
+     - 36.5%
+     - 40.4%
+     - 0
    * - met4
-     - 10.7%
-     - 6.7%
-     - 21.3%
      - 35% to 60%
-     - 459
-     - 47%
+     - 10.6%
+     - 6.9%
+     - 39.0%
+     - 38.7%
+     - 39.2%
+     - 0
    * - met5
-     - 11.7%
-     - 11.7%
-     - 11.9%
      - 45% to 76%
-     - 459
-     - 48%
+     - 11.7%
+     - 11.7%
+     - 48.2%
+     - 47.4%
+     - 49.5%
+     - 0
 
-Every window inside a copy is below the minimum on every layer, and none comes near a maximum. The chip's fill
-cannot raise a window that lies over a copy. A window that straddles a copy edge reaches the minimum only if the
-chip fills its own part to the maximum and the share of the window over the copy is at most (max-min)/(max-d),
-where d is the block's density in that share. The last column gives that share for the lowest window of each layer.
-The chip's density check will therefore report the windows over the four copies whatever the chip fills, and the
-chip should fill close to the maximum within 700 um of each outline, so that only windows mostly over a copy fail.
-Meeting the rule needs fill inside the block, added to its GDS before hand-off under the abstract's obstructions,
-or a waiver of the rule over the outlines. Neither has been done.
+Every window meets the rule on li1, met3, met4 and met5. The windows that stay short lie over the macro rows. An
+SRAM averages about 13% FOM and 25% met1 and met2 over its area, a window there is up to 58% SRAM, and the block
+draws no fill inside an SRAM on the layers that its own wiring uses. Such a window stays under 33% FOM even with
+a decap in every free site of its rows, and under 35% on met1 and met2 with the rows filled to the limit of the
+fill's spacing. These windows are listed as open (``tb/pending``, metal-fill). The chip's density check will
+report them whatever the chip fills, since the chip cannot fill over a copy. They need a waiver of the rule over
+the macro rows of each outline, or SRAM views that carry their own fill.
+
+The fill-rule check ``scripts/check_fill.py`` holds every fill shape to its layer's width, area and spacing rules
+(li.1, li.3, li.6, m1.1 to m5.4 with the wide-metal spacings) against other fill and all drawn metal, and to the
+keep-off from the outline, because the sign-off DRC deck does not read the fill layers and the sign-off LVS
+checks them only for shorts. ``scripts/test_check_fill.py`` holds it to good fill and to each bad kind (30
+passed, 0 failed).
 
 Chip-level constraints
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -100,12 +100,18 @@ Demand of an enabled allocation
   * ``demand = max(floor, min(maximum, x))``.
 
   The idle share is taken against the allocation's own intervals in the measured frame, because the grant in
-  force in that frame was computed two frames earlier. A source of steady load therefore settles at a grant
-  between ``t`` and ``t + 1`` and does not oscillate. This holds at every value of IDLE, because the step-down
-  target leaves about a fifth of the window idle, more than the largest busy share of an eighth. A share above a
-  fifth would have no steady grant: with a quarter, a source of 400 bytes a frame has target 63 words and 104
-  idle bytes, counts as busy (416 < 504), doubles to 126 words, steps down to 65 and is multiplied again in
-  every second frame.
+  force in that frame was computed two frames earlier. A source of steady load therefore does not oscillate. A
+  grant above ``t`` steps down and settles at ``t`` or ``t + 1``. A grant that is not busy and lies below ``t``
+  keeps its value (``x = g``). A source of ``r`` bytes a frame is not busy from the smallest grant of at least
+  ``(1 << IDLE) * r / ((8 << IDLE) - 1)`` words, so a grant that a multiplication or a congested frame leaves
+  between that value and ``t`` stays there. With 400 bytes a frame and a factor of 2 (``t`` = 63), a grant of 29
+  words is busy at IDLE 0, doubles to 58 and stays at 58, and at IDLE 3 a grant of 26 words doubles to 52 and
+  stays at 52. The range widens as IDLE rises.
+
+  No value of IDLE makes a grant of ``t`` or ``t + 1`` busy, because the step-down target leaves about a fifth
+  of the window idle, more than the largest busy share of an eighth. A share above a fifth would have no steady
+  grant: with a quarter, a source of 400 bytes a frame has target 63 words and 104 idle bytes, counts as busy
+  (416 < 504), doubles to 126 words, steps down to 65 and is multiplied again in every second frame.
 
   .. list-table:: Busy test by IDLE
      :header-rows: 1
@@ -1036,7 +1042,8 @@ cluster's conb_1, so the spare flop is held in reset. Outputs stay open. A flop 
 unclocked register pin to the timer, so each spare flop is clocked from the ungated clk_core leaf net with the
 flop clock pin nearest to it. Those nets are found by a walk from the clk_core port through buffers, inverters,
 delay cells and the clock mux, which stops at the clock gates and at flops, so that no spare flop sits behind a
-clock gate or on a divided clock. The spare flops are new sinks of the clock tree and lie on no scan chain. The
+clock gate or on a divided clock. A leaf net drives register clock pins only, which leaves out the root net that
+also clocks the divider flops. The spare flops are new sinks of the clock tree and lie on no scan chain. The
 tie cells get the kit's placement padding of one site on each side.
 
 The fillers are removed, every existing cell is locked, and the detailed placer puts the spares into free sites
@@ -1067,6 +1074,10 @@ cells elsewhere. Two decaps of the kit serve, and decaps count neither as placed
      - 87% to 95%
      - 42% to 48%
      - li1 where a window is short of it
+   * - sky130_fd_sc_hd__decap_12 (12 sites)
+     - 97%
+     - 50%
+     - in place of an ef decap that would leave a stretch of well without a tap
    * - sky130_fd_sc_hd__fill_1 to fill_8, the plain fill
      - 12.5% (the rails)
      - none
@@ -1079,7 +1090,14 @@ by their free area, until every window reaches 38% or its tiles are full (95% of
 gaps too short for a decap). Then, where a window is under 39% li1, decaps of low li1 in its tiles are traded for
 decaps of high li1. Windows overlap, so each step also helps the neighbours. The stage places the decaps in the
 row gaps of each tile until the tile's budget of each kind is spent, leaves the fences to plain fill, and fills
-the rest with plain fill cells.
+the rest with plain fill cells. Where a gap is too short for a low-li1 decap, a tile whose windows all stay under
+50% li1 in the plan may spend its low-li1 budget on the smaller decaps.
+
+The sign-off LVS reads the ef decap as a black box and does not see the n-well inside it, so it sees each row's
+well cut at every ef decap. Every stretch of a row between two ef decaps must therefore hold a tap cell, or the
+extraction finds that stretch's well untied and the supply in pieces. The stage walks each row after placing the
+decaps and makes each ef decap that closes a stretch without a tap an fd decap_12 of the same width, which joins
+the stretch to the next one. That costs li1 but no FOM.
 
 The macros bound what the rows can do. An SRAM averages 13% FOM and 21% li1 over its area, and a window near the
 macro rows is up to 58% SRAM. Even with decaps in every free site such a window stays under 33% FOM. These windows
@@ -1126,7 +1144,7 @@ fill for grounded metal, so every point of density above the aim costs wire capa
      - 38% to 56%
    * - met5
      - two bars of 20 x 3.15 between each pair of straps, 4.75 apart, every 21.6
-     - none
+     - the same bars 4.0 long, every 5.6
      - 2.0
      - 48% to 72%
 
@@ -1136,6 +1154,11 @@ the rails, which are 0.48 um wide every 2.72 um, and brings met5 to about 26% be
 to each 12 um gap. The second pass reaches the crowded logic band, where the first pass finds little room. Between
 fill shapes of one pass and of two passes the spacing is at least the layer's minimum (0.14 um on met1 and met2,
 0.3 um on met3 and met4, 1.6 um on met5), and every shape has at least the layer's minimum width and area.
+
+The extraction takes fill for grounded metal, and the clk_core insertion at ss has little room under its
+limit of 3.5 ns. Fill therefore keeps 1.0 um from the wires of every clock net on their own layer. Keeping it
+also off a band over and under those wires on the next layers held the insertion at its value without fill, but
+left met3 and met5 short in windows near the clock root and the macro rows (run record Finishing stage).
 
 Fill on met1 and met2 stays off the SRAMs, whose own wiring uses those layers and whose timing views know of no
 fill beside their bit and word lines. On met3, met4 and met5, where the SRAMs have only their supply and pin

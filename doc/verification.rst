@@ -1280,6 +1280,41 @@ These survivors stay open:
      - The three-stage valid pipeline is flushed by the clock edges of a reset that lasts three clk_core edges.
        A shorter rst_core_n during a lane read might leave a stale valid, which was not tried.
 
+Release 1.4
+-----------
+
+Release 1.4 changes no function: its RTL, reference model and testbench are those of release 1.3, with the
+patches in ``eco/``. The finishing stage adds spare cells, decaps and fill to the release 1.3 layout, and is
+verified on the finished layout by these checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - what it holds, and its negative tests
+   * - sign-off equiv, rtl, frozen (``signoff/dba_finish.toml``)
+     - The finished netlist equals the patched RTL with scan_en at 0. The spares add no logic, and the frozen
+       check keeps every start cell's place, the logic and the clock tree, the spare flops excepted as new sinks.
+   * - scan shift and four-state check on the finished netlist
+     - Every chain shifts as the chain list gives it, and no control output is unknown after reset. The spare
+       flops are on no chain and their outputs are open.
+   * - spare check (``scripts/check_spares.py``)
+     - Every cluster is present and complete, every spare input is on its own cluster's tie net, every output
+       is open, every spare flop is on a clock net with other flops, every cluster lies within 40 um of its
+       planned place, each macro face has one, and the worst Manhattan distance from a logic cell to a cluster
+       is within 315 um. ``tests/spares/run.py`` makes a copy of the layout with one fault each (a cell missing,
+       an output wired, an input open, a flop unclocked, a cell moved 1 mm, three grid clusters dropped from the
+       plan) and sees each fail on its rule.
+   * - density measurement (``scripts/layer_density.py``)
+     - Every 700 um window of FOM, li1 and met1 to met5 on the final GDS. ``scripts/test_layer_density.py``
+       holds it to cells of known density, a window short of its minimum, one over its maximum, datatypes that
+       must not count and unreadable inputs (13 passed).
+   * - fill-rule check (``scripts/check_fill.py``)
+     - Width, area and spacing of every fill shape, to other fill and to drawn metal with the SRAMs flattened,
+       and the keep-off from the outline. ``scripts/test_check_fill.py`` sees each bad kind fail on its rule (30
+       passed).
+
 Open items
 ----------
 

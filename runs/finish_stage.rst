@@ -1,0 +1,180 @@
+Finishing stage
+===============
+
+Release 1.4 adds spare cells, decaps and metal fill as a stage on the routed release 1.3 database (final DEF
+sha256 aaeba47cbe8d, rebuilt by make from the frozen sources and the change's patches). The stage (``flow/finish``)
+was brought up in eight trials on that database, each run as ``make -f tools/finish.mk finish-layout`` and judged
+by ``scripts/layer_density.py`` on its GDS. Trials 1 to 3 ran before the plan was written into the specification;
+they fixed faults of the scripts and sized the plan. The figures of trials 4 to 8 are the density measurement's.
+
+Trials 1 to 3
+-------------
+
+Trial 1 stopped at the placement check after the decaps::
+
+    [WARNING DPL-0011] Padding check failed (27).
+     DECAP_ROW_11_730940
+    [ERROR DPL-0033] detailed placement checks failed during check placement.
+
+The gap search took each instance's box, but the tie cells keep one site of padding on each side, and 27 decaps
+abutted a conb_1. The occupied intervals of the tie cells now include their padding. The same log showed only the
+63 tie nets to route: the spare flops' clock pins carry the signal type CLOCK and had been skipped, so no flop was
+connected. Clock pins are now taken too. Trial 2 then routed 113 nets (63 tie nets and 50 leaf nets, since some
+clusters share their nearest leaf) and stopped at the first fill shape, whose creation call needs the mask and
+OPC arguments. Trial 3 wrote a GDS whose top cell was larger than the die (2,504.0 x 1,822.27 um): 9,696 fill
+shapes lay beyond the north and east edges, because the keep-off ring blocked only the band inside the outline.
+Everything outside the outline is now blocked as well.
+
+Trial 4
+-------
+
+The first complete stage. Decaps at an FOM aim of 36% on 90% of the filler space, fill planned to the middle of
+38% and 56% per tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - lowest window
+     - windows out of range
+   * - FOM
+     - 22.6%
+     - 255
+   * - li1
+     - 36.1%
+     - 0
+   * - met1
+     - 33.8%
+     - 5
+   * - met2
+     - 26.5%
+     - 154
+   * - met3, met4, met5
+     - 38.7%, 45.1%, 52.2%
+     - 0
+
+``signoff run signoff/dba_finish.toml --only frozen,structure,placement,routing,antenna,macros,grid`` passed all
+seven checks on this layout, the routing check's trace included (no short from the fill over the SRAMs on met3
+to met5). The stage's extraction with the kit's maximum RC rules, with and without the fill, gave 383.3 pF and
+460.1 pF of net capacitance (+20%, up to +65% on one net): the extraction takes the fill for grounded metal. A
+second ``--only parasitics,slack,power,electrical,clocks`` run passed and gave setup +1.040 ns at ss in func and
+75.42 mW, the figures of release 1.3 less the spares' effect: the sign-off command's extraction does not see the
+fill.
+
+Trials 5 and 6
+--------------
+
+To spend less capacitance, each tile now starts at the low aim of its layer and takes more only where a window
+is short, the first pass keeps 0.4 um (met1, met2) and 0.8 um (met3, met4) from other metal and the track bars
+0.2 um. Trial 5 lost the met1 bars between the rails: a bar exactly at its spacing touched its keep-out, and the
+candidate test takes touching for interacting. Its met1 windows fell to 24.5% in the plan, and the run was
+stopped. Keep-outs are now sized one database unit short of the spacing. Trial 6 also put decaps of the fd
+library (decap_6, 4 and 3) at the ends of gaps, on 95% of the filler space, at an FOM aim of 38%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - lowest window
+     - windows out of range
+   * - FOM
+     - 24.1%
+     - 226
+   * - li1
+     - 37.5%
+     - 0
+   * - met1
+     - 29.8%
+     - 78
+   * - met2
+     - 26.2%
+     - 172
+   * - met3, met4, met5
+     - 37.6%, 38.7%, 47.4%
+     - 0
+
+The net capacitance rose by 17.2% at ss and 9.0% at ff. A third pass of track bars at the minimum spacing (0.14 um
+on met1 and met2), tried in the plan alone on this layout, would have raised the lowest met1 window to 33.5% and
+met2 to 26.6%, still short, for 0.94 million more shapes beside the wires. It was not taken.
+
+Trials 7 and 8
+--------------
+
+The plan had put low-li1 decaps (12 sites) into every tile's budget, but about 150,000 um2 of it found no gap of
+12 sites. In trial 7 such a budget also took the smaller high-li1 decaps: 178 FOM windows stayed short, but li1
+then reached 61.9% in 50 windows. In trial 8 only tiles whose windows stay under 50% li1 in the plan may do so:
+FOM is short in 227 windows again, with the same lowest window of 24.1%, and li1 lies between 37.8% and 54.0%.
+Trial 8 is the layout of release 1.4.
+
+The decap budget fills 95% of the filler space in every tile in all three budgets (aims of 36%, 38% and 40% give
+the same plan). The windows that are short of FOM near the macro rows pull the decaps into every tile they share
+with the logic band, and the band itself needs most of its free sites as decaps to reach 33% FOM, since its cells
+give about 15%.
+
+Own checks of trial 8 and the clock keep-out (trials 9 and 10)
+---------------------------------------------------------------
+
+The own checks of trial 8 (``make -f tools/finish.mk finish-own-checks``, on the stage's extraction, which sees
+the fill) failed the clock measurement at ss in func::
+
+    func  slow  clk_core insertion, 5140 flops, 16 macro pins  0.889 to 3.587 (late 3.767)  3.500  FAIL
+    func  slow  clk_core skew, 5140 flops                      2.698                        0.600  FAIL
+
+Two causes. The spare flop of the grid cluster next to the clock root had joined the root net, which also clocks
+the divider flops, at 0.889 ns. The walk now takes only leaf nets that drive register clock pins alone. And the
+fill, taken for grounded metal, had raised the whole tree: the release 1.3 layout measures 2.986 to 3.183 ns on
+the same rules. Fill now keeps clear of the clock nets' wires. Trial 9 kept it 1.0 um from them on their own
+layer and off a band 0.5 um wider than them on the layers above and below: the insertion came back to 2.861 to
+3.180 ns, but met3 fell short in 38 windows (32.8%) and met5 in 123 (38.6%), near the clock root and the macro
+rows. With the same-layer spacing alone and short met5 bars beside the long ones (trial 10, planned on trial 9's
+placed layout first), the insertion is 3.091 to 3.382 ns, every clock check passes, and met3 to met5 are in range
+in every window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - lowest window
+     - windows out of range
+   * - FOM
+     - 24.1%
+     - 227
+   * - li1
+     - 37.8%
+     - 0
+   * - met1
+     - 29.7%
+     - 84
+   * - met2
+     - 25.3%
+     - 201
+   * - met3, met4, met5
+     - 36.5%, 38.7%, 47.4%
+     - 0
+
+First full sign-off run (trial 10)
+----------------------------------
+
+``signoff run signoff/dba_finish.toml -j 8`` on trial 10 passed every check but LVS::
+
+    FAIL  lvs  11 of 12 items passed, 1280 s
+          fail opens: 1 opens: VDD is in 271 pieces, the smallest with ANTENNA_17/VPB (1337.22, 156.40)
+          note: black boxes, not checked inside: sky130_ef_sc_hd__decap_12, sky130_sram_1kbyte_1rw1r_32x256_8, ...
+
+The antenna diode sits between two ef decaps with no tap between them. The LVS takes the ef decap as a black box,
+so it does not see the n-well that the decap's layout carries from edge to edge, and the well of that stretch is
+untied. An fd decap has 97% li1 against the ef decap's 52%, and a plan with fd decaps alone under the li1 maximum
+leaves 422 of the 459 windows under 33% FOM, so the ef decaps stay. From trial 11 the stage makes each ef decap
+that closes a stretch of row without a tap an fd decap of the same width.
+
+What stays short
+----------------
+
+The short windows of FOM, met1 and met2 all cover the macro rows. An SRAM averages about 13% FOM and 25% met1 and
+met2 over its area, and such a window is up to 58% SRAM. The three attempts on FOM (trials 4, 6 and 8: the first
+budget, the smaller decaps at the ends of gaps, the low-li1 budget taken by small decaps) left the lowest window
+at 22.6%, 24.1% and 24.1%. A decap in every free site of those windows would give at most about 25% in the plan.
+The three attempts on met1 and met2 (trial 4 with the first pass at 0.3 um and track bars at 0.14 um; trial 6
+with 0.4 um and 0.2 um; the third pass at 0.14 um in the plan) left met1 at 33.8%, 29.8% and 33.5% and met2 at
+26.5%, 26.2% and 26.6%. They stay listed in ``tb/pending`` (metal-fill) with these figures. Not tried: fill on met1
+and met2 inside the SRAMs, whose wiring uses those layers and whose views know of no fill.
