@@ -5,6 +5,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(ODB_FILE)
+source [file join [file dirname [info script]] well_pins.tcl]
 set ::clock_tree_built $::env(REPORT_TREE)
 foreach entry $::env(MODE_SDCS) {
   lassign [split $entry =] name sdc

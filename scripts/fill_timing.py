@@ -7,6 +7,7 @@ import re
 import sys
 
 CORNERS = (("slow", "ss"), ("fast", "ff"))
+CAPACITANCE_CORNERS = CORNERS + (("typ", "tt"),)
 VARIANTS = (("placed", "without fill"), ("filled", "with fill"))
 
 
@@ -55,7 +56,7 @@ def main():
                 figures[variant] = report
             rows.append((mode, label, figures))
     capacitance = {}
-    for corner, label in CORNERS:
+    for corner, label in CAPACITANCE_CORNERS:
         for variant, _ in VARIANTS:
             value = total_capacitance(os.path.join(args.spefs, f"{variant}_{corner}.spef"))
             if value is None:
@@ -74,7 +75,7 @@ def main():
                   f"     - {before['hold_worst_ns']:+.3f}", f"     - {after['hold_worst_ns']:+.3f}",
                   f"     - {after['hold_worst_ns'] - before['hold_worst_ns']:+.3f}"]
     lines.append("")
-    for _, label in CORNERS:
+    for _, label in CAPACITANCE_CORNERS:
         before, after = capacitance[("placed", label)], capacitance[("filled", label)]
         if before and after:
             lines.append(f"Total net capacitance at {label}: {before:.1f} pF without fill, {after:.1f} pF with fill "

@@ -26,7 +26,6 @@ utl::report "finish: $count fill shapes on [dict keys $layers]"
 
 # supply connection of every cell, the spares and decaps among them
 global_connect
-source [file join [file dirname [info script]] well_pins.tcl]
 check_placement -verbose
 
 write_db $::env(FINISH_ODB)

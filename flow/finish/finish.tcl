@@ -336,7 +336,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_connect
-source [file join [file dirname [info script]] well_pins.tcl]
 check_placement -verbose
 
 # antennas, with the decaps in place
