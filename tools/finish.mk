@@ -134,12 +134,13 @@ FINISH_TIMING_ODB_placed = $(FINISH_PLACED_ODB)
 FINISH_TIMING_ODB_filled = $(FINISH_ODB)
 FINISH_RC_slow = $(RC_RULES_SLOW)
 FINISH_RC_fast = $(RC_RULES_FAST)
+FINISH_RC_typ = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 FINISH_TIMING_REPORTS = $(foreach variant,$(FINISH_TIMING_VARIANTS),$(foreach mode,$(REPORT_MODES),\
   $(foreach corner,slow fast,$(FINISH_TIMING)/$(variant)_$(mode)_$(corner).txt)))
 
 .PHONY: finish-fill-timing
 
-finish-fill-timing: $(FINISH_TIMING_REPORTS)
+finish-fill-timing: $(FINISH_TIMING_REPORTS) $(foreach variant,$(FINISH_TIMING_VARIANTS),$(FINISH_TIMING)/$(variant)_typ.spef)
 	$(PYTHON) $(DBA_ROOT)/scripts/fill_timing.py --reports $(FINISH_TIMING) --modes $(REPORT_MODES) \
 	  --spefs $(FINISH_TIMING) --out $(FINISH_TIMING)/fill_timing.rst
 
