@@ -173,9 +173,9 @@ FINISH_ECO_CHECKS = eco-clocks eco-clock-pairs eco-gating-checks eco-chains eco-
 # keep-off of the fill from the outline, as flow/finish/fill.py draws it
 FINISH_KEEP_OFF = met1=1.5 met2=1.5 met3=1.5 met4=1.5 met5=3.2
 FINISH_FILLED = met1,met2,met3,met4,met5
-FINISH_OWN = finish-density finish-fill-check finish-spares finish-spares-tests
+FINISH_OWN = finish-kit-drc finish-density finish-fill-check finish-spares finish-spares-tests
 
-.PHONY: finish-own-checks finish-clock-spef finish-spares finish-spares-tests
+.PHONY: finish-own-checks finish-clock-spef finish-kit-drc finish-spares finish-spares-tests
 
 finish-clock-spef:
 	$(ECO_MAKE) eco-clock-spef $(FINISH_LAYOUT_SETTINGS)
@@ -186,6 +186,22 @@ finish-density:
 finish-fill-check:
 	$(KLAYOUT_PYTHON) $(DBA_ROOT)/scripts/check_fill.py $(FINISH_GDS) --threads $(FINISH_THREADS) \
 	  --filled $(FINISH_FILLED) $(foreach entry,$(FINISH_KEEP_OFF),--keep-off $(entry))
+
+# The sign-off command's drc check does not finish on this layout (see
+# tb/pending), so the kit's two KLayout decks run on the GDS here, with the
+# switches that the check gives them.
+FINISH_DRC = $(FINISH_CHECKS)/drc
+KIT_DRC = $(PDK_ROOT)/sky130A/libs.tech/klayout/drc
+
+finish-kit-drc:
+	@mkdir -p $(FINISH_DRC)
+	$(KLAYOUT) -b -r $(KIT_DRC)/sky130A_mr.drc -rd input=$(FINISH_GDS) -rd report=$(FINISH_DRC)/main.lyrdb \
+	  -rd top_cell=$(DESIGN_NAME) -rd topcell=$(DESIGN_NAME) -rd thr=$(FINISH_THREADS) -rd threads=$(FINISH_THREADS) \
+	  -rd feol=1 -rd beol=1 -rd offgrid=1 > $(FINISH_DRC)/main.log 2>&1 || { tail -20 $(FINISH_DRC)/main.log; exit 1; }
+	$(KLAYOUT) -b -r $(KIT_DRC)/met_min_ca_density.lydrc -rd input=$(FINISH_GDS) -rd report=$(FINISH_DRC)/density.lyrdb \
+	  -rd top_cell=$(DESIGN_NAME) -rd topcell=$(DESIGN_NAME) -rd thr=$(FINISH_THREADS) -rd threads=$(FINISH_THREADS) \
+	  > $(FINISH_DRC)/density.log 2>&1 || { tail -20 $(FINISH_DRC)/density.log; exit 1; }
+	$(PYTHON) $(DBA_ROOT)/scripts/drc_markers.py --top $(DESIGN_NAME) $(FINISH_DRC)/main.lyrdb $(FINISH_DRC)/density.lyrdb
 
 finish-spares:
 	$(PYTHON) $(DBA_ROOT)/scripts/check_spares.py --def $(FINISH_DEF) --lef $(FINISH_LEFS) --plan $(FINISH_PLAN)/plan.json \
