@@ -150,6 +150,17 @@ foreach name $changed_nets {
   }
 }
 utl::report "finish: [llength $changed_nets] nets to route"
+# Every other signal net is held untouched, so that the router's antenna
+# cure, which judges the global routes drawn anew in this session, cannot
+# rewire them (it put jumpers on two hwdata nets and changed the abstract's
+# antenna data).
+set held {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} && [lsearch -exact $changed_nets [$net getName]] < 0 } {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
 detailed_route -or_seed 1 -droute_end_iter 64 -verbose 1 -output_drc $::env(FINISH_DRC_REPORT)
 
 # antennas of the rerouted nets, on their routed wires
@@ -158,6 +169,10 @@ while { [check_antennas] && $antenna_rounds < 3 } {
   repair_antennas $::env(ANTENNA_DIODE)
   detailed_route -or_seed 1 -droute_end_iter 64 -verbose 1 -output_drc $::env(FINISH_DRC_REPORT)
   incr antenna_rounds
+}
+
+foreach net $held {
+  $net setDoNotTouch 0
 }
 
 # decaps by the budget of each tile, then plain fill
