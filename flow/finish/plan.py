@@ -26,6 +26,7 @@ CLUSTER = [
 GRID_COLUMNS = 9
 GRID_ROWS = 3
 COVERAGE_UM = 300.0
+EDGE_CLEAR_UM = 20.0
 TILE_UM = 70.0
 WINDOW_TILES = 10
 
@@ -160,8 +161,11 @@ def plan_spares(design, masters, regions, members):
         if worst <= COVERAGE_UM or added >= 8:
             break
         added += 1
-        clusters.append({"name": f"spare_c{added}", "kind": "cover", "x": worst_point[0], "y": worst_point[1],
-                         "fence": ""})
+        # kept clear of the pins along the outline, whose wires the placement
+        # of a cluster on them would send round it
+        x = min(max(worst_point[0], die[0] + EDGE_CLEAR_UM), die[2] - EDGE_CLEAR_UM)
+        y = min(max(worst_point[1], die[1] + EDGE_CLEAR_UM), die[3] - EDGE_CLEAR_UM)
+        clusters.append({"name": f"spare_c{added}", "kind": "cover", "x": x, "y": y, "fence": ""})
     return clusters, worst, worst_point
 
 
