@@ -1123,8 +1123,11 @@ misspelt in its input delays. Every edit fails both corners with a problem line 
 Hand-off views
 --------------
 
-From release 1.3 ``make handoff`` brings the change's layout up to date (``eco-layout``, which brings the release
-1.2 layout up to date first), builds the views from it in ``build/handoff`` and checks them. It then writes the
+From release 1.4 ``make handoff`` brings the finished layout up to date (``finish-layout``, which brings the
+change's layout and the release 1.2 layout up to date first), builds the views from it in ``build/handoff`` and
+checks them. The GDS holds the spares, the decaps and the fill, the netlist holds the spares, and the SPEF and
+timing models come from an extraction that sees the fill as grounded metal. Release 1.3 built them the same way
+from the change's layout. It then writes the
 abstract of the release 1.2 layout to ``build/eco-checks/frozen-views`` and compares the two abstracts
 (``scripts/compare_lef.py``). The comparison fails when the sizes differ, when a pin is missing or added, or when a
 pin differs in a shape, its direction, its use or its antenna data. ``make -f tools/flow.mk handoff`` still builds
@@ -1329,8 +1332,9 @@ timing were built and passed on the same layout. The first sign-off run with mod
 record check against the figures of release 1.1, is described in the run record Capture mode. The open items that
 touch the chip are these:
 
-* Every 700 um window of the block is below the kit's minimum density on every layer, and the block has no fill
-  (section Fill and density).
+* From release 1.4 the block carries its own decaps and fill, and every window meets the kit's density rules on
+  li1, met3, met4 and met5. Windows over the macro rows stay under the minimum on FOM, met1 and met2 (section Fill
+  and density).
 * Paths through the SRAM pins, the power and the IR drop rest on the SRAMs' typical views and are estimates.
 
 The hand-off views themselves have these limits:

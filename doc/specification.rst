@@ -1031,7 +1031,8 @@ The clusters stand in three groups:
   face of the eight SRAMs carries fences, so these are 32 clusters. Each goes into the fence of its face that lies
   nearest the middle of the face and has room for twice its area, and joins that fence's group.
 * One more cluster wherever a logic cell would still be more than 300 um of Manhattan distance from a cluster.
-  The plan adds four, in the channels between the macros at the north and south edges.
+  The plan adds four, in the channels between the macros at the north and south edges, each kept 20 um inside
+  the outline, clear of the pins and their wires.
 
 The 63 clusters hold 756 cells and 5,439 um2. In the plan the worst Manhattan distance from a logic cell to the
 nearest cluster is 294 um, at the north-west corner beyond the usage table. A gate on an SRAM pin net must sit
@@ -1047,7 +1048,9 @@ also clocks the divider flops. The spare flops are new sinks of the clock tree a
 tie cells get the kit's placement padding of one site on each side.
 
 The fillers are removed, every existing cell is locked, and the detailed placer puts the spares into free sites
-near their planned places. Only the 63 tie nets and the leaf nets that gained a spare flop are routed again.
+near their planned places. Only the 63 tie nets and the leaf nets that gained a spare flop are routed again, with
+every other net held untouched. The router still moves the wires of about 70 neighbouring nets that a spare
+cell now covers, none of them a port net.
 Nothing is repaired, so the spares stay as placed. The spares count as placed cells: 5,439 um2 over the core of
 4,432,952 um2 raise the routed utilization by 0.12 points, from 48.11% to about 48.23%, within 48% +/- 0.25
 points.

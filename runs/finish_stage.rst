@@ -167,6 +167,33 @@ untied. An fd decap has 97% li1 against the ef decap's 52%, and a plan with fd d
 leaves 422 of the 459 windows under 33% FOM, so the ef decaps stay. From trial 11 the stage makes each ef decap
 that closes a stretch of row without a tap an fd decap of the same width.
 
+Trials 11 to 13 and the sign-off drc check
+------------------------------------------
+
+Trial 11 made 4,001 of the 69,758 ef decaps fd decaps and raised the highest li1 window from 54.0% to 55.0%. A
+whole sign-off run on it (``signoff run signoff/dba_finish.toml -j 12``) passed LVS (12 of 12 items) and every
+other check that ended, but failed the supply check: 131,514 well pins of ef decaps were on no net, since the
+stage had taken them off the supplies for its own extraction. They now stay on the supplies in the database, and
+only the sessions that extract take them off.
+
+The run's drc check did not end. Before it runs the kit's deck it compares the outline of every cell that it
+takes as a black box with the outline of every other, in a Python loop, and it takes the 65,757 ef decaps as black
+boxes (the platform's LEF gives the ef decap the class BLOCK). That is 4.3 billion comparisons for each of six
+layers, at about 4 us each on this machine, so the check would need more than a day. It was stopped after 70
+minutes in that step. The item stays open with a 'tool:' reason in ``tb/pending``, and the kit's KLayout DRC and
+density decks, run on the GDS with the check's switches (``make -f tools/finish.mk finish-kit-drc``), stand in.
+No whole sign-off run of the finished layout can end, so its record check has no figures either.
+
+The release run at commit fd00c4c then failed the comparison of the abstract with release 1.2's on two pins::
+
+    FAIL pin hwdata[6]: ANTENNAMAXAREACAR 8.526209 LAYER met2, ... in place of ANTENNAMAXAREACAR 8.504835 ...
+    FAIL pin hwdata[9]: ANTENNAMAXAREACAR 5.773334 LAYER met2, ... in place of ANTENNAMAXAREACAR 5.756364 ...
+
+The cover cluster at the south edge sat on the AHB pins, and the router moved the met1 wires of hwdata[6] and
+hwdata[9] round its cells. Trial 12 held every other net untouched while routing, which did not keep the router
+from moving wires that a new cell covers (120 nets differed from the start's, hwdata[6] and hwdata[9] among them).
+Trial 13 keeps the cover clusters 20 um inside the outline.
+
 What stays short
 ----------------
 

@@ -318,3 +318,23 @@ ideal clocks, later rows with the tree. The record named in the last column give
      - 34,387
      - 374,936
      - signoff_release_1_3.rst
+   * - finishing stage, trial 4 (first complete stage)
+     - finishing stage to GDS; layout, logic and routing checks pass; density short in 414 windows
+     - +1.040
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 35,143
+     - 380,375
+     - finish_stage.rst
+   * - finishing stage, trial 10 (clock keep-out, first full sign-off run)
+     - finishing stage to GDS, whole sign-off: LVS finds the wells beside ef decaps untied
+     - +1.040
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 35,143
+     - 380,375
+     - finish_stage.rst
