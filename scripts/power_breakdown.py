@@ -20,6 +20,8 @@ class Failure(Exception):
     pass
 
 
+PHYSICAL = re.compile(r"__(decap|fill|tap)")
+
 def read_liberty(path, cells):
     """Pin directions, clock pins and storage of every cell in one Liberty file."""
     text = re.sub(r"/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
@@ -264,9 +266,9 @@ def main():
         absent = [instance for instance in instances if instance not in rows]
         if absent:
             raise Failure(f"{len(absent)} instances of the netlist have no power, such as {absent[0]}")
-        # filler and tap cells are in the power table only
-        extra = [instance for instance, (_, dynamic, leakage) in rows.items()
-                 if instance not in instances and (dynamic or leakage)]
+        # filler, tap and decap cells are in the power table only, decaps with their leakage
+        extra = [instance for instance, (cell, dynamic, leakage) in rows.items()
+                 if instance not in instances and (dynamic or (leakage and not PHYSICAL.search(cell)))]
         if extra:
             raise Failure(f"{len(extra)} instances with power are not in the netlist, such as {extra[0]}")
         tree, drivers, loads, tree_nets = clock_network(inputs, instances, cells, clock_ports, macros)
@@ -279,9 +281,13 @@ def main():
     leakage = 0.0
     added = 0.0
     registers = defaultdict(lambda: [0, 0.0])
+    physical = [0, 0.0]
     for instance, (cell, power, leak) in rows.items():
         leakage += leak
         if instance not in instances:
+            if leak:
+                physical[0] += 1
+                physical[1] += leak
             continue
         if cells[cell]["gate"]:
             group = "gates"
@@ -312,6 +318,8 @@ def main():
     print(f"{'total':16} {len(instances):9d} {total * 1e3:9.3f} {1:7.1%}")
     print()
     print(f"SRAMs include {added * 1e3:.3f} mW stated by [power] macro_mw of {args.limits}")
+    if physical[0]:
+        print(f"leakage includes {physical[1] * 1e3:.6f} mW of {physical[0]} physical cells outside the netlist (decaps)")
     report = run / "report.json"
     if report.is_file():
         signed = json.loads(report.read_text())["figures"].get("power_mw")
