@@ -40,3 +40,14 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $::env(FINISH_NETLIST)
+
+# The ef decap has no Liberty view, so the netlist writer keeps it despite the
+# list above. Its instances are taken out of the netlist here.
+set handle [open $::env(FINISH_NETLIST)]
+set text [read $handle]
+close $handle
+set count [regsub -all -lineanchor {^\s*sky130_ef_sc_hd__\S+\s+\S+\s*\([^;]*\);\n} $text {} text]
+set handle [open $::env(FINISH_NETLIST) w]
+puts -nonewline $handle $text
+close $handle
+utl::report "finish: $count ef decaps taken out of the netlist"
