@@ -1325,8 +1325,13 @@ passes when the comparison with the release 1.2 abstract fails on every edit and
 Status
 ------
 
-The figures of this document, but the densities of section Fill and density, are those of the release 1.2 layout,
-built by ``make signoff`` at commit 30ae74d. In that run the sign-off command gave SIGNOFF PASS in func, shift and
+Release 1.4 is not signed off: the sign-off command's drc check cannot end on the finished layout, which holds
+65,757 ef decaps that it takes for black boxes, and the finished layout reroutes 181 nets against its bound of
+150 (``tb/pending``). Every other sign-off check of the finished layout passed, the kit's KLayout decks stand in
+for drc, and the hand-off views, their check and tests and the four-copy timing passed on the finished views (run
+record Release 1.4 runs). Release 1.3 stays the signed-off release. The figures of sections Fill and density and
+Spare cells are those of release 1.4. The other figures of this document, but where a section says otherwise,
+are those of the release 1.2 layout, built by ``make signoff`` at commit 30ae74d. In that run the sign-off command gave SIGNOFF PASS in func, shift and
 capture and every project check passed, and the hand-off views, the hand-off check and tests and the four-copy
 timing were built and passed on the same layout. The first sign-off run with mode capture, which failed only the
 record check against the figures of release 1.1, is described in the run record Capture mode. The open items that

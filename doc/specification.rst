@@ -1189,12 +1189,20 @@ Size of the stage
    * - item
      - plan
      - bound in the stage's sign-off configuration
+     - release 1.4 layout
    * - cells added: the spares
      - 756 (63 clusters of 12)
      - 800
+     - 756
    * - start cells removed, resized or moved
      - 0, every start cell is locked and nothing is repaired
+     - 0
      - 0
    * - nets rerouted: tie nets and clock leaf nets with a spare flop
      - at most 126 (63 and at most 63)
      - 150
+     - 181: 63 tie nets, 50 clock leaf nets and 68 nets whose wires the router moved off cells of a spare
+       cluster, which the plan did not count
+
+The bound on rerouted nets was set from the plan before the first run of the stage and is kept. The 181 nets stand
+as a miss in ``tb/pending``.

@@ -338,3 +338,15 @@ ideal clocks, later rows with the tree. The record named in the last column give
      - 35,143
      - 380,375
      - finish_stage.rst
+   * - make signoff from a clean checkout with the locked files (commit fd00c4c), then the finishing stage at
+       5372642 in the same checkout, release 1.4
+     - releases 1.2 and 1.3 to GDS with SIGNOFF PASS; the finishing stage to GDS, its sign-off without drc and
+       record (goals failed on nets_rerouted), own checks, hand-off and chip-level runs
+     - +1.040
+     - 0
+     - +0.116
+     - 0
+     - 0 (LVS, router); drc by the kit's decks
+     - 35,143
+     - 380,375
+     - signoff_release_1_4.rst
