@@ -259,6 +259,13 @@ on a leaf of the clk_core tree, so it needs no new clock wiring, but it stays of
 change also restitches a chain, and the test program must then count it. The tie nets and the spare flops' clock
 connections are the only wires of the spares.
 
+.. image:: images/dba_spares.png
+   :width: 640
+   :alt: the 63 spare clusters of release 1.4, highlighted over the finished layout
+
+The picture is drawn by ``make -f tools/finish.mk finish-image`` (with IMAGE_PIXELS=900 in the environment) and
+reduced to 1,400 pixels and 64 colours, as the README's picture to 256 colours.
+
 .. include:: spare_map.rst
 
 Clocks

@@ -305,8 +305,8 @@
      - ``clknet_leaf_131_clk_core_trunk22453``
    * - ``spare_c1``
      - cover
-     - 1348
-     - 7
+     - 1349
+     - 21
      - ``clknet_leaf_34_clk_core_trunk22453``
    * - ``spare_c2``
      - cover
@@ -315,8 +315,8 @@
      - ``clknet_leaf_161_clk_core_trunk22453``
    * - ``spare_c3``
      - cover
-     - 1329
-     - 1796
+     - 1326
+     - 1785
      - ``clknet_leaf_159_clk_core_trunk22453``
    * - ``spare_c4``
      - cover

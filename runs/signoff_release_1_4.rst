@@ -1,0 +1,89 @@
+Release 1.4 runs
+================
+
+``make signoff`` ran in a clean checkout of commit fd00c4c, with the locked files beside the checkout as CI has
+them and an empty HOME. It rebuilt the release 1.2 layout from the RTL to GDS (final DEF sha256 7297ad19575d)
+and the release 1.3 layout on it (aaeba47cbe8d), both equal to their releases, gave SIGNOFF PASS on both and
+passed the own checks of both on the runs' SPEFs::
+
+    SIGNOFF PASS dba: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    own checks passed: clocks clock-pairs gating-checks chains scan-shift xcheck check-final gating-compare gate-activity clocks-tests gating-checks-tests
+    SIGNOFF PASS dba_eco: 31 passed; not applicable: rebuilt, levels, faults
+    own checks of the change passed: eco-except-check eco-clocks eco-clock-pairs eco-gating-checks eco-chains eco-scan-shift eco-xcheck eco-check-final eco-gating-compare eco-gate-activity
+
+It then built the finishing stage, whose sign-off run did not end (the drc check, below), and the hand-off check
+on it failed the comparison of the abstract on two pins (run record Finishing stage, trials 11 to 13). The run was
+stopped there. The same checkout was then brought forward to commit 0bb61a0 and later to 5372642 (``git pull
+--ff-only``). The commits after fd00c4c change only the finishing stage, its checks and make include, the power
+breakdown and documents, so the release 1.2 and 1.3 layouts and their runs stand. ``make finish-layout`` rebuilt
+the finishing stage (final DEF sha256 4f66a0f350f3, equal at both commits; the later one writes the netlist
+without the ef decaps), and on it ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``signoff run signoff/dba_finish.toml --only`` every check but drc and record, ``-j 8`` (at 0bb61a0)
+     - 28 passed; goals failed on nets_rerouted (181, at most 150); drc and record not run
+   * - ``make -f tools/finish.mk finish-own-checks`` on that run's SPEFs (at 5372642)
+     - all passed but the density measurement, which fails on the windows over the macro rows: clocks
+       (clk_core insertion 2.943 to 3.244 ns at ss, skew 0.257 ns), clock pairs, gating checks, twelve chains
+       (the longest 565 flops), scan shift, four-state check, floorplan check (routed utilization 48.23%),
+       gating comparison, gate activity, the kit's decks (no marker), fill rules, spares (63 clusters, worst
+       distance 294 um) and the spare check's tests (7 passed)
+   * - ``make finish-fill-timing``
+     - passed: the table ``doc/fill_timing.rst``
+   * - ``make -f tools/finish.mk finish-reports``
+     - the stage's timing in func, shift and capture at ss, tt and ff in ``build/finish/reports``
+   * - ``make handoff``
+     - hand-off check 14 passed, 0 failed; abstract equal to release 1.2's (size and 221 pins with their shapes,
+       directions, uses and antenna data)
+   * - ``make handoff-tests``
+     - 20 passed, 0 failed; abstract comparison tests 7 passed, 0 failed
+   * - ``make chip-sta``
+     - 6 passed, 0 failed: func, shift and capture at ss and ff over four copies (1,596, 1,688 and 1,696 port
+       paths); capture at ff worst hold +0.104 ns on the map outputs
+   * - ``make chip-sta-tests``
+     - 16 passed, 0 failed
+
+The sign-off run of the finished layout::
+
+    PASS  lock, design, size, structure, equiv, bench, crossings, antenna, grid, parasitics, electrical, slack,
+          power, corners, placement, macros, gatesim, coverage, exceptions, clocks, constrained, sdc, frozen, ir,
+          mutants, routing, rtl, lvs
+    FAIL  goals        8 of 9 items passed
+            fail nets_rerouted: 181 (at most 150)
+    SIGNOFF FAIL dba_finish (not signed off): 28 passed; failed: goals; not applicable: rebuilt, levels, faults; not run: drc, record
+
+Its figures: power 75.423 mW, setup +1.040 ns (func, ss), +22.325 and +19.813 ns (shift, capture), hold +0.116 ns
+(func, ff, the removal at hresetn), +0.124 ns (shift and capture), clock-pin slew at tt 134.3 ps, IR drop 0.21%
+(3.87 mV), 35,143 placed cells, 756 cells added, none removed, resized or moved.
+
+Why drc and record did not run
+------------------------------
+
+The drc check of the whole run on trial 11 had been stopped after 70 minutes in its first step, before the kit's
+deck. That step compares the outline of every cell that the check takes as a black box with the outline of every
+other, in a Python loop, and the check takes the 65,757 ef decaps for black boxes: 4.3 billion comparisons for
+each of six layers, at about 4 us each, more than a day. The record check compares a whole run's figures with
+``runs/signoff.csv``, which can only be written by a whole run that ends. Both stay open in ``tb/pending`` with a
+'tool:' reason, and ``signoff run --release`` was not run. The kit's KLayout DRC deck (with ``feol``, ``beol`` and
+``offgrid``) and its density deck, run on the finished GDS by ``finish-kit-drc`` among the own checks, stand in for
+drc: the main deck checked 236 rules and found no marker, and the density deck found none, with clear areas of at
+least 52% on every metal (about 25 minutes for the main deck and 3 for the density deck, on eight threads).
+
+What else is open
+-----------------
+
+The density measurement of the own checks fails, as planned, on the windows over the macro rows (227 under 33%
+FOM, 84 under 35% met1, 201 under 35% met2; every li1, met3, met4 and met5 window in range). The bound on rerouted
+nets was missed because the router moved the wires of 68 nets off the cells of the spare clusters, which the plan
+did not count. Both stand in ``tb/pending``.
+
+CI (``.ci/run`` in a clean clone with an empty HOME) passed at commit 4d69b93 in 701 s and at commit 0bb61a0 in
+716 s, each beside a release run on the same machine.
+
+The clock-pair tables ``doc/clock_pairs.rst`` and ``doc/clock_pairs_eco.rst`` are those that the release run at
+fd00c4c wrote, and ``doc/clock_pairs_finish.rst`` and ``doc/spare_map.rst`` those of the own checks of the finished
+layout at 5372642.
