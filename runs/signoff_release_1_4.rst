@@ -81,8 +81,8 @@ FOM, 84 under 35% met1, 201 under 35% met2; every li1, met3, met4 and met5 windo
 nets was missed because the router moved the wires of 68 nets off the cells of the spare clusters, which the plan
 did not count. Both stand in ``tb/pending``.
 
-CI (``.ci/run`` in a clean clone with an empty HOME) passed at commit 4d69b93 in 701 s and at commit 0bb61a0 in
-716 s, each beside a release run on the same machine.
+CI (``.ci/run`` in a clean clone with an empty HOME) passed at commit 4d69b93 in 701 s, at commit 0bb61a0 in
+716 s and at commit 3c277a2 in 700 s, each beside a release run on the same machine.
 
 The clock-pair tables ``doc/clock_pairs.rst`` and ``doc/clock_pairs_eco.rst`` are those that the release run at
 fd00c4c wrote, and ``doc/clock_pairs_finish.rst`` and ``doc/spare_map.rst`` those of the own checks of the finished
