@@ -101,7 +101,45 @@ def cluster_area(masters):
     return sum(masters[name]["size"][0] * masters[name]["size"][1] for _, name in CLUSTER)
 
 
-def plan_spares(design, masters, regions, members):
+def open_area(design, masters, keepout):
+    """A function of a box (um) that gives the area (um2) of its free sites outside the keep-out."""
+    taken = {}
+    for component in design["components"]:
+        master = masters.get(component["master"])
+        if master is None or component.get("location") is None or re.search(r"__(fill|decap)", component["master"]):
+            continue
+        x0, y0, x1, y1 = box_of(component, master)
+        taken.setdefault(round(y0 * 1000), []).append((x0, x1))
+    for foot, spans in keepout.items():
+        taken.setdefault(foot, []).extend((a / 1000.0, b / 1000.0) for a, b in spans)
+    for spans in taken.values():
+        spans.sort()
+    rows = design["rows"]
+
+    def area(box):
+        total = 0.0
+        for row in rows:
+            foot, x0 = row[2], row[1]
+            x1 = x0 + row[3] * row[5]
+            if not (box[1] <= foot and foot + 2.72 <= box[3] + 1e-6):
+                continue
+            lo, hi = max(x0, box[0]), min(x1, box[2])
+            x = lo
+            for a, b in taken.get(round(foot * 1000), []):
+                if b <= x or a >= hi:
+                    continue
+                if a > x:
+                    total += (a - x) * 2.72
+                x = max(x, b)
+                if x >= hi:
+                    break
+            if x < hi:
+                total += (hi - x) * 2.72
+        return total
+    return area
+
+
+def plan_spares(design, masters, regions, members, open_in=None):
     macros = [(component["name"], box_of(component, master)) for component, master in
               components_of(design, masters, "macro")]
     die = design["die"]
@@ -134,7 +172,11 @@ def plan_spares(design, masters, regions, members):
         box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
         macro_name, macro_box = min(macros, key=lambda item: distance_to_box(centre(box), item[1]))
         face, gap = face_of(box, macro_box)
-        free = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes) - sum(areas.get(m, 0.0) for m in members.get(name, []))
+        if open_in:
+            # free sites of the fence outside the keep-out under the start's met1
+            free = sum(open_in(b) for b in boxes)
+        else:
+            free = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes) - sum(areas.get(m, 0.0) for m in members.get(name, []))
         faces.setdefault((macro_name, face), []).append((name, box, free))
     for (macro_name, face), fences in sorted(faces.items()):
         macro_box = dict(macros)[macro_name]
@@ -181,6 +223,82 @@ def distance_to_box(point, box):
     dx = max(box[0] - point[0], 0.0, point[0] - box[2])
     dy = max(box[1] - point[1], 0.0, point[1] - box[3])
     return dx + dy
+
+
+KEEPOUT_REACH = 300       # dbu: a pin's met1 landing and its spacing beside a wire of another net
+KEEPOUT_BAND = (100, 2620)  # dbu above a row's foot: the space between the rails that pins use
+VIA_MET1_REACH = 200      # dbu: half the met1 pad of a via, with room
+POINT = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+-?\d+)?\s*\)|RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)|(\S+)")
+
+
+def met1_shapes(def_file):
+    """Boxes (dbu) of the met1 that the start's signal wiring draws: wires, patches and vias' pads."""
+    text = open(def_file).read()
+    start, end = text.index("\nNETS "), text.index("\nEND NETS")
+    boxes = []
+    for element in re.split(r"\s(?=NEW\s)|\+ ROUTED\s", text[start:end]):
+        words = element.split(None, 2)
+        if not words:
+            continue
+        if words[0] == "NEW":
+            words = words[1:]
+        else:
+            words = element.split(None, 1)
+        if len(words) < 2:
+            continue
+        layer, rest = words[0], words[1]
+        rest = rest.split(";")[0].split("\n    - ")[0]
+        point, points = None, []
+        for x, y, rx1, ry1, rx2, ry2, word in POINT.findall(rest):
+            if x:
+                point = (point[0] if x == "*" else int(x), point[1] if y == "*" else int(y))
+                points.append(point)
+            elif rx1 and layer == "met1":
+                boxes.append((point[0] + int(rx1), point[1] + int(ry1), point[0] + int(rx2), point[1] + int(ry2)))
+            elif word.startswith(("L1M1", "M1M2", "via2_")) and point:
+                boxes.append((point[0] - VIA_MET1_REACH, point[1] - VIA_MET1_REACH,
+                              point[0] + VIA_MET1_REACH, point[1] + VIA_MET1_REACH))
+        if layer == "met1":
+            for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                boxes.append((min(x1, x2) - 70, min(y1, y2) - 70, max(x1, x2) + 70, max(y1, y2) + 70))
+    return boxes
+
+
+def met1_keepout(boxes, rows, scale):
+    """{row foot (dbu): merged x ranges (dbu)} where a spare's pins would sit under another net's met1."""
+    feet = sorted({round(row[2] * scale) for row in rows})
+    height = KEEPOUT_BAND[1] + 100
+    ranges = {}
+    for x0, y0, x1, y1 in boxes:
+        first = (y0 - KEEPOUT_BAND[1]) // 2720 * 2720
+        for foot in range(max(first, 0), y1 + 1, 2720):
+            if y1 > foot + KEEPOUT_BAND[0] and y0 < foot + KEEPOUT_BAND[1]:
+                ranges.setdefault(foot, []).append((x0 - KEEPOUT_REACH, x1 + KEEPOUT_REACH))
+    merged = {}
+    known = set(feet)
+    for foot, spans in ranges.items():
+        if foot not in known:
+            continue
+        spans.sort()
+        out = [list(spans[0])]
+        for a, b in spans[1:]:
+            if a <= out[-1][1]:
+                out[-1][1] = max(out[-1][1], b)
+            else:
+                out.append([a, b])
+        merged[foot] = out
+    del height
+    return merged
+
+
+def write_keepout(path, merged):
+    with open(path, "w") as handle:
+        handle.write("# written by flow/finish/plan.py: x ranges of each row, by its foot in database units,\n")
+        handle.write("# where the start's signal met1 lies over the space between the rails\n")
+        handle.write("set spare_keepout {\n")
+        for foot in sorted(merged):
+            handle.write(f"  {foot} {{{' '.join(f'{a} {b}' for a, b in merged[foot])}}}\n")
+        handle.write("}\n")
 
 
 def write_spares(path, clusters):
@@ -318,14 +436,22 @@ def main():
     parser.add_argument("--tiles", help="per-tile areas of the start's GDS (layer_density.py --tiles)")
     parser.add_argument("--spares", required=True, help="Tcl file of the clusters")
     parser.add_argument("--decaps", help="Tcl file of the decap budget")
+    parser.add_argument("--keepout", help="Tcl file of the row spans under the start's met1, which spares avoid")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     masters, _ = read_lefs(args.lef)
     design = read_def(args.def_file)
     regions, members = read_regions(args.def_file)
-    clusters, worst, worst_point = plan_spares(design, masters, regions, members)
+    merged = met1_keepout(met1_shapes(args.def_file), design["rows"], 1000) if args.keepout else None
+    clusters, worst, worst_point = plan_spares(design, masters, regions, members,
+                                               open_area(design, masters, merged) if merged else None)
     write_spares(args.spares, clusters)
+    if args.keepout:
+        write_keepout(args.keepout, merged)
+        spans = sum(len(value) for value in merged.values())
+        length = sum(b - a for value in merged.values() for a, b in value) / 1000.0
+        print(f"spares: keep-out under the start's met1: {spans} spans, {length:.0f} um of row length")
     report = {"clusters": clusters, "cluster_area_um2": cluster_area(masters),
               "worst_distance_um": round(worst, 1), "worst_at": [round(v, 1) for v in worst_point]}
     counts = {}
