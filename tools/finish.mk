@@ -38,23 +38,73 @@ $(FINISH_PLAN)/spares.tcl: $(FINISH_STAMPS)/plan.sum | $(ECO_GDS) $(ECO_DEF)
 	  --tiles-csv $(FINISH_PLAN)/tiles.csv > $(FINISH_PLAN)/start_density.txt; \
 	  code=$$?; cat $(FINISH_PLAN)/start_density.txt; test $$code -le 1
 	$(PYTHON) $(DBA_ROOT)/flow/finish/plan.py --def $(ECO_DEF) --lef $(FINISH_LEFS) --tiles $(FINISH_PLAN)/tiles.csv \
-	  --spares $@.new --decaps $(FINISH_PLAN)/decaps.tcl --report $(FINISH_PLAN)/plan.json | tee $(FINISH_PLAN)/plan.log
+	  --spares $@.new --decaps $(FINISH_PLAN)/decaps.tcl --keepout $(FINISH_PLAN)/keepout.tcl \
+	  --report $(FINISH_PLAN)/plan.json | tee $(FINISH_PLAN)/plan.log
 	mv $@.new $@
 
-# the stage, first session: spares and their routing, decaps and fillers, antenna check
-finish-layout: $(FINISH_DEF) $(FINISH_GDS) $(FINISH_CHAIN_FILE)
+# the cell LEF that the sign-off reads: the platform's, with the kit's own
+# class for the ef decap, which the platform calls a block
+FINISH_SIGNOFF_LEF = $(FINISH_BUILD)/views/sky130_fd_sc_hd_merged.lef
+KIT_EF_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef
 
-$(FINISH_STAMPS)/placed.sum: $(FINISH_STAMPS)/plan.sum FORCE
-	$(call digest,$(FINISH_STAMPS)/plan.sum $(DBA_ROOT)/flow/finish/finish.tcl,$(FINISH_FILL_CELLS) $(LAYOUT_OVERRIDES))
+$(FINISH_SIGNOFF_LEF): $(SC_LEF) $(KIT_EF_LEF) $(DBA_ROOT)/scripts/kit_lef_class.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) $(DBA_ROOT)/scripts/kit_lef_class.py --platform $(SC_LEF) --kit $(KIT_EF_LEF) --out $@.new
+	mv $@.new $@
 
-$(FINISH_PLACED_DEF): $(FINISH_STAMPS)/placed.sum | $(FINISH_PLAN)/spares.tcl $(ECO_DEF)
+# the stage, first session: spares placed among the locked start cells, their
+# tie nets and clock connections made; the changed nets lose their wires
+finish-layout: $(FINISH_DEF) $(FINISH_GDS) $(FINISH_CHAIN_FILE) $(FINISH_SIGNOFF_LEF)
+
+FINISH_SPARES_ODB = $(FINISH_RESULTS)/spares.odb
+FINISH_SPARES_DEF = $(FINISH_BUILD)/def/spares.def
+FINISH_CHANGED = $(FINISH_REPORTS)/changed_nets.txt
+FINISH_SCRATCH_DEF = $(FINISH_BUILD)/def/scratch.def
+FINISH_ROUTED_DEF = $(FINISH_BUILD)/def/scratch_routed.def
+FINISH_ROUTES_DEF = $(FINISH_BUILD)/def/spares_routed.def
+
+$(FINISH_STAMPS)/spares.sum: $(FINISH_STAMPS)/plan.sum FORCE
+	$(call digest,$(FINISH_STAMPS)/plan.sum $(DBA_ROOT)/flow/finish/finish.tcl,$(LAYOUT_OVERRIDES))
+
+$(FINISH_SPARES_DEF): $(FINISH_STAMPS)/spares.sum | $(FINISH_PLAN)/spares.tcl $(ECO_DEF)
 	@mkdir -p $(FINISH_RESULTS) $(dir $@) $(FINISH_REPORTS)
-	FINISH_START_ODB=$(ECO_ODB) FINISH_SPARES=$(FINISH_PLAN)/spares.tcl FINISH_DECAPS=$(FINISH_PLAN)/decaps.tcl \
-	  FINISH_PLACED_ODB=$(FINISH_PLACED_ODB) FINISH_PLACED_DEF=$@.new FINISH_ADDED=$(FINISH_REPORTS)/added_cells.txt \
-	  FINISH_DRC_REPORT=$(FINISH_REPORTS)/route_drc.rpt FILL_CELLS="$(FINISH_FILL_CELLS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	FINISH_START_ODB=$(ECO_ODB) FINISH_SPARES=$(FINISH_PLAN)/spares.tcl FINISH_KEEPOUT=$(FINISH_PLAN)/keepout.tcl \
+	  FINISH_SPARES_ODB=$(FINISH_SPARES_ODB) FINISH_SPARES_DEF=$@.new FINISH_ADDED=$(FINISH_REPORTS)/added_cells.txt \
+	  FINISH_CHANGED=$(FINISH_CHANGED) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(FINISH_THREADS) $(DBA_ROOT)/flow/finish/finish.tcl \
 	  > $(FINISH_REPORTS)/finish.log 2>&1 || { tail -30 $(FINISH_REPORTS)/finish.log; exit 1; }
-	grep -E '^finish:|ANT-|DPL-|DRT-0199' $(FINISH_REPORTS)/finish.log || true
+	grep -E '^finish:|DPL-' $(FINISH_REPORTS)/finish.log || true
+	mv $@.new $@
+
+# second session, in scratch: the changed nets are routed with every other
+# net held as fixed metal, and their routing is taken out
+$(FINISH_STAMPS)/routes.sum: $(FINISH_STAMPS)/spares.sum FORCE
+	$(call digest,$(FINISH_STAMPS)/spares.sum $(DBA_ROOT)/flow/finish/hold_nets.py $(DBA_ROOT)/flow/finish/route.tcl,$(LAYOUT_OVERRIDES))
+
+$(FINISH_ROUTES_DEF): $(FINISH_STAMPS)/routes.sum $(FINISH_SPARES_DEF)
+	$(PYTHON) $(DBA_ROOT)/flow/finish/hold_nets.py hold --def $(FINISH_SPARES_DEF) --changed $(FINISH_CHANGED) \
+	  --lef $(TECH_LEF) --out $(FINISH_SCRATCH_DEF)
+	FINISH_LEFS="$(FINISH_LEFS)" FINISH_SCRATCH_DEF=$(FINISH_SCRATCH_DEF) FINISH_ROUTED_DEF=$(FINISH_ROUTED_DEF) \
+	  FINISH_DRC_REPORT=$(FINISH_REPORTS)/route_drc.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(FINISH_THREADS) $(DBA_ROOT)/flow/finish/route.tcl \
+	  > $(FINISH_REPORTS)/route.log 2>&1 || { tail -30 $(FINISH_REPORTS)/route.log; exit 1; }
+	grep -E '^finish:|GRT-0096|DRT-0199|ANT-' $(FINISH_REPORTS)/route.log || true
+	$(PYTHON) $(DBA_ROOT)/flow/finish/hold_nets.py take --def $(FINISH_ROUTED_DEF) --into $(FINISH_SPARES_DEF) \
+	  --changed $(FINISH_CHANGED) --out $@.new
+	mv $@.new $@
+
+# third session: the routes into the stage's database, decaps and fillers,
+# supply connection, antenna check
+$(FINISH_STAMPS)/placed.sum: $(FINISH_STAMPS)/routes.sum FORCE
+	$(call digest,$(FINISH_STAMPS)/routes.sum $(DBA_ROOT)/flow/finish/decaps.tcl,$(FINISH_FILL_CELLS) $(LAYOUT_OVERRIDES))
+
+$(FINISH_PLACED_DEF): $(FINISH_STAMPS)/placed.sum $(FINISH_ROUTES_DEF)
+	FINISH_LEFS="$(FINISH_LEFS)" FINISH_DECAPS=$(FINISH_PLAN)/decaps.tcl FINISH_ROUTES_DEF=$(FINISH_ROUTES_DEF) \
+	  FINISH_CHANGED=$(FINISH_CHANGED) FINISH_PLACED_ODB=$(FINISH_PLACED_ODB) FINISH_PLACED_DEF=$@.new \
+	  FILL_CELLS="$(FINISH_FILL_CELLS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(FINISH_THREADS) $(DBA_ROOT)/flow/finish/decaps.tcl \
+	  > $(FINISH_REPORTS)/decaps.log 2>&1 || { tail -30 $(FINISH_REPORTS)/decaps.log; exit 1; }
+	grep -E '^finish:|ANT-|DPL-' $(FINISH_REPORTS)/decaps.log || true
 	mv $@.new $@
 
 # GDS of the placed layout, which the fill plan reads
@@ -173,7 +223,7 @@ FINISH_ECO_CHECKS = eco-clocks eco-clock-pairs eco-gating-checks eco-chains eco-
 # keep-off of the fill from the outline, as flow/finish/fill.py draws it
 FINISH_KEEP_OFF = met1=1.5 met2=1.5 met3=1.5 met4=1.5 met5=3.2
 FINISH_FILLED = met1,met2,met3,met4,met5
-FINISH_OWN = finish-kit-drc finish-density finish-fill-check finish-spares finish-spares-tests
+FINISH_OWN = finish-density finish-fill-check finish-spares finish-spares-tests
 
 .PHONY: finish-own-checks finish-clock-spef finish-kit-drc finish-spares finish-spares-tests
 
@@ -187,9 +237,8 @@ finish-fill-check:
 	$(KLAYOUT_PYTHON) $(DBA_ROOT)/scripts/check_fill.py $(FINISH_GDS) --threads $(FINISH_THREADS) \
 	  --filled $(FINISH_FILLED) $(foreach entry,$(FINISH_KEEP_OFF),--keep-off $(entry))
 
-# The sign-off command's drc check does not finish on this layout (see
-# tb/pending), so the kit's two KLayout decks run on the GDS here, with the
-# switches that the check gives them.
+# The kit's two KLayout decks on the GDS, with the switches that the sign-off
+# drc check gives them; outside the own checks, since that check runs them.
 FINISH_DRC = $(FINISH_CHECKS)/drc
 KIT_DRC = $(PDK_ROOT)/sky130A/libs.tech/klayout/drc
 
