@@ -15,10 +15,6 @@ CLOCK_SPEFS = CLOCK_SPEF_SLOW=build/flow/clocks/slow.spef CLOCK_SPEF_FAST=build/
 SIGNOFF_SPEFS = CLOCK_SPEF_SLOW=$(OUT)/dba/parasitics/ss_100C_1v60.spef CLOCK_SPEF_FAST=$(OUT)/dba/parasitics/ff_n40C_1v95.spef
 ECO_SIGNOFF_SPEFS = ECO_CLOCK_SPEF_SLOW=$(OUT)/dba_eco/parasitics/ss_100C_1v60.spef \
   ECO_CLOCK_SPEF_FAST=$(OUT)/dba_eco/parasitics/ff_n40C_1v95.spef
-# The drc check of the finished layout does not end (tb/pending, drc), and the
-# record check needs a whole run that ends, so the finished layout's sign-off
-# runs every other check; the kit's decks stand in among its own checks.
-FINISH_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults
 FINISH_SIGNOFF_SPEFS = FINISH_CLOCK_SPEF_SLOW=$(OUT)/dba_finish/parasitics/ss_100C_1v60.spef \
   FINISH_CLOCK_SPEF_FAST=$(OUT)/dba_finish/parasitics/ff_n40C_1v95.spef
 
@@ -145,8 +141,7 @@ signoff: final
 	  $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(OUT)/dba_eco || status=1; \
 	  $(ECO) eco-own-checks $(ECO_SIGNOFF_SPEFS) || status=1; \
 	  if $(FINISH) finish-layout; then \
-	    $(SIGNOFF) run $(FINISH_CONFIG) --only $(FINISH_SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
-	      --out $(OUT)/dba_finish || status=1; \
+	    $(SIGNOFF) run $(FINISH_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(OUT)/dba_finish || status=1; \
 	    $(FINISH) finish-own-checks $(FINISH_SIGNOFF_SPEFS) || status=1; \
 	    $(FINISH) finish-fill-timing || status=1; \
 	  else \

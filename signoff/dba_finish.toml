@@ -75,6 +75,12 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "AHB-Lite treats SEQ like NONSEQ for a slave without bursts, so only htrans[1] is decoded"
 
+# the platform's cell LEF calls the kit's ef decap a block; the kit's own LEF
+# of the ef cells calls it a core spacer, and this copy gives it that class,
+# so that the decks check it as the row cell that it is
+[platform]
+lef = ["$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef", "$finish/views/sky130_fd_sc_hd_merged.lef"]
+
 [decks]
 density = true
 
