@@ -27,3 +27,17 @@ dba_eco,setup_slack_ns,1.03991
 dba_eco,synth_cells,18928
 dba_eco,timed_endpoints,43636
 dba_eco,wire_length_um,2.12309e+06
+dba_finish,bench_map_latency_cycles,1870
+dba_finish,cell_area_um2,380288
+dba_finish,core_area_um2,4.43295e+06
+dba_finish,die_area_um2,4.45466e+06
+dba_finish,excepted_endpoints,188
+dba_finish,exceptions,11
+dba_finish,hold_slack_ns,0.116031
+dba_finish,max_delays_ns,12.86
+dba_finish,period_ns,12.86
+dba_finish,power_mw,75.4141
+dba_finish,setup_slack_ns,1.03989
+dba_finish,synth_cells,18928
+dba_finish,timed_endpoints,43636
+dba_finish,wire_length_um,2.12897e+06
