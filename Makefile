@@ -88,6 +88,7 @@ own-tests:
 	$(KLAYOUT_PYTHON) scripts/test_layer_density.py
 	$(KLAYOUT_PYTHON) scripts/test_check_fill.py
 	$(PYTHON) scripts/test_drc_markers.py
+	$(PYTHON) tests/finish/test_hold_nets.py
 
 # clock gating: the gated RTL against the same RTL with every gate open, the closed share of each gate in the
 # workload, and the negative tests of both

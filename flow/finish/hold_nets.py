@@ -95,7 +95,7 @@ def special_wiring(net, routing, widths, units):
                     raise SystemExit(f"hold_nets: {net}: a via without its point")
                 vias.append((point, word))
         if len(points) >= 2:
-            if len(vias) > 0 and vias[0][0] != points[-1]:
+            if len(vias) > 0 and vias[0][0] != points[-1][:2]:
                 raise SystemExit(f"hold_nets: {net}: a via inside a path")
             for (x1, y1, e1), (x2, y2, e2) in zip(points, points[1:]):
                 if x1 == x2 and y1 == y2:
