@@ -400,6 +400,7 @@ whose findings are F1 to F4.
      - A grid over the logic band alone leaves the capture flops and address drivers along the macro faces up to
        about 560 um from a spare, and a gate on an SRAM pin net must sit within about 70 um of it.
      - medium
-     - Clusters also go into the fences of every macro face, and coverage is measured as Manhattan distance
-       from every logic cell.
+     - Clusters also stand at every macro face, in a fence of the face where one has room outside the spans
+       under the start's met1 (28 faces) and just outside the fences otherwise (4), and coverage is measured as
+       Manhattan distance from every logic cell.
      - spare check (one cluster for each macro face, worst distance)

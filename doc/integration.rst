@@ -244,12 +244,14 @@ obstructions (one on li1 and one on met1 at each diode) without the halo, and no
 Spare cells
 -----------
 
-Release 1.4 places 63 clusters of spare cells for changes that are made in the metal layers alone. Each cluster
+Release 1.4 places 62 clusters of spare cells for changes that are made in the metal layers alone. Each cluster
 holds two each of nand2_1, nor2_1 and inv_1, one each of mux2_1, a21oi_1, o21ai_1 and buf_4, one sdfrtp_1 and the
 conb_1 whose low output holds every spare input of the cluster (86.3 um2). Outputs are open. Each spare flop is
 clocked from the ungated clk_core leaf net nearest to it and held in reset, and lies on no scan chain. 27 clusters
-stand on a grid of 9 x 3 over the logic band, 32 in the fences of the eight SRAMs' faces (one for each face), and
-4 in the channels between the macros at the north and south edges. On the finished layout the worst Manhattan
+stand on a grid of 9 x 3 over the logic band, 32 at the eight SRAMs' faces (one for each face; 28 in a fence of
+the face, and 4 just outside the fences, where no fence of the face had room), and 3 in the channels between the
+macros at the north and south edges. No spare lies under another net's met1, so a pin of a spare can be reached
+from met1 without moving a wire of the block. On the finished layout the worst Manhattan
 distance from a logic cell to the centre of the nearest cluster is given by the spare check (section Status).
 
 A metal-only change takes a spare gate by cutting its input from the cluster's tie net and wiring it to the nets
@@ -261,7 +263,7 @@ connections are the only wires of the spares.
 
 .. image:: images/dba_spares.png
    :width: 640
-   :alt: the 63 spare clusters of release 1.4, highlighted over the finished layout
+   :alt: the 62 spare clusters of release 1.4, highlighted over the finished layout
 
 The picture is drawn by ``make -f tools/finish.mk finish-image`` (with IMAGE_PIXELS=900 in the environment) and
 reduced to 1,400 pixels and 64 colours, as the README's picture to 256 colours.
@@ -1037,6 +1039,12 @@ The fill-rule check ``scripts/check_fill.py`` holds every fill shape to its laye
 keep-off from the outline, because the sign-off DRC deck does not read the fill layers and the sign-off LVS
 checks them only for shorts. ``scripts/test_check_fill.py`` holds it to good fill and to each bad kind (30
 passed, 0 failed).
+
+The rows hold the kit's sky130_ef_sc_hd__decap_12. The platform's merged cell LEF gives it the class BLOCK and no
+site, where the kit's own LEF of the ef cells gives it CORE SPACER and the site unithd. A tool that reads the
+platform's LEF takes each of the block's ef decaps for a macro. The block's own sign-off reads a copy of the
+platform's LEF with the kit's header for that cell (``scripts/kit_lef_class.py``), and a chip flow that reads the
+block's GDS with the platform's LEF should do the same.
 
 Chip-level constraints
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -340,6 +340,12 @@ Abandoned maps
   abandonment. A structure already offered on the map port stays offered until it is accepted. The next map
   starts with map_first, and a framer that sees map_first before map_last drops the unfinished map.
 
+  Deviation of the RTL, whose function is fixed: in an overfull frame the RTL also counts as an abandonment a
+  reset of the map side after the last hand-over, while the final sweep still passes the allocations after the
+  drop point. Nothing more is handed over in either reading, and DROPPED counts the same allocations; only
+  ABANDONED differs, by one. The testbench does not drive that case (verification document, section Open
+  items).
+
 Status of a frame
   STATUS bit 0 is high from the start of a frame whose snapshot has ENABLE high until its work ends, and the
   engine is *stopped* (bit 5) when the snapshot has ENABLE low and no computation runs. The work ends when the
@@ -1001,8 +1007,8 @@ Release 1.4 adds spare cells, decaps and metal fill to the routed release 1.3 la
 density rules. The function, the ports and pins, the outline, the place of every existing cell and the buffers
 of the clock tree stay as release 1.3 has them, and the abstract stays equal to release 1.2's. The stage runs in
 this order: spare cells and their placement, routing of the tie nets and of the spare flops' clocks, decaps and
-plain fill in the rows, antenna check, metal fill, supply connection. Its plan (``flow/finish/plan.py``) reads the
-release 1.3 DEF and the density of its GDS in 70 um tiles.
+plain fill in the rows, supply connection of the cells, antenna check, metal fill, supply connection of the fill.
+Its plan (``flow/finish/plan.py``) reads the release 1.3 DEF and the density of its GDS in 70 um tiles.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1027,14 +1033,17 @@ The clusters stand in three groups:
 
 * A grid of 9 columns by 3 rows over the logic band between the two macro rows, 274 um apart in x from
   x = 139 um and 291 um apart in y from y = 609 um (27 clusters).
-* One cluster in the fences of each macro face, where the capture flops and the address drivers sit. Every
-  face of the eight SRAMs carries fences, so these are 32 clusters. Each goes into the fence of its face that lies
-  nearest the middle of the face and has room for twice its area, and joins that fence's group.
+* One cluster for each macro face, where the capture flops and the address drivers sit. Every face of the eight
+  SRAMs carries fences, so these are 32 clusters. Each goes into the fence of its face that lies nearest the
+  middle of the face and has free sites for twice its area outside the keep-out (below), and joins that fence's
+  group. Four faces have no such fence (grant bank 0 south, history bank 1 north, SLA bank 0 south and usage odd
+  north): their clusters stand at the middle of the fence nearest the face's middle, out of the fences, and the
+  placer puts them just outside.
 * One more cluster wherever a logic cell would still be more than 300 um of Manhattan distance from a cluster.
-  The plan adds four, in the channels between the macros at the north and south edges, each kept 20 um inside
+  The plan adds three, in the channels between the macros at the north and south edges, each kept 20 um inside
   the outline, clear of the pins and their wires.
 
-The 63 clusters hold 756 cells and 5,439 um2. In the plan the worst Manhattan distance from a logic cell to the
+The 62 clusters hold 744 cells and 5,353 um2. In the plan the worst Manhattan distance from a logic cell to the
 nearest cluster is 294 um, at the north-west corner beyond the usage table. A gate on an SRAM pin net must sit
 within about 70 um of the pin, so a metal-only change on such a net uses the cluster of that face.
 
@@ -1048,12 +1057,19 @@ also clocks the divider flops. The spare flops are new sinks of the clock tree a
 tie cells get the kit's placement padding of one site on each side.
 
 The fillers are removed, every existing cell is locked, and the detailed placer puts the spares into free sites
-near their planned places. Only the 63 tie nets and the leaf nets that gained a spare flop are routed again, with
-every other net held untouched. The router still moves the wires of about 70 neighbouring nets that a spare
-cell now covers, none of them a port net.
-Nothing is repaired, so the spares stay as placed. The spares count as placed cells: 5,439 um2 over the core of
-4,432,952 um2 raise the routed utilization by 0.12 points, from 48.11% to about 48.23%, within 48% +/- 0.25
-points.
+near their planned places. A spare pin under another net's met1 would leave the router no way into it but to move
+that net's wire, so the plan lists, for each row, the spans where the start's signal met1 (wires, patches and the
+met1 pads of vias, widened by 0.3 um) lies between the rails. While the spares are placed, the free sites in those
+spans hold temporary fill cells, which are removed afterwards, and the stage stops if a spare lies in such a span.
+
+Only the 62 tie nets and the leaf nets that gained a spare flop are routed. The router moves the wires of other
+nets that block a new pin, whatever their flags, so the routing runs in a scratch session in which every other net
+is a special net whose special wires have the shapes of its wires (``flow/finish/hold_nets.py``). The router takes
+those as fixed metal of other nets. The leaf nets keep their wires and gain only the branch to their spare flop,
+and the router's antenna cure may add jumpers on the changed nets and diodes, which would join the layout. The
+changed nets' routing then replaces theirs in the spares' DEF, from which the next session goes on. Nothing is
+repaired, so the spares stay as placed. The spares count as placed cells: 5,353 um2 over the core of 4,432,952 um2
+raise the routed utilization by 0.12 points, from 48.11% to about 48.23%, within 48% +/- 0.25 points.
 
 Decaps and plain fill
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1096,11 +1112,14 @@ row gaps of each tile until the tile's budget of each kind is spent, leaves the 
 the rest with plain fill cells. Where a gap is too short for a low-li1 decap, a tile whose windows all stay under
 50% li1 in the plan may spend its low-li1 budget on the smaller decaps.
 
-The sign-off LVS reads the ef decap as a black box and does not see the n-well inside it, so it sees each row's
-well cut at every ef decap. Every stretch of a row between two ef decaps must therefore hold a tap cell, or the
-extraction finds that stretch's well untied and the supply in pieces. The stage walks each row after placing the
-decaps and makes each ef decap that closes a stretch without a tap an fd decap_12 of the same width, which joins
-the stretch to the next one. That costs li1 but no FOM.
+The platform's cell LEF gives the ef decap the class BLOCK and no site, where the kit's own LEF of the ef cells
+gives it CORE SPACER and the site unithd. A sign-off that reads the platform's class takes the ef decap for a black
+box: its LVS does not see the n-well inside it, and each row's well is cut at every ef decap. The stage therefore
+walks each row after placing the decaps and makes each ef decap that closes a stretch of row without a tap an fd
+decap_12 of the same width, which joins the stretch to the next one. That costs li1 but no FOM. The stage's
+sign-off reads the ef decap with the kit's class and site (integration notes, section Fill and density), so it
+checks the cell inside like any other; the swap stays, so that the layout also passes
+where the platform's class is read.
 
 The macros bound what the rows can do. An SRAM averages 13% FOM and 21% li1 over its area, and a window near the
 macro rows is up to 58% SRAM. Even with decaps in every free site such a window stays under 33% FOM. These windows

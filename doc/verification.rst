@@ -1314,6 +1314,15 @@ verified on the finished layout by these checks.
      - Width, area and spacing of every fill shape, to other fill and to drawn metal with the SRAMs flattened,
        and the keep-off from the outline. ``scripts/test_check_fill.py`` sees each bad kind fail on its rule (30
        passed).
+   * - scratch DEF writer of the stage's routing (``flow/finish/hold_nets.py``)
+     - The special wiring of every held net covers exactly the metal of its regular wiring, with its vias and
+       patches, and the changed nets keep theirs. ``tests/finish/test_hold_nets.py`` holds it to a small DEF
+       whose metal is worked out by hand, and sees a diagonal segment, a masked wire, a layer that is no routing
+       layer, a changed net missing from the DEF and a changed net left unrouted each stop it (14 passed). Its
+       first run failed on a path that ends in a via, which the script took for a via inside a path; the fix
+       leaves the stage's scratch DEF unchanged, since the router writes each via as an element of its own. The
+       sign-off frozen check counts the nets that the stage reroutes (111, the fill among them), and its routing
+       and drc checks judge the routed nets against the true wires of the held ones.
 
 Open items
 ----------

@@ -3,7 +3,7 @@ Finishing stage
 
 Release 1.4 adds spare cells, decaps and metal fill as a stage on the routed release 1.3 database (final DEF
 sha256 aaeba47cbe8d, rebuilt by make from the frozen sources and the change's patches). The stage (``flow/finish``)
-was brought up in eight trials on that database, each run as ``make -f tools/finish.mk finish-layout`` and judged
+was brought up in trials on that database, each run as ``make -f tools/finish.mk finish-layout`` and judged
 by ``scripts/layer_density.py`` on its GDS. Trials 1 to 3 ran before the plan was written into the specification;
 they fixed faults of the scripts and sized the plan. The figures of trials 4 to 8 are the density measurement's.
 
@@ -193,6 +193,77 @@ The cover cluster at the south edge sat on the AHB pins, and the router moved th
 hwdata[9] round its cells. Trial 12 held every other net untouched while routing, which did not keep the router
 from moving wires that a new cell covers (120 nets differed from the start's, hwdata[6] and hwdata[9] among them).
 Trial 13 keeps the cover clusters 20 um inside the outline.
+
+Trials 14 to 18: routing with every other net held, and the drc check
+-------------------------------------------------------------------
+
+The router moves the wires of nets next to new cells whatever their wire type or flags, and the bound of 150
+rerouted nets was missed by the 68 nets that it moved off the spare cells. From trial 14 the stage routes in a
+scratch session (``flow/finish/route.tcl``): ``flow/finish/hold_nets.py`` writes every net but the changed ones as
+a special net whose special wires have the shapes of its wires, so the router takes them as fixed metal and
+routes the changed nets alone, whose routing is then taken back into the stage's DEF. The first session writes the
+spares' layout, the scratch session routes, and a third session reads the result and adds the decaps.
+
+Trial 14 stopped in the scratch session: the router found no access point for 128 pins of spare cells
+(``spare_g15_flop1/CLK`` the first). Those pins lay under met1 wires of held nets, and the 68 nets of the earlier
+trials were the router clearing the way into them. From trial 15 the plan lists, for each row, the spans where the
+start's signal met1 (wires, patches and the met1 pads of vias, widened by 0.3 um) lies between the rails: 11,376
+spans, 370,673 um of row length. While the spares are placed, the free sites in those spans take temporary fill
+cells (100,360 of them), which are removed after the placement. Trial 15 then stopped in the detailed placement,
+which found a fence with more cells than free sites (48 sites short): the fences along the macro faces have little
+free space outside the spans.
+
+Trial 16 measures each fence's free area outside the spans, and a face cluster whose face has no fence with twice
+the cluster's area stands beside its face, out of the fences: four faces (grant bank 0 south, history bank 1
+north, SLA bank 0 south, usage odd north). With the fences chosen so, the coverage needs three cover clusters in
+place of four, so the plan has 62 clusters (27 grid, 32 face, 3 cover) and 744 cells. The scratch session routed
+the 110 changed nets, but the leaf nets had lost their wires and were routed anew. With the router's antenna cure
+on, it put jumpers on 22 of them and a diode on one; with the cure off, the antenna check found those 22 nets over
+the rule on met3 (side-area ratio up to 1,267 against 400), which their release 1.3 wiring is not. The same runs
+showed that a patch grown by one database unit lies off the 5 nm grid (3,348 markers in the scratch), so odd
+patches now grow by 5 nm, and that ``read_def -incremental`` takes no wires into a loaded database, so the third
+session reads the whole DEF with the routing spliced in.
+
+Trial 17 keeps the leaf nets' wires, so the router adds only the branch to each spare flop, and leaves the
+router's antenna cure on, whose diodes would join the layout (none were added). The scratch session routed the
+62 tie nets and 48 leaf nets with no violation and no antenna violation; three spacing markers on converted
+patches of held nets stay in the scratch alone. The DEF of the spares' layout with that routing differs from the
+start's in exactly those 110 nets. A whole sign-off run of trial 17 (``signoff run signoff/dba_finish.toml -D
+finish=... -j 8``, a scratch build folder) then failed the supply and placement checks and could not run the IR
+check: the third session reads the spares' layout from DEF, which holds no supply connection rules, so the decaps,
+fillers and spares stayed off the supplies; and the sign-off's copy of the cell LEF (below) gave the ef decap its
+class but not its site. Trial 18 gives the third session the floorplan's connection rules, and the LEF copy the
+kit's header of the cell.
+
+A whole sign-off run of trial 18 (``signoff run signoff/dba_finish.toml -D finish=... -j 12``, scratch build
+folder, commit 03d687a) passed every check but record, which found no rows of ``dba_finish`` in
+``runs/signoff.csv``::
+
+    PASS  frozen       8 of 8 items passed, 495 s
+    PASS  lvs          11 of 11 items passed, 1208 s
+    PASS  drc          3 of 3 items passed, 1973 s
+    PASS  goals        9 of 9 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL dba_finish (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Its figures: cells added 744, removed, resized and moved 0, nets rerouted 111 (the 62 tie nets, 48 leaf nets and
+the fill, which the check counts as one net), utilization 48.23%, power 75.414 mW, setup +1.040 ns and hold
++0.116 ns, clock-pin slew 134 ps at tt, no DRC marker. ``scripts/record_figures.py --name dba_finish`` wrote its
+recorded figures into ``runs/signoff.csv``. The hand-off check on the same build passed (14 passed, 0 failed,
+abstract equal to release 1.2's).
+
+The sign-off drc check on the ef decaps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check took the ef decaps for black boxes because the platform's merged cell LEF gives
+sky130_ef_sc_hd__decap_12 the class BLOCK, with no site. The kit's own LEF of the ef cells gives it CORE SPACER,
+SYMMETRY X Y R90 and SITE unithd. The sign-off configuration of the stage now names its cell LEF
+(``[platform] lef``): a copy of the platform's, written at build time by ``scripts/kit_lef_class.py``, which
+gives each cell that the platform calls a block and the kit a core cell the kit's header, and changes nothing
+else. The checks then read the ef decap as the row cell that it is, check it inside like every other cell, and
+take only the SRAMs for black boxes. A run of the drc and LVS checks on the trial 13 layout with that copy
+(class only) passed both: LVS 11 of 11 items in 923 s and drc 3 of 3 items in 1,685 s, no marker, the SRAMs
+the only black boxes.
 
 What stays short
 ----------------
