@@ -163,8 +163,11 @@ if { $inside } {
 # inverters, delay cells and the clock mux, and stops at clock gates and
 # flops, so the divided clocks and the gated branches are left out. A leaf
 # drives register clock pins only, which leaves out the root net and its
-# divider flops.
+# divider flops, and the nets that feed clock gates: a clock gate is
+# sequential to the database and has a CLK pin, but its net lies a whole
+# gated branch ahead of the registers.
 set clock_buffer {^sky130_fd_sc_hd__(clkbuf|clkinv|clkinvlp|buf|inv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s|mux2)_[0-9]+$}
+set clock_gate {^sky130_fd_sc_hd__s?dlclkp_[0-9]+$}
 set pending [list [[$block findBTerm clk_core] getNet]]
 set seen {}
 set leaf_pins {}
@@ -177,7 +180,8 @@ while { $pending ne {} } {
   dict set seen [$net getName] 1
   set leaf 1
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential] } {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isInputSignal] && (![$master isSequential] || [regexp $clock_gate [$master getName]]) } {
       set leaf 0
     }
   }
@@ -188,7 +192,8 @@ while { $pending ne {} } {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if { [$master isSequential] } {
-      if { $leaf && [[$iterm getMTerm] getName] eq "CLK" && ![string match spare_* [$inst getName]] } {
+      if { $leaf && [[$iterm getMTerm] getName] eq "CLK" && ![string match spare_* [$inst getName]]
+           && ![regexp $clock_gate [$master getName]] } {
         lappend leaf_pins [list $net {*}[$iterm getAvgXY]]
       }
     } elseif { [regexp $clock_buffer [$master getName]] } {
