@@ -13,6 +13,7 @@ from plan import CLUSTER, COVERAGE_UM  # noqa: E402
 PLACE_TOLERANCE_UM = 40.0
 COVERAGE_LIMIT_UM = COVERAGE_UM * 1.05
 TIE = "sky130_fd_sc_hd__conb_1"
+CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_[0-9]+$")
 
 
 class Report:
@@ -171,10 +172,15 @@ def main():
                     continue
                 net = pins.get((instance, pin))
                 if info["direction"] == "INPUT" and info["use"] == "CLOCK" or pin == "CLK":
-                    others = [other for other, other_pin in nets.get(net, [])
-                              if other_pin == "CLK" and not other.startswith("spare_")]
-                    if net is None or not others:
-                        unclocked.append(f"{instance}/{pin} on {net}")
+                    # a leaf net of flop clock pins: other flops on it, and no clock gate,
+                    # whose net lies a gated branch ahead of the registers
+                    loads = nets.get(net, [])
+                    gates = [other for other, _ in loads
+                             if other in components and CLOCK_GATE.search(components[other]["master"])]
+                    others = [other for other, other_pin in loads
+                              if other_pin == "CLK" and not other.startswith("spare_") and other not in gates]
+                    if net is None or not others or gates:
+                        unclocked.append(f"{instance}/{pin} on {net}" + (f" with clock gate {gates[0]}" if gates else ""))
                     clocks[name] = net
                 elif info["direction"] == "INPUT":
                     if net != tie_net:
@@ -190,7 +196,8 @@ def main():
     report.rule("every cluster present and complete", not incomplete, "; ".join(incomplete[:4]))
     report.rule("every spare input held by its own cluster's tie cell", not untied, "; ".join(untied[:4]))
     report.rule("every spare output open", not driven, "; ".join(driven[:4]))
-    report.rule("every spare flop clocked from a clock net with other flops", not unclocked, "; ".join(unclocked[:4]))
+    report.rule("every spare flop clocked from a leaf net with other flops and no clock gate", not unclocked,
+                "; ".join(unclocked[:4]))
     report.rule(f"every cluster within {PLACE_TOLERANCE_UM:.0f} um of its planned place", not misplaced,
                 "; ".join(misplaced[:4]))
     faces = [cluster for cluster in clusters if cluster.get("kind") == "face"]

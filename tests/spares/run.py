@@ -54,6 +54,17 @@ def unclock_flop(text, cluster):
     return text[:net.start()] + net.group(0).replace(f"( {cluster}_flop1 CLK )", "", 1) + text[net.end():]
 
 
+def gate_clock_flop(text, cluster):
+    """The spare flop taken off its leaf net and put on the net that clocks a clock gate."""
+    text = unclock_flop(text, cluster)
+    gate = re.search(r"^\s*- (\S+) sky130_fd_sc_hd__s?dlclkp_\d+ ", text, re.M)
+    if gate is None:
+        raise ValueError("no clock gate in the layout")
+    net = net_of(text, gate.group(1), "CLK")
+    head = re.match(r"\s*- \S+ ", net.group(0)).group(0)
+    return text[:net.start()] + head + f"( {cluster}_flop1 CLK ) " + net.group(0)[len(head):] + text[net.end():]
+
+
 def move_cell(text, cluster):
     line = component_line(text, f"{cluster}_buf1")
     moved = re.sub(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", lambda m: f"( {int(m.group(1)) + 1000000} {m.group(2)} )",
@@ -85,6 +96,7 @@ def main():
         ("a spare output driving a net", drive_output, "every spare output open"),
         ("a spare input left open", untie_input, "every spare input held"),
         ("a spare flop without its clock", unclock_flop, "every spare flop clocked"),
+        ("a spare flop on a clock gate's clock net", gate_clock_flop, "every spare flop clocked"),
         ("a cluster cell 1 mm from its place", move_cell, "every cluster within 40 um of its planned place"),
     ]
     for title, edit, rule in cases:
