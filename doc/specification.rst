@@ -1053,7 +1053,8 @@ unclocked register pin to the timer, so each spare flop is clocked from the unga
 flop clock pin nearest to it. Those nets are found by a walk from the clk_core port through buffers, inverters,
 delay cells and the clock mux, which stops at the clock gates and at flops, so that no spare flop sits behind a
 clock gate or on a divided clock. A leaf net drives register clock pins only, which leaves out the root net that
-also clocks the divider flops. The spare flops are new sinks of the clock tree and lie on no scan chain. The
+also clocks the divider flops and the nets that clock the clock gates, which lie a whole gated branch ahead of
+the registers. The spare flops are new sinks of the clock tree and lie on no scan chain. The
 tie cells get the kit's placement padding of one site on each side.
 
 The fillers are removed, every existing cell is locked, and the detailed placer puts the spares into free sites
@@ -1210,18 +1211,18 @@ Size of the stage
      - bound in the stage's sign-off configuration
      - release 1.4 layout
    * - cells added: the spares
-     - 756 (63 clusters of 12)
+     - 744 (62 clusters of 12; 756 in the first plan, 63 clusters)
      - 800
-     - 756
+     - 744
    * - start cells removed, resized or moved
      - 0, every start cell is locked and nothing is repaired
      - 0
      - 0
    * - nets rerouted: tie nets and clock leaf nets with a spare flop
-     - at most 126 (63 and at most 63)
+     - at most 124 (62 and at most 62)
      - 150
-     - 181: 63 tie nets, 50 clock leaf nets and 68 nets whose wires the router moved off cells of a spare
-       cluster, which the plan did not count
+     - 111: 62 tie nets, 48 clock leaf nets and the fill, which the frozen check counts as one net
 
-The bound on rerouted nets was set from the plan before the first run of the stage and is kept. The 181 nets stand
-as a miss in ``tb/pending``.
+The bound on rerouted nets was set from the plan before the first run of the stage and is kept. Until the
+routing held every other net (run record Finishing stage, trials 14 to 18), the router also moved 68 neighbouring
+nets and the stage rerouted 181.

@@ -194,8 +194,8 @@ hwdata[9] round its cells. Trial 12 held every other net untouched while routing
 from moving wires that a new cell covers (120 nets differed from the start's, hwdata[6] and hwdata[9] among them).
 Trial 13 keeps the cover clusters 20 um inside the outline.
 
-Trials 14 to 18: routing with every other net held, and the drc check
--------------------------------------------------------------------
+Trials 14 to 19: routing with every other net held, the drc check and the spare flops' clock
+-------------------------------------------------------------------------------------------
 
 The router moves the wires of nets next to new cells whatever their wire type or flags, and the bound of 150
 rerouted nets was missed by the 68 nets that it moved off the spare cells. From trial 14 the stage routes in a
@@ -251,6 +251,22 @@ the fill, which the check counts as one net), utilization 48.23%, power 75.414 m
 +0.116 ns, clock-pin slew 134 ps at tt, no DRC marker. ``scripts/record_figures.py --name dba_finish`` wrote its
 recorded figures into ``runs/signoff.csv``. The hand-off check on the same build passed (14 passed, 0 failed,
 abstract equal to release 1.2's).
+
+Trial 19: the clock of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run at commit f78cab0 (run record Release 1.4 runs) gave SIGNOFF PASS on the finished layout, but
+the clock measurement of its own checks failed: clk_core skew 1.326 ns at ss against 0.6 ns, and the same in
+shift and capture. ``spare_g14_flop1`` had an insertion of 1.919 ns against 3.0 to 3.2 ns for the other flops: the
+stage had clocked it from ``clknet_leaf_2__00515_``, the net that clocks the two lane gates, a whole gated branch
+ahead of the registers. The walk that finds the leaf nets took the clock gates for registers, since the database
+calls them sequential and their clock pin is named CLK, and trial 18's cluster had a lane gate for its nearest
+clock pin. From trial 19 no net that feeds a clock gate is a leaf, and the spare check holds every spare flop to a
+leaf net with other flops and no clock gate, with a negative test that moves a spare flop onto a clock gate's net
+(8 passed); the old rule had passed the layout of f78cab0, and the new one fails it. ``spare_g14_flop1`` is now
+on ``clknet_leaf_86_clk_core_trunk22453``, the same 110 nets are routed, and the own checks of trial 19 on the
+stage's own extraction, which sees the fill, passed but for the density measurement: clk_core insertion 3.095 to
+3.376 ns at ss (late 3.544 ns), skew 0.225 ns at ss and 0.115 ns at ff.
 
 The sign-off drc check on the ef decaps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
