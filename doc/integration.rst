@@ -654,7 +654,7 @@ Scan chains
 
 Each chain runs from scan_in[N] to scan_out[N] through the registers of one clock domain, in the order of the chain
 list that the layout writes (``build/eco/scan/chains.txt`` in release 1.3, the same list in
-``build/finish/scan/chains.txt`` in release 1.4). The 63 spare flops of release 1.4 are on no chain: their scan
+``build/finish/scan/chains.txt`` in release 1.4). The 62 spare flops of release 1.4 are on no chain: their scan
 enable, scan input and data input are tied low and they are held in reset, so they neither shift nor capture. A chain of N flops is loaded or
 unloaded with N test_clk edges.
 
@@ -1340,12 +1340,12 @@ passes when the comparison with the release 1.2 abstract fails on every edit and
 Status
 ------
 
-Release 1.4 is not signed off: the sign-off command's drc check cannot end on the finished layout, which holds
-65,757 ef decaps that it takes for black boxes, and the finished layout reroutes 181 nets against its bound of
-150 (``tb/pending``). Every other sign-off check of the finished layout passed, the kit's KLayout decks stand in
-for drc, and the hand-off views, their check and tests and the four-copy timing passed on the finished views (run
-record Release 1.4 runs). Release 1.3 stays the signed-off release. The figures of sections Fill and density and
-Spare cells are those of release 1.4. The other figures of this document, but where a section says otherwise,
+The sign-off command gave SIGNOFF PASS on the finished layout of release 1.4, with the kit's class of the ef
+decap, and the hand-off views, their check and tests and the four-copy timing passed on the finished views (run
+record Release 1.4 runs). Its density stays under the kit's minimum in the windows over the macro rows on FOM,
+met1 and met2, which the own density measurement fails (``tb/pending``, metal-fill). That target of release 1.4
+is missed, so release 1.3 stays the signed-off release until the windows are waived or met. The figures of
+sections Fill and density and Spare cells are those of release 1.4. The other figures of this document, but where a section says otherwise,
 are those of the release 1.2 layout, built by ``make signoff`` at commit 30ae74d. In that run the sign-off command gave SIGNOFF PASS in func, shift and
 capture and every project check passed, and the hand-off views, the hand-off check and tests and the four-copy
 timing were built and passed on the same layout. The first sign-off run with mode capture, which failed only the

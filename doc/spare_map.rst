@@ -20,23 +20,23 @@
      - ``clknet_leaf_64_clk_core_trunk22453``
    * - ``spare_g02``
      - logic band grid
-     - 687
-     - 610
+     - 688
+     - 611
      - ``clknet_leaf_65_clk_core_trunk22453``
    * - ``spare_g03``
      - logic band grid
-     - 963
-     - 608
+     - 954
+     - 610
      - ``clknet_leaf_83_clk_core_trunk22453``
    * - ``spare_g04``
      - logic band grid
-     - 1236
-     - 610
-     - ``clknet_leaf_68_clk_core_trunk22453``
+     - 1241
+     - 612
+     - ``clknet_leaf_84_clk_core_trunk22453``
    * - ``spare_g05``
      - logic band grid
-     - 1509
-     - 610
+     - 1507
+     - 611
      - ``clknet_leaf_99_clk_core_trunk22453``
    * - ``spare_g06``
      - logic band grid
@@ -55,33 +55,33 @@
      - ``clknet_leaf_53_clk_core_trunk22453``
    * - ``spare_g10``
      - logic band grid
-     - 140
-     - 902
+     - 139
+     - 904
      - ``clknet_leaf_137_clk_core_trunk22453``
    * - ``spare_g11``
      - logic band grid
-     - 413
-     - 900
+     - 415
+     - 912
      - ``clknet_leaf_73_clk_core_trunk22453``
    * - ``spare_g12``
      - logic band grid
      - 688
-     - 902
+     - 903
      - ``clknet_leaf_63_clk_core_trunk22453``
    * - ``spare_g13``
      - logic band grid
-     - 961
-     - 903
+     - 960
+     - 901
      - ``clknet_leaf_85_clk_core_trunk22453``
    * - ``spare_g14``
      - logic band grid
-     - 1238
+     - 1250
      - 902
-     - ``clknet_leaf_91_clk_core_trunk22453``
+     - ``clknet_leaf_86_clk_core_trunk22453``
    * - ``spare_g15``
      - logic band grid
-     - 1510
-     - 900
+     - 1505
+     - 896
      - ``clknet_leaf_104_clk_core_trunk22453``
    * - ``spare_g16``
      - logic band grid
@@ -106,17 +106,17 @@
    * - ``spare_g21``
      - logic band grid
      - 414
-     - 1193
+     - 1194
      - ``clknet_leaf_146_clk_core_trunk22453``
    * - ``spare_g22``
      - logic band grid
      - 688
-     - 1193
+     - 1192
      - ``clknet_leaf_160_clk_core_trunk22453``
    * - ``spare_g23``
      - logic band grid
-     - 962
-     - 1192
+     - 965
+     - 1187
      - ``clknet_leaf_88_clk_core_trunk22453``
    * - ``spare_g24``
      - logic band grid
@@ -125,43 +125,43 @@
      - ``clknet_leaf_0_clk_core_trunk22453``
    * - ``spare_g25``
      - logic band grid
-     - 1509
-     - 1192
+     - 1500
+     - 1190
      - ``clknet_leaf_4_clk_core_trunk22453``
    * - ``spare_g26``
      - logic band grid
-     - 1783
-     - 1192
+     - 1786
+     - 1196
      - ``clknet_leaf_17_clk_core_trunk22453``
    * - ``spare_g27``
      - logic band grid
-     - 2058
-     - 1192
+     - 2057
+     - 1191
      - ``clknet_leaf_23_clk_core_trunk22453``
    * - ``spare_g28``
      - logic band grid
-     - 2331
-     - 1193
+     - 2332
+     - 1191
      - ``clknet_leaf_21_clk_core_trunk22453``
    * - ``spare_u_grant_bank0_east``
      - u_grant_bank0, east face
      - 1892
-     - 376
+     - 375
      - ``clknet_leaf_48_clk_core_trunk22453``
    * - ``spare_u_grant_bank0_north``
      - u_grant_bank0, north face
-     - 1653
-     - 464
+     - 1655
+     - 458
      - ``clknet_leaf_43_clk_core_trunk22453``
    * - ``spare_u_grant_bank0_south``
      - u_grant_bank0, south face
-     - 1648
-     - 40
+     - 1645
+     - 22
      - ``clknet_leaf_37_clk_core_trunk22453``
    * - ``spare_u_grant_bank0_west``
      - u_grant_bank0, west face
-     - 1389
-     - 291
+     - 1390
+     - 289
      - ``clknet_leaf_68_clk_core_trunk22453``
    * - ``spare_u_grant_bank1_east``
      - u_grant_bank1, east face
@@ -170,54 +170,54 @@
      - ``clknet_leaf_20_clk_core_trunk22453``
    * - ``spare_u_grant_bank1_north``
      - u_grant_bank1, north face
-     - 1648
-     - 1771
+     - 1645
+     - 1766
      - ``clknet_leaf_156_clk_core_trunk22453``
    * - ``spare_u_grant_bank1_south``
      - u_grant_bank1, south face
-     - 1654
+     - 1619
      - 1345
-     - ``clknet_leaf_11_clk_core_trunk22453``
+     - ``clknet_leaf_12_clk_core_trunk22453``
    * - ``spare_u_grant_bank1_west``
      - u_grant_bank1, west face
-     - 1390
-     - 1527
-     - ``clknet_leaf_159_clk_core_trunk22453``
+     - 1389
+     - 1500
+     - ``clknet_leaf_148_clk_core_trunk22453``
    * - ``spare_u_history_bank0_east``
      - u_history_bank0, east face
-     - 2433
-     - 375
+     - 2432
+     - 376
      - ``clknet_leaf_53_clk_core_trunk22453``
    * - ``spare_u_history_bank0_north``
      - u_history_bank0, north face
-     - 2194
-     - 463
-     - ``clknet_leaf_52_clk_core_trunk22453``
+     - 2355
+     - 470
+     - ``clknet_leaf_53_clk_core_trunk22453``
    * - ``spare_u_history_bank0_south``
      - u_history_bank0, south face
-     - 2188
-     - 41
+     - 2187
+     - 38
      - ``clknet_leaf_55_clk_core_trunk22453``
    * - ``spare_u_history_bank0_west``
      - u_history_bank0, west face
      - 1930
-     - 291
+     - 292
      - ``clknet_leaf_48_clk_core_trunk22453``
    * - ``spare_u_history_bank1_east``
      - u_history_bank1, east face
      - 2434
-     - 1432
+     - 1431
      - ``clknet_leaf_21_clk_core_trunk22453``
    * - ``spare_u_history_bank1_north``
      - u_history_bank1, north face
-     - 2189
-     - 1768
+     - 2187
+     - 1779
      - ``clknet_leaf_27_clk_core_trunk22453``
    * - ``spare_u_history_bank1_south``
      - u_history_bank1, south face
-     - 2195
+     - 2227
      - 1343
-     - ``clknet_leaf_22_clk_core_trunk22453``
+     - ``clknet_leaf_21_clk_core_trunk22453``
    * - ``spare_u_history_bank1_west``
      - u_history_bank1, west face
      - 1929
@@ -225,23 +225,23 @@
      - ``clknet_leaf_25_clk_core_trunk22453``
    * - ``spare_u_sla_bank0_east``
      - u_sla_bank0, east face
-     - 1285
-     - 376
+     - 1284
+     - 375
      - ``clknet_leaf_68_clk_core_trunk22453``
    * - ``spare_u_sla_bank0_north``
      - u_sla_bank0, north face
-     - 1048
-     - 461
-     - ``clknet_leaf_81_clk_core_trunk22453``
+     - 1012
+     - 462
+     - ``clknet_leaf_71_clk_core_trunk22453``
    * - ``spare_u_sla_bank0_south``
      - u_sla_bank0, south face
-     - 1039
-     - 40
+     - 1038
+     - 22
      - ``clknet_leaf_33_clk_core_trunk22453``
    * - ``spare_u_sla_bank0_west``
      - u_sla_bank0, west face
      - 782
-     - 289
+     - 290
      - ``clknet_leaf_67_clk_core_trunk22453``
    * - ``spare_u_sla_bank1_east``
      - u_sla_bank1, east face
@@ -250,14 +250,14 @@
      - ``clknet_leaf_148_clk_core_trunk22453``
    * - ``spare_u_sla_bank1_north``
      - u_sla_bank1, north face
-     - 1041
-     - 1770
-     - ``clknet_leaf_155_clk_core_trunk22453``
+     - 980
+     - 1765
+     - ``clknet_leaf_151_clk_core_trunk22453``
    * - ``spare_u_sla_bank1_south``
      - u_sla_bank1, south face
-     - 1045
-     - 1345
-     - ``clknet_leaf_87_clk_core_trunk22453``
+     - 887
+     - 1349
+     - ``clknet_leaf_160_clk_core_trunk22453``
    * - ``spare_u_sla_bank1_west``
      - u_sla_bank1, west face
      - 782
@@ -265,61 +265,56 @@
      - ``clknet_leaf_161_clk_core_trunk22453``
    * - ``spare_u_usage_even_east``
      - u_usage_even, east face
-     - 745
-     - 381
+     - 746
+     - 382
      - ``clknet_leaf_66_clk_core_trunk22453``
    * - ``spare_u_usage_even_north``
      - u_usage_even, north face
-     - 395
-     - 472
-     - ``clknet_leaf_64_clk_core_trunk22453``
+     - 503
+     - 471
+     - ``clknet_leaf_65_clk_core_trunk22453``
    * - ``spare_u_usage_even_south``
      - u_usage_even, south face
-     - 392
+     - 357
      - 36
      - ``clknet_leaf_61_clk_core_trunk22453``
    * - ``spare_u_usage_even_west``
      - u_usage_even, west face
-     - 41
+     - 40
      - 287
      - ``clknet_leaf_58_clk_core_trunk22453``
    * - ``spare_u_usage_odd_east``
      - u_usage_odd, east face
      - 745
-     - 1422
+     - 1421
      - ``clknet_leaf_160_clk_core_trunk22453``
    * - ``spare_u_usage_odd_north``
      - u_usage_odd, north face
      - 394
-     - 1767
+     - 1776
      - ``clknet_leaf_163_clk_core_trunk22453``
    * - ``spare_u_usage_odd_south``
      - u_usage_odd, south face
-     - 393
-     - 1328
+     - 392
+     - 1327
      - ``clknet_leaf_146_clk_core_trunk22453``
    * - ``spare_u_usage_odd_west``
      - u_usage_odd, west face
      - 39
-     - 1491
+     - 1492
      - ``clknet_leaf_131_clk_core_trunk22453``
    * - ``spare_c1``
      - cover
-     - 1349
-     - 21
-     - ``clknet_leaf_34_clk_core_trunk22453``
-   * - ``spare_c2``
-     - cover
-     - 706
-     - 1764
-     - ``clknet_leaf_161_clk_core_trunk22453``
-   * - ``spare_c3``
-     - cover
-     - 1326
+     - 1315
      - 1785
      - ``clknet_leaf_159_clk_core_trunk22453``
-   * - ``spare_c4``
+   * - ``spare_c2``
      - cover
-     - 725
-     - 36
+     - 1347
+     - 23
+     - ``clknet_leaf_34_clk_core_trunk22453``
+   * - ``spare_c3``
+     - cover
+     - 663
+     - 25
      - ``clknet_leaf_31_clk_core_trunk22453``

@@ -350,3 +350,46 @@ ideal clocks, later rows with the tree. The record named in the last column give
      - 35,143
      - 380,375
      - signoff_release_1_4.rst
+   * - finishing stage, trials 14 to 16 (routing with every other net held)
+     - stopped in the scratch routing (no access to 128 spare pins), in the spares' placement (a fence short of
+       sites), and on 22 leaf nets over the antenna rule
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - finish_stage.rst
+   * - finishing stage, trial 18 (spares off the start's met1, 110 nets routed, the kit's class of the ef decap)
+     - finishing stage to GDS, whole sign-off (scratch build): every check passed but record, which had no rows
+     - +1.040
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 35,131
+     - 380,288
+     - finish_stage.rst
+   * - make signoff from a clean checkout with the locked files (commit f78cab0)
+     - releases 1.2, 1.3 and 1.4 to GDS with SIGNOFF PASS; the clock measurement of the finished layout failed
+       clk_core skew (a spare flop on the net of two clock gates), and the run was stopped in the fill-timing step
+     - +1.040
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 35,131
+     - 380,288
+     - signoff_release_1_4.rst
+   * - make signoff from a clean checkout with the locked files (commit 658bb8f), release 1.4
+     - releases 1.2, 1.3 and 1.4 to GDS with SIGNOFF PASS on all three and on the finished layout's release
+       run; every own check passed but the density measurement (listed); hand-off and chip-level runs passed
+     - +1.040
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 35,131
+     - 380,288
+     - signoff_release_1_4.rst
