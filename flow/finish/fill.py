@@ -18,21 +18,26 @@ WINDOW_TILES = 10
 
 # Shapes, pitches and spacings of each layer, in um (see the specification,
 # section Metal fill). Each layer has passes: large shapes kept well clear of
-# other metal where the layer is open, then narrow bars on the routing tracks
-# where it is crowded, each kept clear of every shape of the first pass. A
-# pattern is a list of rectangles in one period of its grid, whose origin is
-# the die corner, the first row, the first met5 strap or the layer's first
-# track. over_macros: fill may lie over the SRAMs, kept from their own shapes
-# like any other.
+# other metal where the layer is open, then narrow bars where it is crowded,
+# each kept clear of every shape of the earlier passes. A pattern is a list of
+# rectangles in one period of its grid, whose origin is the die corner, the
+# first row, the first met5 strap or the layer's first track. over_macros:
+# fill may lie over the SRAMs, kept from their own shapes like any other.
+# clip: the pass's bars are cut where they come within the spacing of other
+# metal, in place of being dropped whole, and the pieces that keep the
+# layer's minimum width and area are taken. On met1 and met2 that pass brings
+# the windows over the macro rows to the minimum density (release 1.4, trial
+# 20 of the run record).
 LAYERS = {
     "met1": {"gds": 68, "fill": (36, 28), "keep_off": 1.5, "over_macros": False, "aim": (0.38, 0.56),
-             "passes": [{"pattern": [(0.0, 0.64, 4.0, 2.08)], "pitch": (4.4, 2.72), "origin": "rows", "space": 0.4},
-                        {"pattern": [(0.0, -0.085, 1.5, 0.085)], "pitch": (1.8, 0.34), "origin": "tracks",
-                         "space": 0.2}]},
+             "passes": [{"pattern": [(0.0, 0.54, 4.0, 2.18)], "pitch": (4.3, 2.72), "origin": "rows", "space": 0.3},
+                        {"pattern": [(0.0, 0.38, 4.86, 0.66), (0.0, 0.80, 4.86, 1.08), (0.0, 1.22, 4.86, 1.50),
+                                     (0.0, 1.64, 4.86, 1.92), (0.0, 2.06, 4.86, 2.34)],
+                         "pitch": (5.0, 2.72), "origin": "rows", "space": 0.14, "clip": True}]},
     "met2": {"gds": 69, "fill": (41, 28), "keep_off": 1.5, "over_macros": False, "aim": (0.38, 0.56),
-             "passes": [{"pattern": [(0.0, 0.0, 1.2, 4.0)], "pitch": (1.6, 4.4), "origin": "die", "space": 0.4},
-                        {"pattern": [(-0.1, 0.0, 0.1, 1.5)], "pitch": (0.46, 1.8), "origin": "tracks",
-                         "space": 0.2}]},
+             "passes": [{"pattern": [(0.0, 0.0, 2.0, 2.0)], "pitch": (2.3, 2.3), "origin": "die", "space": 0.3},
+                        {"pattern": [(-0.16, 0.0, 0.16, 4.86)], "pitch": (0.46, 5.0), "origin": "tracks",
+                         "space": 0.14, "clip": True}]},
     "met3": {"gds": 70, "fill": (34, 28), "keep_off": 1.5, "over_macros": True, "aim": (0.38, 0.56),
              "passes": [{"pattern": [(0.0, 0.0, 2.0, 2.0)], "pitch": (2.6, 2.6), "origin": "die", "space": 0.8},
                         {"pattern": [(0.0, -0.15, 2.0, 0.15)], "pitch": (2.4, 0.68), "origin": "tracks",
@@ -56,6 +61,10 @@ HALF_WIDTH = {"met1": 0.07, "met2": 0.07, "met3": 0.15, "met4": 0.15, "met5": 0.
 # spacing of a later pass's shapes from an earlier pass's, per layer
 FILL_SPACE = {"met1": 0.14, "met2": 0.14, "met3": 0.3, "met4": 0.3, "met5": 1.6}
 DRAWN_DATATYPES = (20, 16)
+# minimum width of the clipped pieces, and their minimum area in um2: the larger
+# of met1's 0.083 and met2's 0.0676, rounded up
+MIN_WIDTH = {"met1": 0.14, "met2": 0.14}
+CLIP_MIN_AREA = 0.0835
 
 
 def fail(message):
@@ -242,13 +251,28 @@ def candidates(layout, cell, name, spec, die, rows, tracks, macro_boxes, clocks,
         processor.input(f"pattern{number}", pattern_layout, top.cell_index(), layer)
         lists.append([])
         processor.output(f"fill{number}", Collector(lists[-1]))
-        # sized one database unit short, so that a shape exactly at the
-        # spacing does not touch its keep-out and is taken
-        keep = f"({drawn}).sized({um(spec['passes'][number]['space']) - 1}) + blocked"
-        if number:
-            earlier = " + ".join(f"found{k}" for k in range(number))
-            keep += f" + ({earlier}).sized({um(FILL_SPACE[name]) - 1})"
-        script += f"var found{number} = pattern{number}.not_interacting({keep}); _output(fill{number}, found{number}); "
+        step = spec["passes"][number]
+        if step.get("clip"):
+            # the keep-out at the full spacing, on the manufacturing grid like
+            # every shape, cut out of the bars; an opening by half the minimum
+            # width drops what is narrower, and only rectangles of the minimum
+            # area stay
+            keep = f"({drawn}).sized({um(step['space'])}) + blocked"
+            if number:
+                earlier = " + ".join(f"found{k}" for k in range(number))
+                keep += f" + ({earlier}).sized({um(FILL_SPACE[name])})"
+            half = um(MIN_WIDTH[name] / 2)
+            script += (f"var found{number} = (pattern{number} - ({keep})).sized(-{half}).sized({half})"
+                       f".rectangles.with_area({round(CLIP_MIN_AREA * 1e6)}, nil, false); ")
+        else:
+            # sized one database unit short, so that a shape exactly at the
+            # spacing does not touch its keep-out and is taken
+            keep = f"({drawn}).sized({um(step['space']) - 1}) + blocked"
+            if number:
+                earlier = " + ".join(f"found{k}" for k in range(number))
+                keep += f" + ({earlier}).sized({um(FILL_SPACE[name]) - 1})"
+            script += f"var found{number} = pattern{number}.not_interacting({keep}); "
+        script += f"_output(fill{number}, found{number}); "
     processor.queue(script)
     processor.execute(f"{name} fill candidates")
     return lists
