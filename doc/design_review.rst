@@ -393,8 +393,9 @@ whose findings are F1 to F4.
      - The platform's fill rules put no met1 fill between the 2.72 um rails and bring met5 to about 26% against
        45%.
      - high
-     - Shapes and spacing are chosen per layer: met1 bars between the rails and on the tracks, met5 bars along
-       the straps. Windows still short are listed with their figure.
+     - Shapes and spacing are chosen per layer: met1 bars between the rails, met2 bars on the tracks, both
+       clipped to the minimum spacing beside other metal, and met5 bars along the straps. Every window of met1 to
+       met5 is in range (lowest met1 36.5%, met5 47.4%); FOM, which no metal fill reaches, stays listed.
      - density measurement and fill-rule check on the final GDS
    * - F4
      - A grid over the logic band alone leaves the capture flops and address drivers along the macro faces up to

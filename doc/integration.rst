@@ -989,18 +989,18 @@ and to bad inputs (13 passed, 0 failed). On the unfilled release 1.3 GDS it fail
      - 35% to 60%
      - 20.5%
      - 16.5%
-     - 37.6%
-     - 29.7%
-     - 55.9%
-     - 84
+     - 40.3%
+     - 36.5%
+     - 53.8%
+     - 0
    * - met2
      - 35% to 60%
      - 10.2%
      - 1.3%
-     - 35.0%
-     - 25.3%
-     - 53.8%
-     - 201
+     - 40.0%
+     - 35.4%
+     - 53.1%
+     - 0
    * - met3
      - 35% to 60%
      - 5.1%
@@ -1026,13 +1026,14 @@ and to bad inputs (13 passed, 0 failed). On the unfilled release 1.3 GDS it fail
      - 49.5%
      - 0
 
-Every window meets the rule on li1, met3, met4 and met5. The windows that stay short lie over the macro rows. An
-SRAM averages about 13% FOM and 25% met1 and met2 over its area, a window there is up to 58% SRAM, and the block
-draws no fill inside an SRAM on the layers that its own wiring uses. Such a window stays under 33% FOM even with
-a decap in every free site of its rows, and under 35% on met1 and met2 with the rows filled to the limit of the
-fill's spacing. These windows are listed as open (``tb/pending``, metal-fill). The chip's density check will
-report them whatever the chip fills, since the chip cannot fill over a copy. They need a waiver of the rule over
-the macro rows of each outline, or SRAM views that carry their own fill.
+Every window meets the rule on li1 and met1 to met5. The windows that stay short of FOM lie over the macro rows.
+An SRAM averages about 10% FOM over its outline, a window there is up to 58% SRAM, and such a window stays under
+33% FOM even with a decap in every free site of its rows. These windows are listed as open (``tb/pending``,
+metal-fill). The chip's density check will report them whatever the chip fills, since the chip cannot fill over a
+copy. They need a waiver of the FOM rule over the macro rows of each outline, or SRAM views that carry their own
+diffusion fill. Met1 and met2 reach 35% there only with fill clipped to the minimum spacing beside the wires
+(specification, section Metal fill). That fill adds capacitance that the sign-off extraction does not see, and
+that the hand-off views carry (section Hand-off views; the README gives the fill's effect on slack).
 
 The fill-rule check ``scripts/check_fill.py`` holds every fill shape to its layer's width, area and spacing rules
 (li.1, li.3, li.6, m1.1 to m5.4 with the wide-metal spacings) against other fill and all drawn metal, and to the
@@ -1342,8 +1343,9 @@ Status
 
 The sign-off command gave SIGNOFF PASS on the finished layout of release 1.4, with the kit's class of the ef
 decap, and the hand-off views, their check and tests and the four-copy timing passed on the finished views (run
-record Release 1.4 runs). Its density stays under the kit's minimum in the windows over the macro rows on FOM,
-met1 and met2, which the own density measurement fails (``tb/pending``, metal-fill). That target of release 1.4
+record Release 1.4 runs). Its density stays under the kit's minimum FOM in the windows over the macro rows,
+which the own density measurement fails (``tb/pending``, metal-fill); li1 and met1 to met5 are in range in every
+window. That target of release 1.4
 is missed, so release 1.3 stays the signed-off release until the windows are waived or met. The figures of
 sections Fill and density and Spare cells are those of release 1.4. The other figures of this document, but where a section says otherwise,
 are those of the release 1.2 layout, built by ``make signoff`` at commit 30ae74d. In that run the sign-off command gave SIGNOFF PASS in func, shift and
@@ -1353,8 +1355,7 @@ record check against the figures of release 1.1, is described in the run record 
 touch the chip are these:
 
 * From release 1.4 the block carries its own decaps and fill, and every window meets the kit's density rules on
-  li1, met3, met4 and met5. Windows over the macro rows stay under the minimum on FOM, met1 and met2 (section Fill
-  and density).
+  li1 and met1 to met5. Windows over the macro rows stay under the minimum on FOM (section Fill and density).
 * Paths through the SRAM pins, the power and the IR drop rest on the SRAMs' typical views and are estimates.
 
 The hand-off views themselves have these limits:

@@ -1122,8 +1122,9 @@ sign-off reads the ef decap with the kit's class and site (integration notes, se
 checks the cell inside like any other; the swap stays, so that the layout also passes
 where the platform's class is read.
 
-The macros bound what the rows can do. An SRAM averages 13% FOM and 21% li1 over its area, and a window near the
-macro rows is up to 58% SRAM. Even with decaps in every free site such a window stays under 33% FOM. These windows
+The macros bound what the rows can do. An SRAM averages about 10% FOM and 16% li1 over its outline (10.1% and
+15.1% for the 1 kbyte macros, 10.9% and 18.5% for the 2 kbyte ones, measured on the final GDS of trial 20 of the
+run record), and a window near the macro rows is up to 58% SRAM. Even with decaps in every free site such a window stays under 33% FOM. These windows
 are listed as open (``tb/pending``) with their figure.
 
 Metal fill
@@ -1132,8 +1133,11 @@ Metal fill
 Fill goes only on layers and in areas that the abstract already obstructs: met1 to met5 over the whole outline,
 less the pin shapes. The abstract and the LEF therefore stay those of release 1.2. Fill is planned on the GDS of
 the placed layout (``flow/finish/fill.py``), in two passes per layer. The first places large shapes where the layer
-is open, kept well clear of other metal. The second places narrow bars on the routing tracks where the layer is
-crowded, each kept clear of the first pass's shapes. Of the candidates, each tile keeps just enough to bring its
+is open, kept well clear of other metal. The second places narrow bars where the layer is crowded, each kept clear
+of the first pass's shapes. On met3 to met5 a bar of the second pass is taken whole or not at all. On met1 and met2
+the bars are clipped: every bar is cut where it comes within the spacing of other metal, and each piece that keeps
+the layer's minimum width (0.14 um) and an area of at least 0.0835 um2 (above met1's 0.083 and met2's 0.0676) is
+taken; a piece that is not a rectangle is dropped. Of the candidates, each tile keeps just enough to bring its
 windows to the aim, the first pass's shapes before the second's, spread evenly over the tile. The extraction takes
 fill for grounded metal, so every point of density above the aim costs wire capacitance.
 
@@ -1142,18 +1146,18 @@ fill for grounded metal, so every point of density above the aim costs wire capa
 
    * - layer
      - first pass
-     - second pass, on the tracks
+     - second pass
      - kept from other metal
      - aim
    * - met1
-     - bars 4.0 x 1.44, one in each row between the rails, every 4.4
-     - bars 1.5 x 0.17 on the horizontal tracks, every 1.8
-     - 0.4, then 0.2
+     - bars 4.0 x 1.64, one in each row between the rails, every 4.3
+     - five bars 4.86 x 0.28 in each row between the rails, 0.14 apart, every 5.0, clipped
+     - 0.3, then 0.14
      - 38% to 56%
    * - met2
-     - bars 1.2 x 4.0, every 1.6 x 4.4
-     - bars 0.2 x 1.5 on the vertical tracks, every 1.8
-     - 0.4, then 0.2
+     - squares of 2.0, every 2.3
+     - bars 0.32 x 4.86 on the vertical tracks (every 0.46), every 5.0, clipped
+     - 0.3, then 0.14
      - 38% to 56%
    * - met3
      - squares of 2.0, every 2.6
@@ -1173,10 +1177,19 @@ fill for grounded metal, so every point of density above the aim costs wire capa
 
 The platform's fill (3 um squares kept 3 um from other metal and 70 um from the outline) puts no met1 fill between
 the rails, which are 0.48 um wide every 2.72 um, and brings met5 to about 26% beside its 1.6 um straps every
-13.6 um. The met1 bars therefore sit between the rails, one to a row, and the met5 bars run along the straps, two
-to each 12 um gap. The second pass reaches the crowded logic band, where the first pass finds little room. Between
-fill shapes of one pass and of two passes the spacing is at least the layer's minimum (0.14 um on met1 and met2,
-0.3 um on met3 and met4, 1.6 um on met5), and every shape has at least the layer's minimum width and area.
+13.6 um. The met1 fill therefore sits between the rails, and the met5 bars run along the straps, two to each 12 um
+gap. The second pass reaches the crowded logic band, where the first pass finds little room. Between fill shapes
+of one pass and of two passes the spacing is at least the layer's minimum (0.14 um on met1 and met2, 0.3 um on
+met3 and met4, 1.6 um on met5), and every shape has at least the layer's minimum width and area. Every fill edge
+lies on the 5 nm manufacturing grid: the patterns do, and a clipped piece ends at the spacing from a drawn edge,
+which does too.
+
+The windows over the macro rows decide met1 and met2. An SRAM averages about 19% met1 and met2 over its outline
+(17.6% and 17.4% for the 1 kbyte macros, 22.0% for the 2 kbyte ones, trial 20), so a window that is 58% SRAM needs
+about 57% of these layers beside the macros. Bars taken whole at 0.2 um from other metal left the worst windows at
+29.7% met1 and 25.3% met2 (trial 10). Clipped at the minimum spacing, with the denser first pass where the layer
+is open, they reach 36.5% and 35.4% (trial 20), for 19.6% more net capacitance at ss than without fill, against
+16.6% before.
 
 The extraction takes fill for grounded metal, and the clk_core insertion at ss has little room under its
 limit of 3.5 ns. Fill therefore keeps 1.0 um from the wires of every clock net on their own layer. Keeping it
@@ -1186,8 +1199,7 @@ left met3 and met5 short in windows near the clock root and the macro rows (run 
 Fill on met1 and met2 stays off the SRAMs, whose own wiring uses those layers and whose timing views know of no
 fill beside their bit and word lines. On met3, met4 and met5, where the SRAMs have only their supply and pin
 wiring, fill also covers the macros, kept clear of their shapes like any other metal. Without it a window that
-is 58% SRAM could not reach 35% on met3 and met4. A window near the macro rows averages only about 25% met1 and
-met2 over its SRAM part, so some of those windows stay under 35% on met2, and are listed as open.
+is 58% SRAM could not reach 35% on met3 and met4.
 
 Keep-off from the outline: 1.5 um on met1 to met4 and 3.2 um on met5. A copy stands in channels of at least
 24.5 um (integration notes, section Four copies), the chip's rows stop one row height (2.72 um) from every copy

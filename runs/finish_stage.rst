@@ -281,14 +281,113 @@ take only the SRAMs for black boxes. A run of the drc and LVS checks on the tria
 (class only) passed both: LVS 11 of 11 items in 923 s and drc 3 of 3 items in 1,685 s, no marker, the SRAMs
 the only black boxes.
 
+Trial 20: clipped met1 and met2 fill
+------------------------------------
+
+The figures behind the met1 and met2 misses did not show a bound. On the GDS of the release 1.4 layout at commit
+658bb8f, the window at (1400, 1103) um is 51.8% SRAM at 15.1% met1, and beside the SRAMs met1 was 22.9% drawn and
+23.7% fill, while 57.5% of that area lay more than 0.14 um from any drawn met1. On met2 the window at (840, 70) um
+had 22.3% fill beside the SRAMs against 69.1% free. The fill was short, not the room: a bar of the second pass was
+dropped whole when any part of it came within 0.2 um of other metal, and the first pass's shapes needed a clear
+area of several microns.
+
+Each variant below was planned alone (``flow/finish/fill.py`` with ``--layers met1 met2``) on the placed GDS of
+that layout, and judged by the planner's lowest window, which had equalled the density measurement's on every
+earlier trial:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 15 15
+
+   * - plan
+     - change to the met1 and met2 passes
+     - met1
+     - met2
+   * - release
+     - as in trial 10
+     - 29.7%
+     - 25.3%
+   * - 1
+     - a third pass of bars 0.2 (met1) and 0.3 um (met2) wide on the tracks, 2.0 um long, clipped at 0.2 um
+     - 33.4%
+     - 27.6%
+   * - A
+     - the third pass clipped at 0.14 um
+     - 33.9%
+     - 28.0%
+   * - B
+     - A with the track bars of the second pass left out
+     - 34.2%
+     - 33.8%
+   * - C
+     - B with met1 bars aligned to the rows (five of 0.28 um between the rails) and met2 bars 0.32 um wide
+     - 34.8%
+     - 34.9%
+   * - E
+     - C with bars 4.86 um long every 5.0 um and pieces down to 0.0835 um2
+     - 35.0%
+     - 34.9%
+   * - F
+     - E without the first pass
+     - 35.3%
+     - 34.9%
+   * - G
+     - E with a denser first pass: met1 bars 4.0 x 1.64 um kept 0.3 um from other metal, met2 squares of 2.0 um
+       every 2.3 um
+     - 36.5%
+     - 35.4%
+
+Variant D (C kept 0.2 um from other metal) gave 33.3% and 31.2%. The first variants with continuous bars were
+stopped before they ended: a bar longer than the tile border could be clipped against metal that its tile does
+not see. The bars are therefore 4.86 um long, under the 6.28 um border. In plan 1 the keep-out was also one
+database unit short, as for the whole-shape passes, which would put a clipped edge off the 5 nm grid; the stage
+clips at the full spacing.
+
+Trial 20 is plan G in the stage (commit 7ea4053), run as ``make -f tools/finish.mk finish-layout`` on the release
+build of commit 658bb8f, which redid only the fill plan, the fill session and the GDS. Its own checks
+(``make -f tools/finish.mk finish-own-checks``) passed but for the density measurement, which now fails on FOM
+alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - lowest window
+     - windows out of range
+   * - FOM
+     - 24.1%
+     - 227
+   * - li1
+     - 38.1%
+     - 0
+   * - met1
+     - 36.5%
+     - 0
+   * - met2
+     - 35.4%
+     - 0
+   * - met3, met4, met5
+     - 36.5%, 38.7%, 47.4%
+     - 0
+
+The fill-rule check passed (305,963 met1 and 730,035 met2 shapes, against 322,124 and 1,230,054), every fill
+coordinate lies on the 5 nm grid, and the clock measurement on the stage's extraction, which sees the fill, gave
+clk_core insertion 3.107 to 3.387 ns at ss (3.095 to 3.376 ns in trial 19) and skew 0.224 ns. ``make -f
+tools/finish.mk finish-fill-timing`` gave a setup change of -0.253 ns in func and -0.506 ns in capture at ss
+(-0.235 and -0.420 ns in trial 19), and 19.6% more net capacitance at ss (16.6%).
+
 What stays short
 ----------------
 
-The short windows of FOM, met1 and met2 all cover the macro rows. An SRAM averages about 13% FOM and 25% met1 and
-met2 over its area, and such a window is up to 58% SRAM. The three attempts on FOM (trials 4, 6 and 8: the first
-budget, the smaller decaps at the ends of gaps, the low-li1 budget taken by small decaps) left the lowest window
-at 22.6%, 24.1% and 24.1%. A decap in every free site of those windows would give at most about 25% in the plan.
-The three attempts on met1 and met2 (trial 4 with the first pass at 0.3 um and track bars at 0.14 um; trial 6
-with 0.4 um and 0.2 um; the third pass at 0.14 um in the plan) left met1 at 33.8%, 29.8% and 33.5% and met2 at
-26.5%, 26.2% and 26.6%. They stay listed in ``tb/pending`` (metal-fill) with these figures. Not tried: fill on met1
-and met2 inside the SRAMs, whose wiring uses those layers and whose views know of no fill.
+The short windows of FOM all cover the macro rows. An SRAM averages about 10% FOM over its outline (10.1% for
+the 1 kbyte macros, 10.9% for the 2 kbyte ones, measured on the final GDS of trial 20 over the eight macro
+outlines), and such a window is up to 58% SRAM. The three attempts on FOM (trials 4, 6 and 8: the first budget,
+the smaller decaps at the ends of gaps, the low-li1 budget taken by small decaps) left the lowest window at 22.6%,
+24.1% and 24.1%. A decap in every free site of those windows would give at most about 25% in the plan. FOM stays
+listed in ``tb/pending`` (metal-fill) with this figure. The block draws no diffusion outside its cells, and the
+rows have no free site left: every gap holds a decap or a plain fill cell.
+
+Met1 and met2 took four attempts: trial 4 with the first pass at 0.3 um and track bars at 0.14 um, trial 6 with
+0.4 um and 0.2 um, and a third pass of track bars at 0.14 um in the plan left met1 at 33.8%, 29.8% and 33.5% and
+met2 at 26.5%, 26.2% and 26.6%; the clipped bars of trial 20 reach 36.5% and 35.4%. Not tried: fill on met1 and
+met2 inside the SRAMs, whose wiring uses those layers and whose views know of no fill.
