@@ -1015,18 +1015,19 @@ reads back 0xF (finding E3 of the design review).
        those resets treat allocations 504 and 505, busy only below IDLE 2, as not busy. After the rst_core_n
        trials CTRL reads 0.
 
-The watchdogs of four runs were raised for the longer runs: bus from 75,000 to 120,000 cycles, map from 112,000
-to 150,000, usage from 112,000 to 280,000 and resets from 150,000 to 210,000.
+The watchdogs of five runs were raised for the longer runs: bus from 75,000 to 120,000 cycles, map from 112,000
+to 150,000, usage from 112,000 to 280,000, resets from 150,000 to 210,000 and floors from 120,000 to 135,000.
 
 Results of the patched bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from ``signoff run signoff/dba_eco.toml --only design,bench,mutants,coverage -j 4`` after
-``make eco-sources``, on the testbench patch with the cases of section Mutant draws on the changed modules. On
-the patched RTL all twelve runs pass in 18.9 s together (``rtl_simulation_s``). The same command on the patch
-before those cases gave 12.2 s on the same machine, and the release run of the change gave 15.8 s. The usage,
+``make eco-sources``, at commit 84f3163, on the testbench patch with the cases of section Mutant draws on the
+changed modules. On the patched RTL all twelve runs pass in 18.7 s together (``rtl_simulation_s``; 18.9 s before
+the floors case of the third run). The same command on the patch before those cases gave 12.2 s on the same
+machine, and the release run of the change gave 15.8 s. The usage,
 bus, resets, map and floors runs also pass with seeds 2 to 7, in runs of the simulator made outside the sign-off
-command on the bench as it builds it. Coverage reaches 1,008 of 1,008 lines and 433 of 433 branches. The mutant
+command on the bench as it builds it, and the floors run with the third run's case passes with seeds 1 to 7. Coverage reaches 1,008 of 1,008 lines and 433 of 433 branches. The mutant
 check passes with 28 of 30 and 16 of 20 in control logic caught (one more in each proved to change no output).
 Its survivors are mutants 8, 9, 98, 102, 103 and 108, which release 1.2 has as well (section Mutants). The
 default draw puts no mutant into the new logic, and the draws of section Mutant draws on the changed modules do.
@@ -1121,7 +1122,7 @@ and 6 in the lanes (5 of them in lane 0).
      - 2 of 3
      - 23 of 30 (fail)
      - 17 of 20
-     - 23 of 30 (fail)
+     - 23 of 30 (fail); 24 of 30 (fail) in the third run
      - 18 of 20
    * - 170
      - 4 of 4
@@ -1141,13 +1142,16 @@ four draws and failed the bar of 85% over all modules with seeds 105 and 166. Th
 on the patch with those cases. Every count is from ``build/signoff/eco-mutants-N/mutants/mutants.csv`` of the run.
 Mutants proved equivalent and replaced were, over all modules and in control logic, 1 and 0 with seed 105, 1 and 3
 with 166, 1 and 0 with 170, and 0 and 1 with 253, in both runs. The second run left 22 survivors, and seed 166
-still fails the bar with 23 of 30, since no port test reaches six of its seven survivors over all modules (below).
+still failed the bar with 23 of 30. The third run (``make eco-mutants`` at commit 84f3163, about 12 minutes for
+the four draws) adds the floors case for mutant 26 of seed 166 below. It catches that mutant and changes no other
+verdict, so 21 survivors are left, and seed 166 fails the bar with 24 of 30, since no port test reaches any of
+its six survivors over all modules (below).
 So ``make eco-mutants`` ends in an error, as it must while a draw fails. The mutants of the release 1.3 logic were
 all caught in the first run, by the test_clock, bus, provision, usage and workload runs, except mutant 25 of seed
 166, ``idle_select`` never reset, which no port shows (section Weaknesses of the new cases, last item).
 
-The survivors of the first run below got a new case, and the second run catches each of them (mutants with their
-seed):
+The survivors of the first run below got a new case, and the second run catches each of them, as the third run
+does mutant 26 of seed 166, a survivor of the second (mutants with their seed):
 
 .. list-table::
    :header-rows: 1
@@ -1168,6 +1172,13 @@ seed):
      - abandonment refused while the last grant waits in the hand-over register
      - map: map_ready low from the fifth structure before the end of a map, then rst_map_n after the final sweep.
        The last grant is not handed over, so the map counts as abandoned.
+   * - 26 (166)
+     - bit 4 of the snapshot of RESERVE inverted in every cycle outside a frame start
+     - floors: an overfull frame at RESERVE 1,893 with SLA word 200 written back unchanged during the update
+       sweep. The room of the final sweep and the search's capacity are loaded a fixed even number of cycles
+       after the frame start, plus one for each bubble in the lanes' issue. The write's bubble makes that number
+       odd, so the mutant reads a reserve 16 words higher and the map holds 56 structures in place of 57 (third
+       run).
    * - 7 (170)
      - bit 6 of the overhead lost in a structure's start
      - provision: OVERHEAD 69 in place of 5 for the later frames
@@ -1247,6 +1258,13 @@ step overwrites before it is used.
      - The snapshot is loaded at every frame start before a computation reads it, and ``ev_latency`` takes the
        handover flag, which its reset clears, at the first clk_core edge of the reset. The core stays in reset
        for at least two edges after release.
+   * - 12 (170)
+     - ``read_valid`` of lane 0 never reset
+     - The lanes take the synchronized core reset, whose release follows rst_core_n by two clk_core edges, and
+       their clock gates are open while it is low. The sequencer is in CLEAR then, so ``issue`` is 0 and the
+       three-stage pipeline shifts in zeros. An rst_core_n of its minimum length (2 clk_core cycles) holds at
+       least one edge, and with the two release edges the pipeline is empty at release, as with its reset. Only
+       a shorter pulse could leave a valid bit, and the gate stays closed after release until the frame start.
 
 These survivors stay open:
 
@@ -1264,21 +1282,12 @@ These survivors stay open:
        the allocations after the drop point, is counted as an abandonment by the RTL and not by the mutants. The
        specification, section Abandoned maps, says that such a reset is not counted (section Open items). The
        bench drives no rst_map_n there.
-   * - 26 (166)
-     - bit 4 of the snapshot of RESERVE inverted in every cycle outside a frame start
-     - The room and the capacity take either value by the parity of the cycle in which they are loaded. In the
-       frames of the runs, and in two trial frames of the floors run with a table read at the frame start, that
-       parity gave the written value. No case has been found that moves it.
    * - 91 (166)
      - the held request address loaded at every edge of the register clock
      - The AHB side holds the address while the request is high. A write cut by hresetn could land at the address
        of the next transfer only if the core took it after the cut, the next address phase came and a counter
        event clocked the registers, all before the write is served, about two clk_core cycles. A trial with a
        record on every clk_us edge during the ten hresetn trials of the resets run did not catch it.
-   * - 12 (170)
-     - ``read_valid`` of lane 0 never reset
-     - The three-stage valid pipeline is flushed by the clock edges of a reset that lasts three clk_core edges.
-       A shorter rst_core_n during a lane read might leave a stale valid, which was not tried.
 
 Release 1.4
 -----------
