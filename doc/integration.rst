@@ -1195,7 +1195,8 @@ Tools, sections Steps and Make targets.
 
 Each SPEF is extracted in a session of its own, and each model is written in a session that loads only its
 corner's Liberty and reads that corner's SPEF. With several corners loaded, every model would get the slow
-clock to output, which hides hold at the chip. The SRAMs have only a typical view, which every corner reads
+clock to output, which hides hold at the chip. In the release 1.4 views the clock to output of map_valid at the
+smallest load is 4.247 ns in the ss model, 2.196 ns in the tt model and 1.426 ns in the ff model. The SRAMs have only a typical view, which every corner reads
 with twice the cell derate.
 
 Each hand-off SDC is written by ``flow/handoff_sdc.tcl`` from the block's SDC of its mode, in a session that

@@ -393,3 +393,26 @@ ideal clocks, later rows with the tree. The record named in the last column give
      - 35,131
      - 380,288
      - signoff_release_1_4.rst
+   * - finishing stage, trial 20 (met1 and met2 fill clipped to the minimum spacing)
+     - finishing stage to GDS on the release build of 658bb8f; own checks pass but FOM density; every met1 and
+       met2 window in range
+     - +0.731
+     - 0
+     - +0.140
+     - 0
+     - 0
+     - 35,131
+     - 380,288
+     - finish_stage.rst
+   * - make signoff from a clean checkout with the locked files (commit 84f3163), release 1.4
+     - releases 1.2, 1.3 and 1.4 to GDS with SIGNOFF PASS on all three and on the finished layout's release
+       run; every own check passed but the density measurement (FOM alone, listed); hand-off and chip-level
+       runs passed
+     - +1.040
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 35,131
+     - 380,288
+     - signoff_release_1_4.rst

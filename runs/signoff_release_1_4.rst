@@ -1,8 +1,60 @@
 Release 1.4 runs
 ================
 
+Release run at commit 84f3163
+-----------------------------
+
+``make signoff`` ran in a clean checkout of commit 84f3163, with the locked files beside it and an empty HOME
+(``SIGNOFF_CORES=12`` in the environment), from 00:25 to 02:27. This commit carries the clipped met1 and met2
+fill of trial 20 (run record Finishing stage) and the floors case of the third mutant run (verification
+document, section Release 1.3). It rebuilt the release 1.2 layout (final DEF sha256 7297ad19575d) and the release
+1.3 layout (aaeba47cbe8d), both equal to their releases, and the finishing stage on them (c83fcbadb765, equal to
+trial 20), and gave SIGNOFF PASS on all three::
+
+    SIGNOFF PASS dba: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    own checks passed: clocks clock-pairs gating-checks chains scan-shift xcheck check-final gating-compare gate-activity clocks-tests gating-checks-tests
+    SIGNOFF PASS dba_eco: 31 passed; not applicable: rebuilt, levels, faults
+    own checks of the change passed: eco-except-check eco-clocks eco-clock-pairs eco-gating-checks eco-chains eco-scan-shift eco-xcheck eco-check-final eco-gating-compare eco-gate-activity
+    PASS  frozen       8 of 8 items passed, 551 s
+    PASS  lvs          11 of 11 items passed, 1414 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dba_finish: 31 passed; not applicable: rebuilt, levels, faults
+    own checks of the finished layout failed: finish-density
+
+``make signoff`` ended with exit 2 after 7,288 s, because the density measurement fails on the FOM windows over
+the macro rows (``tb/pending``, metal-fill). Every other own check of the finished layout passed, the fill-rule
+check with 305,963 met1 and 730,035 met2 shapes among them. The density measurement::
+
+    layer    whole      rule  lowest  at (um)       highest  at (um)         outside
+    FOM      28.9%  33%-57%   24.1%  (70, 1120)      43.2%  (1750, 490)    227/459
+    li1      40.2%  35%-60%   38.1%  (1750, 70)      55.0%  (560, 630)       0/459
+    met1     40.3%  35%-60%   36.5%  (1400, 1120)    53.8%  (1540, 490)      0/459
+    met2     40.0%  35%-60%   35.4%  (840, 70)       53.1%  (1680, 560)      0/459
+    met3     39.0%  35%-60%   36.5%  (910, 420)      40.4%  (770, 1120)      0/459
+    met4     39.0%  35%-60%   38.7%  (140, 1050)     39.2%  (840, 560)       0/459
+    met5     48.2%  45%-76%   47.4%  (560, 0)        49.5%  (70, 840)        0/459
+
+The sign-off figures of the finished layout equal those of the run at 658bb8f below, since the sign-off
+extraction does not see the fill: power 75.414 mW, setup +1.040, +22.325 and +19.814 ns at ss, hold +0.116,
++0.124 and +0.124 ns at ff, clock-pin slew 134 ps at tt, utilization 48.23%, 744 cells added, 111 nets
+rerouted, no DRC marker. ``make finish-fill-timing`` (part of ``make signoff``) gave the fill's effect on the
+stage's extraction: -0.253 ns of setup at ss in func and -0.506 ns in capture, +19.6% of net capacitance at ss
+(``doc/fill_timing.rst``).
+
+Beside the run: ``make handoff`` 14 passed, 0 failed, abstract equal to release 1.2's; ``make handoff-tests``
+20 and 7 passed, 0 failed; ``make chip-sta`` 6 passed, 0 failed; ``make chip-sta-tests`` 16 passed, 0 failed;
+``make -f tools/finish.mk finish-reports`` wrote the stage's timing; ``signoff run signoff/dba_finish.toml
+--release -j 6`` gave SIGNOFF PASS dba_finish, 31 passed. The clock-pair tables, ``doc/fill_timing.rst`` and the
+pictures ``doc/images/dba_routed.png`` and ``doc/images/dba_spares.png`` (``make -f tools/finish.mk
+finish-image``, scaled to 1,400 pixels) are from this run. CI passed at commit d7b7220 in 832 s beside the run.
+
+A first start of this run at commit bcf09fd, with the fill but without the floors case, was stopped by hand
+during the sign-off of release 1.2 once the case had been written, and restarted at 84f3163.
+
 Release run at commit 658bb8f
 -----------------------------
+
+This run's finished layout had the fill of trial 10, with 84 met1 and 201 met2 windows short.
 
 ``make signoff`` ran in a clean checkout of commit 658bb8f, with the locked files beside it as CI has them and
 an empty HOME (``SIGNOFF_CORES=12`` in the environment), from 20:59 to 22:40. It rebuilt the release 1.2 layout
