@@ -4,7 +4,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
 ECO_BUILD ?= $(DBA_ROOT)/build/eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_STAMPS = $(ECO_BUILD)/stamps
-ECO_PATCHES = $(sort $(wildcard $(DBA_ROOT)/eco/*.patch))
+ECO_PATCHES = $(addprefix $(DBA_ROOT)/eco/idle_threshold_,model.patch rtl.patch tb.patch)
 ECO_FROZEN_SOURCES = $(sort $(wildcard $(DBA_ROOT)/rtl/*.sv $(DBA_ROOT)/model/*.sv $(DBA_ROOT)/tb/*.sv $(DBA_ROOT)/tb/sram/*.v))
 ECO_VERILOG_FILES = $(patsubst $(DBA_ROOT)/rtl/%,$(ECO_SRC)/rtl/%,$(VERILOG_FILES))
 
