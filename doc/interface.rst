@@ -288,14 +288,16 @@ cycles neither loses nor repeats a structure.
    * - map_ready low for single cycles
      - structures leave in order, each exactly once
    * - map_ready low past the abandon point (8,192 clk_core cycles after the frame start)
-     - the map is abandoned and counted; the structure on the port stays offered until accepted, and the
-       structures already inside the map builder follow it; the rest of the frame is not sent, and the next map
-       starts with map_first
+     - if grants of the map remain (specification, section Abandoned maps), the map is abandoned and counted;
+       the structure on the port stays offered until accepted, and the structures already inside the map
+       builder follow it; the rest of the frame is not sent, and the next map starts with map_first; a last
+       grant taken by the crossing in the cycle that reaches the abandon point completes the map
    * - rst_map_n during a map
      - map_valid falls at the third clk_map edge after rst_map_n falls, where its synchronizer acts (a structure
        taken before that edge counts as sent) and stays low until the third clk_map edge after release; if
-       grants of the map were still to be handed over, the map is abandoned and counted; the next map starts
-       with map_first and holds only its own frame's grants
+       grants of the map remain, the map is abandoned and counted, even one that then turns out empty; once
+       none remains, the reset is not counted and DROPPED goes on counting the allocations after the drop point;
+       the next map starts with map_first and holds only its own frame's grants
    * - floors that do not fit
      - the map stops before the first allocation that would pass the frame's end; that one and every later one
        are dropped and counted, and the frame is counted as overfull
@@ -444,7 +446,8 @@ Register map
      - LATENCY_LAST
      - R
      - 0
-     - bits 15:0, clk_core cycles from the last frame start to the hand-over of its last grant
+     - bits 15:0, clk_core cycles from the last frame start to the hand-over of its last grant; an abandoned
+       map and a frame with no structure leave it unchanged
    * - 0x2030
      - LATENCY_MAX
      - R, write clears
@@ -459,7 +462,7 @@ Register map
      - DROPPED
      - R, write clears
      - 0
-     - allocations dropped from maps
+     - allocations dropped from maps, each counted as the final sweep passes it, until the map is abandoned
    * - 0x2048
      - OVERFULL
      - R, write clears
@@ -474,7 +477,7 @@ Register map
      - ABANDONED
      - R, write clears
      - 0
-     - abandoned maps
+     - abandoned maps (a map-side reset or the 8,192-cycle limit while grants of the map remain)
    * - 0x2054
      - MISSED
      - R, write clears

@@ -332,19 +332,34 @@ Frame end during a computation
   2,430 words, down to a single word, therefore end in overruns.
 
 Abandoned maps
-  If the final sweep has not handed over its last grant 8,192 cycles after the frame start, or the core sees
-  the map side in reset (rst_map_n) while grants of the map remain to be handed over, the map is abandoned: the
-  core hands over nothing more of that frame, empties its side of the grant crossing, and finishes the capped
-  write-back of every remaining allocation at full speed. The abandonment is counted, and DROPPED counts no
-  further allocation of that frame. A reset of the map side after the last hand-over is not counted as an
-  abandonment. A structure already offered on the map port stays offered until it is accepted. The next map
-  starts with map_first, and a framer that sees map_first before map_last drops the unfinished map.
+  Grants of a map remain to be handed over from the start of the final sweep until the sweep has passed the
+  drop point or its last allocation, and after that while the pending register or the hand-over register of
+  the grant crossing holds a grant. A last grant that the crossing takes in the current cycle counts as handed
+  over. If the map side is in reset (rst_map_n) while grants remain, or the frame reaches 8,192 cycles after its
+  frame start while grants remain, the map is abandoned: the core hands over nothing more of that frame, empties
+  its side of the grant crossing, and finishes the capped write-back of every remaining allocation at full
+  speed. The abandonment is counted, and DROPPED counts no further allocation of that frame.
 
-  Deviation of the RTL, whose function is fixed: in an overfull frame the RTL also counts as an abandonment a
-  reset of the map side after the last hand-over, while the final sweep still passes the allocations after the
-  drop point. Nothing more is handed over in either reading, and DROPPED counts the same allocations; only
-  ABANDONED differs, by one. The testbench does not drive that case (verification document, section Open
-  items).
+  The sequencer cannot know before the drop point that no structure will follow, so a map that turns out empty
+  is abandoned all the same when the map side is reset or the limit is reached before its sweep has passed the
+  drop point. This holds for an overfull frame whose first enabled allocation already passes the capacity, and
+  for a frame with ENABLE high and every allocation disabled.
+
+  Once no grant remains, neither a map-side reset nor the limit has any effect on the frame. The final sweep of
+  an overfull frame goes on over the allocations after the drop point, and DROPPED counts each of them as the
+  sweep passes it. When the last grant is taken in the cycle in which the frame reaches 8,192 cycles, the map is
+  complete and LATENCY_LAST takes that cycle. A structure already offered on the map port stays offered until
+  it is accepted. The next map starts with map_first, and a framer that sees map_first before map_last drops
+  the unfinished map.
+
+  Releases 1.3 and 1.4 count differently. Their sequencer treats the allocations after the drop point as
+  grants still to be handed over, and a last grant taken in the current cycle as still held. So in an overfull
+  frame a map-side reset after the last hand-over, or the limit reached after it, is counted as an
+  abandonment. The sweep's takes then stop, so DROPPED lacks the dropped allocations that the sweep had not
+  yet passed (about 36 of 57 in a frame of 300 enabled allocations with ten-word floors and a reset 20 cycles
+  after the last hand-over). The limit reached in the cycle of the last hand-over is counted as an abandonment
+  as well, although LATENCY_LAST takes that cycle and the map port may already hold the whole map. In each of
+  these cases ABANDONED is one too high.
 
 Status of a frame
   STATUS bit 0 is high from the start of a frame whose snapshot has ENABLE high until its work ends, and the
