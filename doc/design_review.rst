@@ -405,3 +405,58 @@ whose findings are F1 to F4.
        under the start's met1 (28 faces) and just outside the fences otherwise (4), and coverage is measured as
        Manhattan distance from every logic cell.
      - spare check (one cluster for each macro face, worst distance)
+
+Release 1.5
+-----------
+
+The plan of the metal-only change (specification, section Metal-only change of release 1.5) had one review by
+reading, whose findings are M1 to M4.
+
+.. list-table:: Findings on the metal-only change of the abandonment term
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - No cell may be added or resized, so nothing repairs a slow net. A cone halfway between two clusters is
+       about 280 um from a spare, and the wire there and back is about 49 fF. At ss a nor2_1 then rises in about
+       1.5 ns, inv_1, nand2_1 and mux2_1 give 0.6 to 0.7 ns, o21ai_1 and a21oi_1 pass their own maximum load,
+       and an sdfrtp_1 that gains such a branch gives about 0.75 ns, against the limit of 0.40 ns.
+     - high
+     - The rewiring and its cluster are chosen by the slew at ss of every changed net on its planned route, with
+       20% margin (0.32 ns). The term gate lies 73 um from cluster spare_g25, whose nand2 and o21ai build the
+       new term beside its buf_4, and the buf_4 drives the long wire to the gate. Each existing net that gains a
+       branch was chosen among the nets of its function by its driver's slew with the branch.
+     - the plan's slew table; sign-off electrical and timing checks of the change at ss and ff in every mode;
+       the stage's report of the changed nets
+   * - M2
+     - An overfull frame whose first enabled allocation already passes the capacity has no structure. A
+       map-side reset during its final sweep, before the drop point, still finds grants to come, so the map is
+       abandoned and ABANDONED counts one although no structure was ever sent. A frame with ENABLE high and
+       every allocation disabled behaves the same. The sequencer cannot know earlier that no structure will come.
+     - medium
+     - The specification defines remaining grants by the sweep's progress and the two registers, so such a map
+       counts as abandoned, and the model and testbench follow that definition.
+     - the testbench's empty-map reset cases
+   * - M3
+     - Releases 1.3 and 1.4 also stop DROPPED at a reset after the last hand-over. In a frame of 300 enabled
+       allocations with ten-word floors the map holds 243 structures and 57 are dropped, and a reset 20 cycles
+       after the last hand-over leaves DROPPED at about 21, so "DROPPED counts the same allocations" was wrong.
+     - medium
+     - The specification states what releases 1.3 and 1.4 count (ABANDONED one too many, DROPPED short), as do
+       the integration notes. The reset cases use a drop point with many enabled allocations after it, and
+       check DROPPED.
+     - the testbench's reset cases around the last hand-over, which fail on the release 1.4 RTL on both counters
+   * - M4
+     - The 8,192-cycle limit can fall in the cycle in which the crossing takes the last grant. LATENCY_LAST is
+       then set while the old term still sees a grant in the hand-over register, so the map is counted as
+       abandoned and the crossing flushed, although the map is complete.
+     - medium
+     - A last grant handed over in the current cycle counts as done, one more input of the term. The limit is
+       tested in the cycle before, of and after the last hand-over.
+     - the testbench's limit cases, with map_ready held low so that the last hand-over falls in each of those
+       cycles
