@@ -1253,3 +1253,150 @@ Size of the stage
 The bound on rerouted nets was set from the plan before the first run of the stage and is kept. Until the
 routing held every other net (run record Finishing stage, trials 14 to 18), the router also moved 68 neighbouring
 nets and the stage rerouted 181.
+
+Metal-only change of release 1.5
+--------------------------------
+
+Release 1.5 corrects the sequencer's abandonment term (section Abandoned maps) as a metal-only change on the
+routed release 1.4 database: spare gates of the release 1.4 clusters are rewired, every cell keeps its master and
+place, and only the masks mcon, met1, via, met2, via2 and met3 change. The RTL change is
+``eco/abandonment_rtl.patch``, in the sequencer alone, and the new testbench cases are
+``eco/abandonment_tb.patch``. make applies both after the release 1.3 patches to a copy under
+``build/metal/src``, which ``eco/design_metal.json`` names with the same twelve bench runs. The reference model
+computes each frame's grants and map and has no notion of abandonment, which the testbench predicts on its own,
+so it needs no patch.
+
+Function
+~~~~~~~~
+
+The sequencer abandons a map in the final sweep when the map side is in reset or the frame timer has reached
+8,192, and grants remain::
+
+  grants_remain = (!all_processed && !dropping) || pending_valid || (gx_valid && !handed_over)
+
+``all_processed`` is set once the sweep has taken its last allocation and ``dropping`` once it has taken the drop
+point, ``pending_valid`` and ``gx_valid`` mark the pending and hand-over registers, and ``handed_over`` is the
+crossing's take of the last grant. Releases 1.3 and 1.4 use ``!all_processed || pending_valid || gx_valid``.
+Eight registers of the sequencer change their next state, all through this one term: ``abandoned``,
+``ev_abandoned``, ``gx_flush``, ``ev_dropped``, ``half``, ``done_count[0]`` and ``queue_count[0]`` and
+``queue_count[2]``. The takes, DROPPED and the queue go on as long as the map is not abandoned.
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+The plan (``flow/metal/plan.py``) reads the routed release 1.4 netlist and a synthesis of the release 1.5
+sources. It finds the registers whose next state differs, by bit-parallel random simulation from the same
+register, macro and port values, and the one net of their common cone that carries the release 1.4 term
+(grants remain, and the map side in reset or timer bit 13). This is the output of an o32a_2,
+``(A1 | A2 | A3) & (B1 | B2)``, whose inputs are ``pending_valid``, ``gx_valid`` and ``!all_processed``, then
+timer bit 13 and ``map_in_reset``. Giving that net the new term makes all eight registers equal to the new
+synthesis. The rewiring keeps A1, B1 and B2 and feeds A2 and A3 with one new net::
+
+  X = o21ai(A1 = !gx_valid, A2 = handed_over, B1 = nand2(!all_processed, !dropping))
+    = (gx_valid && !handed_over) || (!all_processed && !dropping)
+
+so the gate gives ``(pending_valid | X) & (timer_limit | map_in_reset)``. The o32a_2 sits 73 um from cluster
+``spare_g25`` and 224 um from the next one (``spare_g15``). The cluster's nand2, o21ai and buf_4 sit side by side,
+and the buf_4 drives X to the gate, since an o21ai reaches the slew limit on about 50 um of wire. A form with two
+nor2 gates (one for each of the two terms of X) would need two long wires and so two buf_4, and each cluster has
+one. The existing nets that gain a branch are those of the needed function (found by the same simulation and
+proved by the plan's SMT proof) whose nearest pin lies closest to the spare pin, provided that their driver keeps
+the limit with the branch.
+
+.. list-table:: Changed nets at ss on their planned routes (plan of ``make metal-plan``; load from the
+   extraction of the finished release 1.4 layout at ss with its fill, planned wire at 0.2 fF/um and 25% over the
+   Manhattan distance, input slew 0.25 ns; limit 0.40 ns, plan limit 0.32 ns)
+   :header-rows: 1
+
+   * - net
+     - function
+     - driver
+     - new route (um)
+     - load (fF)
+     - slew (ns)
+   * - ``net3508``
+     - ``!all_processed``, gains nand2 A, loses the o32a's A3
+     - inv_2
+     - 27
+     - 29.7
+     - 0.232
+   * - ``net23787``
+     - ``!dropping``, gains nand2 B
+     - inv_1
+     - 14
+     - 6.7
+     - 0.125
+   * - ``net18440``
+     - ``!gx_valid``, gains o21ai A1
+     - inv_2
+     - 60
+     - 26.0
+     - 0.208
+   * - ``net11016``
+     - ``handed_over``, gains o21ai A2
+     - inv_6
+     - 276
+     - 89.2
+     - 0.286
+   * - ``metal_sweep_passed``
+     - new, nand2 to o21ai B1
+     - nand2_1
+     - 2
+     - 2.3
+     - 0.090
+   * - ``metal_grants_remain``
+     - new, o21ai to buf_4
+     - o21ai_1
+     - 5
+     - 3.4
+     - 0.190
+   * - ``metal_grants_remain_buffered``
+     - new, buf_4 to the o32a's A2 and A3
+     - buf_4
+     - 187 (star from the driver)
+     - 42.0
+     - 0.202
+   * - ``net18441``
+     - ``gx_valid``, loses the o32a's A2
+     - inv_4
+     - none
+     - less than before
+     - less than before
+
+Before the layout is touched the plan proves, with the SMT solver, that the next-state function of each of the
+eight registers in the edited netlist equals that of the new synthesis, and checks every other register by
+simulation. The sign-off command's equivalence check then compares the change's final netlist with that synthesis,
+and its rtl check with the patched RTL.
+
+Every input of the three spares that the change uses is taken off the cluster's tie net, so the tie cell keeps
+the other nine spares of the cluster. No cell is added, removed, moved or resized, no spare flop is used, and the
+clock tree and the scan chains stay as they are.
+
+Stage, layers and fill
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stage (``flow/metal``, ``make metal-layout``, building into ``build/metal``) edits the release 1.4 database,
+routes the changed nets on met1 to met3 alone with every other net held as fixed metal (as the finishing stage
+routes its tie nets), checks the antenna rules, and then mends the fill: the fill shapes of met1 to met3 that
+the new metal overlaps or comes within the release 1.4 fill spacing of are removed, and each 70 um tile that lost
+fill on a layer is refilled with the candidates of the release 1.4 rules until it has its release 1.4 fill area
+again. met4 and met5 fill stays as it is. The masks that may change are mcon, met1, via, met2, via2 and met3. Every
+base layer up to and including li1, and via3, met4, via4 and met5, must not change, which the mask comparison
+(``scripts/compare_masks.py``) shows on the two GDS files.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+     - bound in the change's sign-off configuration
+   * - cells added, removed, resized or moved
+     - 0
+     - 0
+   * - nets rerouted: 3 new nets, 4 nets that gain a branch, 2 that lose the term gate's pins, the cluster's tie
+       net, and the fill, which the frozen check counts as one net
+     - 11
+     - 14
