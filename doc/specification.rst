@@ -1396,7 +1396,7 @@ Size of the change
    * - cells added, removed, resized or moved
      - 0
      - 0
-   * - nets rerouted: 3 new nets, 4 nets that gain a branch, 2 that lose the term gate's pins, the cluster's tie
-       net, and the fill, which the frozen check counts as one net
-     - 11
+   * - nets rerouted: 3 new nets, 4 nets that gain a branch (one of which also loses the term gate's A3), the
+       net that loses the gate's A2, the cluster's tie net, and the fill, which the frozen check counts as one net
+     - 10
      - 14
