@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold the spare clusters of a layout to their plan: present, complete, inputs tied, outputs open, flops clocked."""
+"""Hold the spare clusters of a layout to their plan: present, complete, inputs tied, outputs open, flops clocked.
+With --used, the spare gates that a metal-only change connects are held to its edit list instead."""
 
 import argparse
 import json
@@ -107,11 +108,25 @@ def is_logic(component, masters):
     return True
 
 
-def write_map(path, clusters, centres, clocks):
+def read_edits(path):
+    """instance, pin and net of each connection of a change's edit list"""
+    edits = []
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        words = line.split()
+        if len(words) != 3:
+            raise ValueError(f"edit list line not read: {line.strip()}")
+        edits.append(tuple(words))
+    return edits
+
+
+def write_map(path, clusters, centres, clocks, used):
     kinds = {"grid": "logic band grid", "face": "macro face", "cover": "cover"}
-    lines = [".. written by scripts/check_spares.py --map from the finished layout", "",
-             ".. list-table:: Spare clusters, centre of their cells (um)", "   :header-rows: 1", "",
-             "   * - cluster", "     - group", "     - x", "     - y", "     - spare flop clocked by"]
+    lines = [".. written by scripts/check_spares.py --map from the layout of the latest release", "",
+             ".. list-table:: Spare clusters, centre of their cells (um), and the spares that a change uses",
+             "   :header-rows: 1", "",
+             "   * - cluster", "     - group", "     - x", "     - y", "     - spare flop clocked by", "     - used"]
     for cluster in clusters:
         name = cluster["name"]
         if name not in centres:
@@ -119,8 +134,10 @@ def write_map(path, clusters, centres, clocks):
         group = kinds.get(cluster.get("kind"), cluster.get("kind", ""))
         if cluster.get("kind") == "face":
             group = f"{cluster['macro'].replace('u_core.', '').replace('.u_ram', '')}, {cluster['face']} face"
+        taken = sorted(instance for instance in used if instance.startswith(name + "_"))
         lines += [f"   * - ``{name}``", f"     - {group}", f"     - {centres[name][0]:.0f}",
-                  f"     - {centres[name][1]:.0f}", f"     - ``{clocks.get(name, '')}``"]
+                  f"     - {centres[name][1]:.0f}", f"     - ``{clocks.get(name, '')}``",
+                  f"     - {', '.join(f'``{instance}``' for instance in taken)}"]
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -131,6 +148,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--plan", required=True, help="plan.json of the stage's plan")
     parser.add_argument("--map", help="write the spare map as a reStructuredText table")
+    parser.add_argument("--used", help="edit list of a metal-only change: the spare pins that it connects")
     args = parser.parse_args()
 
     report = Report()
@@ -138,11 +156,20 @@ def main():
     try:
         components, nets, pins = read_def(args.def_file)
         plan = json.load(open(args.plan))
+        edits = read_edits(args.used) if args.used else []
     except (OSError, ValueError, AttributeError) as error:
         print(f"FAIL  inputs can't be read: {error}")
         return 1
     clusters = plan.get("clusters", [])
     report.rule("the plan names spare clusters", bool(clusters), f"{len(clusters)} clusters")
+    # the spares that the change connects, and the pins that it connects
+    connected = {(instance, pin): net for instance, pin, net in edits if instance.startswith("spare_")}
+    used = {instance for instance, _ in connected}
+    if args.used:
+        report.rule("the change connects spare gates", bool(used), f"{len(used)} gates: {', '.join(sorted(used))}")
+        flops = [instance for instance in used
+                 if re.search(r"__s?e?df", components.get(instance, {}).get("master", "__df"))]
+        report.rule("the change uses no spare flop", not flops, "; ".join(flops))
 
     wanted = {}
     for role, master in CLUSTER:
@@ -166,6 +193,8 @@ def main():
         if tie_net is None or not tie_users <= set(members):
             untied.append(f"{name}: tie net {tie_net} reaches outside the cluster")
         for instance, component in members.items():
+            if instance in used:
+                continue
             master = masters[component["master"]]
             for pin, info in master["pins"].items():
                 if info["use"] in ("POWER", "GROUND") or pin in ("VPB", "VNB"):
@@ -193,6 +222,30 @@ def main():
         distance = abs(centres[name][0] - cluster["x"]) + abs(centres[name][1] - cluster["y"])
         if distance > PLACE_TOLERANCE_UM:
             misplaced.append(f"{name} {distance:.0f} um from its planned place")
+    # a used gate: each pin of the edit list on its net, every other input on its cluster's tie net
+    wrong = []
+    for instance in sorted(used):
+        component = components.get(instance)
+        if component is None:
+            wrong.append(f"{instance} not in the layout")
+            continue
+        cluster_tie = [other for other, c in components.items()
+                       if other.startswith(instance.rsplit("_", 1)[0] + "_") and c["master"] == TIE]
+        tie_net = pins.get((cluster_tie[0], "LO")) if cluster_tie else None
+        for pin, info in masters[component["master"]]["pins"].items():
+            if info["use"] in ("POWER", "GROUND") or pin in ("VPB", "VNB"):
+                continue
+            net = pins.get((instance, pin))
+            if (instance, pin) in connected:
+                if net != connected[(instance, pin)]:
+                    wrong.append(f"{instance}/{pin} on {net}, not {connected[(instance, pin)]}")
+            elif info["direction"] == "INPUT" and net != tie_net:
+                wrong.append(f"{instance}/{pin} on {net}, not the tie net")
+            elif info["direction"] == "OUTPUT" and net is not None:
+                wrong.append(f"{instance}/{pin} drives {net}, which the change does not name")
+    if args.used:
+        report.rule("every used spare connected as the change's edit list says, its other inputs tied", not wrong,
+                    "; ".join(wrong[:4]))
     report.rule("every cluster present and complete", not incomplete, "; ".join(incomplete[:4]))
     report.rule("every spare input held by its own cluster's tie cell", not untied, "; ".join(untied[:4]))
     report.rule("every spare output open", not driven, "; ".join(driven[:4]))
@@ -220,7 +273,7 @@ def main():
     report.rule(f"every logic cell within {COVERAGE_LIMIT_UM:.0f} um (Manhattan) of a cluster",
                 bool(centres) and worst <= COVERAGE_LIMIT_UM, detail)
     if args.map:
-        write_map(args.map, clusters, centres, clocks)
+        write_map(args.map, clusters, centres, clocks, used)
     print(f"spares: {len(centres)} clusters, {sum(wanted.values()) * len(centres)} cells; "
           f"{'PASS' if report.failed == 0 else 'FAIL'}")
     return 1 if report.failed else 0

@@ -12,8 +12,9 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 SCRIPT = os.path.join(HERE, "..", "..", "scripts", "check_spares.py")
 
 
-def run(def_file, lefs, plan):
-    result = subprocess.run([sys.executable, SCRIPT, "--def", def_file, "--lef", *lefs, "--plan", plan],
+def run(def_file, lefs, plan, used=None):
+    extra = ["--used", used] if used else []
+    result = subprocess.run([sys.executable, SCRIPT, "--def", def_file, "--lef", *lefs, "--plan", plan, *extra],
                             capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -78,14 +79,36 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--used", help="edit list of a metal-only change, whose spares the layout connects")
+    parser.add_argument("--before", help="DEF of the layout before that change")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
     passed = failed = 0
-    code, output = run(args.def_file, args.lef, args.plan)
+    code, output = run(args.def_file, args.lef, args.plan, args.used)
     ok = code == 0
     print(f"{'ok' if ok else 'FAILED'}  the stage's layout passes (exit {code})")
     passed, failed = passed + ok, failed + (not ok)
+
+    # the change's edit list on the layout before the change, and an edit list that uses a spare flop
+    if args.used:
+        cases = []
+        if args.before:
+            cases.append(("the edit list on the layout before the change", args.before, args.used,
+                          "every used spare connected as the change's edit list says"))
+        flop_edits = os.path.join(args.work, "flop_edits.txt")
+        lines = [line for line in open(args.used) if line.strip() and not line.startswith("#")]
+        cluster_of_edit = lines[0].split()[0].rsplit("_", 1)[0]
+        with open(flop_edits, "w") as handle:
+            handle.writelines(lines)
+            handle.write(f"{cluster_of_edit}_flop1 D {lines[0].split()[2]}\n")
+        cases.append(("an edit list that uses a spare flop", args.def_file, flop_edits, "the change uses no spare flop"))
+        for title, def_file, used, rule in cases:
+            code, output = run(def_file, args.lef, args.plan, used)
+            ok = code == 1 and re.search(rf"^FAIL  {re.escape(rule)}", output, re.M) is not None
+            print(f"{'ok' if ok else 'FAILED'}  {title}: exit {code}, rule '{rule}' "
+                  f"{'failed' if ok else 'did not fail'}")
+            passed, failed = passed + ok, failed + (not ok)
 
     text = open(args.def_file).read()
     plan = json.load(open(args.plan))
@@ -103,7 +126,7 @@ def main():
         path = os.path.join(args.work, "bad.def")
         with open(path, "w") as handle:
             handle.write(edit(text, cluster))
-        code, output = run(path, args.lef, args.plan)
+        code, output = run(path, args.lef, args.plan, args.used)
         ok = code == 1 and re.search(rf"^FAIL  {re.escape(rule)}", output, re.M) is not None
         print(f"{'ok' if ok else 'FAILED'}  {title}: exit {code}, rule '{rule}' "
               f"{'failed' if ok else 'did not fail'}")
@@ -115,7 +138,7 @@ def main():
     sparse_plan = os.path.join(args.work, "sparse_plan.json")
     with open(sparse_plan, "w") as handle:
         json.dump(sparse, handle)
-    code, output = run(args.def_file, args.lef, sparse_plan)
+    code, output = run(args.def_file, args.lef, sparse_plan, args.used)
     ok = code == 1 and re.search(r"^FAIL  every logic cell within", output, re.M) is not None
     print(f"{'ok' if ok else 'FAILED'}  three grid clusters left out of the plan: exit {code}, coverage "
           f"{'failed' if ok else 'did not fail'}")
