@@ -406,7 +406,9 @@ of all modules, mutants 15, 17 and 18 of release 1.0 are numbered 16, 18 and 19.
 
 Six mutants survive, those of release 1.0 without mutant 100, and the reasons for accepting them still hold.
 Each was studied against the specification and the interface description, and none is visible at the ports in
-a simulation without delays. Only mutant 8 lies in logic behind a clock gate (the counters).
+a simulation without delays. Only mutant 8 lies in logic behind a clock gate (the counters). Each outcome below
+was established by reading the RTL against the specification. None was proved, and no trial run was made for
+them beyond the bench runs that left them alive.
 
 .. list-table::
    :header-rows: 1
@@ -1203,7 +1205,10 @@ does mutant 26 of seed 166, a survivor of the second (mutants with their seed):
 
 No test at the ports reaches the survivors below. They need counts that the simulation cannot reach, change only
 timing that the interface description leaves free or power, give the same value, or change a value that a later
-step overwrites before it is used.
+step overwrites before it is used. Each reason was established by reading the RTL and the testbench against the
+specification, as the last column says. None of them was proved: the sign-off command's proof, which replaces a
+mutant that changes no output, replaced none of them, and the project made no proof of its own for them. None
+rests on a trial run alone.
 
 .. list-table::
    :header-rows: 1
@@ -1214,50 +1219,55 @@ step overwrites before it is used.
      - why no port shows it
    * - 14 (105), 23 (166)
      - counters wrap at their largest value, bit 16 of OVERFULL stuck at 0
-     - Need 2^32 events, or 65,536 overfull frames, as mutant 8 of section Mutants.
+     - Need 2^32 events, or 65,536 overfull frames, as mutant 8 of section Mutants. Established by reading the
+       counter widths.
    * - 21 (105), 12 (166)
      - slot timer open outside sweeps only, or always open
      - One table slot in 16 never binds with a single AHB master, since an access reaches the core at least 18
-       cycles after the one before it was served and the timer runs for 15 (section Not covered).
+       cycles after the one before it was served and the timer runs for 15 (section Not covered). Established
+       by reading the handshake's synchronizers and the slot timer.
    * - 105 (170)
      - bubble hold counter ends after one cycle
      - A waiting GRANT or HISTORY read then puts further bubbles into the lanes' issue. The read is still served
        when the first bubble reaches the write-back, and the extra bubbles only lengthen the sweep by a few
-       cycles.
+       cycles. Established by reading the bubble path of the lanes.
    * - 19, 95 (166)
      - write conflict test inverted, or never true
      - Every write during a sweep is served in the cycle of its bubble, in which the lanes issue nothing, because
-       the bubble hold and the slot timer have run out before the next access arrives.
+       the bubble hold and the slot timer have run out before the next access arrives. Established by reading.
    * - 90, 102 (253)
      - bank port seen busy for SLA and HISTORY accesses, and an access served again while in service
      - Accesses wait for a bubble or are repeated with the same address and data. A repeated read returns the
        word of a later cycle, which the interface description leaves free during a computation, and the wait
-       stays within the 20 wait states that the bus run checks.
+       stays within the 20 wait states that the bus run checks. Established by reading, with the bus run's
+       wait-state figures.
    * - 100 (253)
      - ``sweep_active`` always high
      - Opens the compute gates and the slot rules outside sweeps, where the lanes issue nothing. It changes power,
-       which the gating checks of section Clock gating cover, and nothing at the ports.
+       which the gating checks of section Clock gating cover, and nothing at the ports. Established by reading
+       the slot rules.
    * - 102 (105)
      - the hand-over register counted as busy while empty and the crossing full
      - A structure waits one cycle longer in the pending register. The same structures reach the port in the
-       same order, and LATENCY_LAST stays inside its window.
+       same order, and LATENCY_LAST stays inside its window. Established by reading the hand-over logic.
    * - 101 (105)
      - room updated for disabled allocations and after the drop
      - A disabled allocation has grant 0 and starts no burst in every frame, held ones included, because the
        update sweep writes both from the SLA table before the final sweep reads them. After the drop the room is
-       not read again.
+       not read again. Established by reading.
    * - 6 (166)
      - bit 11 of the lane 0 floor stuck at 0
      - Floors have 10 bits. A bus write of a grant state word while stopped can set bit 11, but the next update
-       sweep rewrites it before the final sweep reads it.
+       sweep rewrites it before the final sweep reads it. Established by reading.
    * - 24 (170)
      - ``g >= t`` in place of ``g > t`` for the step-down
-     - At ``g = t`` the step-down subtracts ``(g - t) / 2 = 0``, so the grant is the same.
+     - At ``g = t`` the step-down subtracts ``(g - t) / 2 = 0``, so the grant is the same. Established by
+       reading the arithmetic.
    * - 23 (105), 14 and 25 (166)
      - ``ev_latency``, the snapshot of FACTOR and ``idle_select`` never reset
      - The snapshot is loaded at every frame start before a computation reads it, and ``ev_latency`` takes the
        handover flag, which its reset clears, at the first clk_core edge of the reset. The core stays in reset
-       for at least two edges after release.
+       for at least two edges after release. Established by reading the reset synchronizer and the snapshot.
    * - 12 (170)
      - ``read_valid`` of lane 0 never reset
      - The lanes take the synchronized core reset, whose release follows rst_core_n by two clk_core edges, and
@@ -1265,6 +1275,7 @@ step overwrites before it is used.
        three-stage pipeline shifts in zeros. An rst_core_n of its minimum length (2 clk_core cycles) holds at
        least one edge, and with the two release edges the pipeline is empty at release, as with its reset. Only
        a shorter pulse could leave a valid bit, and the gate stays closed after release until the frame start.
+       Established by reading.
 
 These survivors stay open:
 
@@ -1287,7 +1298,8 @@ These survivors stay open:
      - The AHB side holds the address while the request is high. A write cut by hresetn could land at the address
        of the next transfer only if the core took it after the cut, the next address phase came and a counter
        event clocked the registers, all before the write is served, about two clk_core cycles. A trial with a
-       record on every clk_us edge during the ten hresetn trials of the resets run did not catch it.
+       record on every clk_us edge during the ten hresetn trials of the resets run did not catch it. That trial
+       run is the only evidence, so the mutant stays open rather than unreachable.
 
 Release 1.4
 -----------
