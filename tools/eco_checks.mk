@@ -13,6 +13,8 @@ ECO_CHECKS ?= $(DBA_ROOT)/build/eco-checks
 # are called that way, and the others run their scripts here.
 ECO_FLOW = $(MAKE) --no-print-directory -f $(DBA_ROOT)/tools/flow.mk
 ECO_MAKE = $(MAKE) --no-print-directory -f $(DBA_ROOT)/tools/eco.mk
+# the checks' sources; a later release that names its own builds them first and clears this
+ECO_SOURCES_READY ?= eco-sources
 
 .PHONY: eco-own-checks eco-clock-spef eco-clocks eco-clock-pairs eco-gating-checks eco-chains eco-scan-shift \
   eco-xcheck eco-check-final eco-gating-compare eco-gate-activity
@@ -47,10 +49,10 @@ ECO_DFT_MODELS = $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_h
 ECO_DFT_SETTINGS = SCAN_NETLIST=$(ECO_LAYOUT_NETLIST) SCAN_CHAIN_FILE=$(ECO_LAYOUT_CHAINS) \
   DFT_BUILD=$(ECO_CHECKS)/dft DFT_MODELS="$(ECO_DFT_MODELS)"
 
-eco-scan-shift: eco-sources
+eco-scan-shift: $(ECO_SOURCES_READY)
 	$(ECO_FLOW) scan-shift $(ECO_DFT_SETTINGS)
 
-eco-xcheck: eco-sources
+eco-xcheck: $(ECO_SOURCES_READY)
 	$(ECO_FLOW) xcheck $(ECO_DFT_SETTINGS) VERILOG_FILES="$(ECO_VERILOG_FILES)"
 
 # floorplan rules and the routed utilization target on the change's DEF
@@ -73,7 +75,7 @@ ECO_DESIGN = $(ECO_CHECKS)/gating/design.json
 ECO_GATING_INPUTS = --rtl "$(ECO_VERILOG_FILES)" --models "$(GATING_MODELS)" --design $(ECO_DESIGN) \
   --simulate "$(GATING_SIM)" --timeout $(GATING_TIMEOUT)
 
-$(ECO_DESIGN): $(ECO_SRC)/applied FORCE
+$(ECO_DESIGN): $(ECO_SOURCES_READY) FORCE
 	@mkdir -p $(@D)
 	$(PYTHON) $(DBA_ROOT)/scripts/design_paths.py --root $(DBA_ROOT) --move build/eco/src=$(ECO_SRC) \
 	  $(DBA_ROOT)/eco/design.json $@
