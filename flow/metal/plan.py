@@ -23,6 +23,7 @@ REGISTERS = {
     'timer_limit': SEQUENCER + 'timer[13]',
     'map_in_reset': 'u_grant_crossing.map_in_reset',
     'handed_over_event': SEQUENCER + 'ev_latency',
+    'gx_last': SEQUENCER + 'gx_last',
 }
 
 # slew limit at ss and the share of it that a changed net may use
@@ -33,9 +34,12 @@ DETOUR = 1.25
 # input slew taken for every driver of the table
 INPUT_SLEW_NS = 0.25
 
-# the rewired term: X = o21ai(A1 = not gx_valid, A2 = handed_over, B1 = nand2(not all_processed, not dropping))
-# is (gx_valid and not handed_over) or (not all_processed and not dropping); a buf_4 drives it to the term gate
-NEW_NETS = ('metal_sweep_passed', 'metal_grants_remain', 'metal_grants_remain_buffered')
+# The rewired term is X = nand2(o21ai(A1 = not gx_ready, A2 = not gx_last, B1 = gx_valid),
+# nand2(not all_processed, not dropping)), that is (gx_valid and not (gx_ready and gx_last)) or (not
+# all_processed and not dropping), and a buf_4 drives it to the term gate. gx_valid and not handed_over is the
+# same as gx_valid and not (gx_ready and gx_last), and the crossing's ready and last terms pass beside the
+# cluster, where the handed_over nets lie about 190 um away.
+NEW_NETS = ('metal_sweep_passed', 'metal_no_grant_held', 'metal_grants_remain', 'metal_grants_remain_buffered')
 
 
 def fail(message):
@@ -63,6 +67,17 @@ def read_def(path):
                     name = match.group(1).replace('\\', '')
                     places[name] = (int(match.group(3)) / scale, int(match.group(4)) / scale, match.group(2))
     return places
+
+
+def upper_nets(path):
+    """nets whose wiring reaches via3 or met4 and above, which the change may not alter"""
+    found = set()
+    text = open(path).read()
+    start = text.index('\nNETS ')
+    for match in re.finditer(r'^\s*- (\S+)(.*?);\s*$', text[start:text.index('\nEND NETS', start)], re.M | re.S):
+        if re.search(r'(ROUTED|NEW)\s+met[45]\b|\bM[34]M[45]', match.group(2)):
+            found.add(match.group(1).replace('\\', ''))
+    return found
 
 
 def read_pin_boxes(lefs):
@@ -170,6 +185,7 @@ class Plan:
         self.db_values = Signatures(self.db, self.functions)
         self.new_values = Signatures(self.new, self.functions)
         self.places = read_def(args.def_file)
+        self.upper = upper_nets(args.def_file)
         self.sizes, self.pin_offsets = read_pin_boxes(args.lef)
         self.spef = self.read_spef(args.spef) if args.spef else {}
         self.report = {'changed_registers': [], 'nets': [], 'edits': []}
@@ -261,8 +277,12 @@ class Plan:
         handed_over = self.db_values.of(handed_over_net)
         old_term = ((~ap | pv | gv) & trigger) & MASK
         new_term = ((((~ap & ~dr) | pv | (gv & ~handed_over)) & trigger)) & MASK
+        gl = self.source('gx_last')
         self.literals = {'not_all_processed': ~ap & MASK, 'not_dropping': ~dr & MASK, 'not_gx_valid': ~gv & MASK,
-                         'handed_over': handed_over, 'gx_valid': gv}
+                         'handed_over': handed_over, 'gx_valid': gv, 'not_gx_last': ~gl & MASK}
+        # not gx_ready is combinational in the crossing: a net serves where, with gx_valid high and gx_last
+        # high, it is low exactly when the last grant is handed over
+        self.ready_test = (gv, gl, handed_over)
 
         changed = self.changed_registers(self.db_values)
         if not changed:
@@ -323,18 +343,19 @@ class Plan:
         gate_place = self.places[self.gate][:2]
         options = []
         for cluster, kinds in self.clusters().items():
-            if all(kinds.get(kind) for kind in ('nand2', 'o21ai', 'buf')):
+            if all(kinds.get(kind) for kind in ('o21ai', 'buf')) and len(kinds.get('nand2', [])) >= 2:
                 members = [self.places[i] for found in kinds.values() for i in found]
                 centre = (sum(p[0] for p in members) / len(members), sum(p[1] for p in members) / len(members))
                 options.append((manhattan(centre, gate_place), cluster, kinds))
         if not options:
-            fail('no spare cluster has a free nand2, o21ai and buf_4')
+            fail('no spare cluster has two free nand2, an o21ai and a buf_4')
         options.sort()
         distance, cluster, kinds = options[0]
         self.cluster = cluster
-        self.nand = sorted(kinds['nand2'])[-1]
+        self.remain_nand, self.sweep_nand = sorted(kinds['nand2'])[:2]
         self.o21ai = kinds['o21ai'][0]
         self.buffer = kinds['buf'][0]
+        self.inverters = sorted(kinds.get('inv', []))
         self.report['cluster'] = {'name': cluster, 'distance_um': round(distance, 1),
                                   'next': [(round(d, 1), c) for d, c, _ in options[1:3]]}
         print(f'plan: cluster {cluster}, {distance:.0f} um from {self.gate}; next {options[1][1]} at '
@@ -345,47 +366,66 @@ class Plan:
         pins = [pin for pin in self.net_pins(net) if pin != self.db.driver.get(net)]
         pin_load = sum(self.tables.capacitance.get((self.db.cells[i].split('|')[0], p), 0.0) * 1000.0
                        for i, p in pins)
-        if net in self.spef:
-            load = self.spef[net]
-            wire = load - pin_load
-        else:
-            wire = 0.0
-            load = pin_load
+        # the extraction's total of a net is its wire, without the pins
+        wire = self.spef.get(net, 0.0)
+        load = wire + pin_load
         added_pins = sum(self.tables.capacitance[(self.db.cells[i], p)] * 1000.0 for i, p in extra_pins)
         return load, wire, load + added_pins + extra_length * self.wire_cap
 
-    def choose_literal(self, name, spare, pin):
-        """the existing net of that function whose nearest pin is closest to the spare pin and whose driver
-        keeps the slew limit with its margin"""
-        target = self.literals[name]
-        spare_place = self.pin_place(spare, pin)
-        best = None
+    def matches(self, net, target):
+        value = self.db_values.of(net)
+        if target != 'not_gx_ready':
+            return value == target
+        gv, gl, handed_over = self.ready_test
+        return (gv & gl & ~value) & MASK == handed_over and value != (~gl & MASK) and value != (~gv & MASK)
+
+    def literal_options(self, target, place, load_pin):
+        """existing nets of a value, each with the route of a branch from its nearest pin to a place, its planned
+        load and its driver's slew at ss with that branch"""
+        options = []
         for net, driver in self.db.driver.items():
-            if driver[0] in ('<port>',) or net.startswith('clknet') or net.startswith('spare_'):
+            if driver[0] == '<port>' or net.startswith('clknet') or net.startswith('spare_'):
                 continue
             master = self.db.cells[driver[0]]
-            if is_macro(master) or 'dly' in master:
-                continue
-            if self.db_values.of(net) != target:
+            if is_macro(master) or 'dly' in master or not self.matches(net, target):
                 continue
             places = [self.pin_place(i, p) for i, p in self.net_pins(net)]
             if not places:
                 continue
-            branch = min(manhattan(place, spare_place) for place in places) * DETOUR
-            before, wire, after = self.net_load(net, [(spare, pin)], branch)
+            branch = min(manhattan(point, place) for point in places) * DETOUR
+            before, wire, after = self.net_load(net, [load_pin], branch)
             slew = self.tables.slew(master, driver[1], INPUT_SLEW_NS, after / 1000.0)
-            option = (slew > SLEW_LIMIT_NS * SLEW_MARGIN, branch, net, master, driver, before, after, slew)
-            if best is None or option < best:
-                best = option
-        if best is None:
-            fail(f'no net carries {name}')
-        over, branch, net, master, driver, before, after, slew = best
-        if over:
-            fail(f'{name}: the best net {net} reaches {slew:.3f} ns at ss with the branch to {spare}/{pin}')
-        self.report['nets'].append({'net': net, 'function': name, 'kind': 'branch', 'driver': f'{driver[0]}/{driver[1]}',
-                                    'driver_cell': master.split('__')[1], 'route_um': round(branch, 1),
-                                    'load_before_ff': round(before, 2), 'load_planned_ff': round(after, 2),
-                                    'slew_planned_ns': round(slew, 3), 'to': f'{spare}/{pin}'})
+            options.append((slew > SLEW_LIMIT_NS * SLEW_MARGIN, branch, net, master, driver, before, after, slew))
+        return sorted(options)
+
+    def branch_entry(self, option, name, to):
+        _, branch, net, master, driver, before, after, slew = option
+        self.report['nets'].append({'net': net, 'function': name, 'kind': 'branch',
+                                    'driver': f'{driver[0]}/{driver[1]}', 'driver_cell': master.split('__')[1],
+                                    'route_um': round(branch, 1), 'load_before_ff': round(before, 2),
+                                    'load_planned_ff': round(after, 2), 'slew_planned_ns': round(slew, 3),
+                                    'to': to})
+
+    def choose_literal(self, name, spare, pin):
+        """the existing net of that function whose nearest pin is closest to the spare pin and whose driver
+        keeps the slew limit with its margin; else the complement through a spare inverter of the cluster"""
+        target = 'not_gx_ready' if name == 'not_gx_ready' else self.literals[name]
+        options = self.literal_options(target, self.pin_place(spare, pin), (spare, pin))
+        if options and not options[0][0]:
+            self.branch_entry(options[0], name, f'{spare}/{pin}')
+            return options[0][2]
+        if not self.inverters:
+            fail(f'{name}: no net of that function keeps the slew limit, and no spare inverter is left')
+        if name == 'not_gx_ready':
+            fail(f'{name}: no net serves within the slew limit')
+        inverter = self.inverters.pop(0)
+        options = self.literal_options(~target & MASK, self.pin_place(inverter, 'A'), (inverter, 'A'))
+        if not options or options[0][0]:
+            fail(f'{name}: neither the function nor its complement reaches {spare}/{pin} within the slew limit')
+        self.branch_entry(options[0], 'complement of ' + name, f'{inverter}/A')
+        net = 'metal_' + name
+        self.extra_edits += [(inverter, 'A', options[0][2]), (inverter, 'Y', net)]
+        self.extra_nets.append((net, (inverter, 'Y'), [(spare, pin)]))
         return net
 
     def new_net(self, name, driver, loads):
@@ -406,30 +446,40 @@ class Plan:
 
     def build(self, wire_cap):
         self.wire_cap = wire_cap
-        sweep, remain, buffered = NEW_NETS
+        sweep, no_grant, remain, buffered = NEW_NETS
+        self.losing = {self.db.pins[self.gate][pin][0] for pin in (self.gx_pin, self.processed_pin)}
+        self.extra_edits = []
+        self.extra_nets = []
         edits = [
-            (self.nand, 'A', self.choose_literal('not_all_processed', self.nand, 'A')),
-            (self.nand, 'B', self.choose_literal('not_dropping', self.nand, 'B')),
-            (self.nand, 'Y', sweep),
-            (self.o21ai, 'A1', self.choose_literal('not_gx_valid', self.o21ai, 'A1')),
-            (self.o21ai, 'A2', self.choose_literal('handed_over', self.o21ai, 'A2')),
-            (self.o21ai, 'B1', sweep),
-            (self.o21ai, 'Y', remain),
+            (self.sweep_nand, 'A', self.choose_literal('not_all_processed', self.sweep_nand, 'A')),
+            (self.sweep_nand, 'B', self.choose_literal('not_dropping', self.sweep_nand, 'B')),
+            (self.sweep_nand, 'Y', sweep),
+            (self.o21ai, 'A1', self.choose_literal('not_gx_ready', self.o21ai, 'A1')),
+            (self.o21ai, 'A2', self.choose_literal('not_gx_last', self.o21ai, 'A2')),
+            (self.o21ai, 'B1', self.choose_literal('gx_valid', self.o21ai, 'B1')),
+            (self.o21ai, 'Y', no_grant),
+            (self.remain_nand, 'A', no_grant),
+            (self.remain_nand, 'B', sweep),
+            (self.remain_nand, 'Y', remain),
             (self.buffer, 'A', remain),
             (self.buffer, 'X', buffered),
             (self.gate, self.gx_pin, buffered),
             (self.gate, self.processed_pin, buffered),
         ]
-        self.edits = edits
-        self.new_net(sweep, (self.nand, 'Y'), [(self.o21ai, 'B1')])
-        self.new_net(remain, (self.o21ai, 'Y'), [(self.buffer, 'A')])
+        self.edits = self.extra_edits + edits
+        for name, driver, loads in self.extra_nets:
+            self.new_net(name, driver, loads)
+        self.new_net(sweep, (self.sweep_nand, 'Y'), [(self.remain_nand, 'B')])
+        self.new_net(no_grant, (self.o21ai, 'Y'), [(self.remain_nand, 'A')])
+        self.new_net(remain, (self.remain_nand, 'Y'), [(self.buffer, 'A')])
         self.new_net(buffered, (self.buffer, 'X'), [(self.gate, self.gx_pin), (self.gate, self.processed_pin)])
         # the nets that lose the term gate's pins
         for pin in (self.gx_pin, self.processed_pin):
             net = self.db.pins[self.gate][pin][0]
             self.report['nets'].append({'net': net, 'function': 'old input of ' + self.gate, 'kind': 'loses a pin',
-                                        'driver': '/'.join(self.db.driver[net]), 'to': f'{self.gate}/{pin}'})
-        self.report['edits'] = [list(edit) for edit in edits]
+                                        'driver': '/'.join(self.db.driver[net]), 'to': f'{self.gate}/{pin}',
+                                        'wiring_above_met3': net in self.upper})
+        self.report['edits'] = [list(edit) for edit in self.edits]
 
     def edited(self):
         """the release 1.4 netlist with the edits applied"""
@@ -490,7 +540,8 @@ def main():
     parser.add_argument('--lef', nargs='+', required=True, help='cell LEFs, for the pin places')
     parser.add_argument('--liberty', nargs='+', required=True, help='Liberty at ss')
     parser.add_argument('--spef', help="the release 1.4 sign-off extraction at ss, for the loads of existing nets")
-    parser.add_argument('--wire-cap', type=float, default=0.2, help='wire capacitance of a planned route, fF/um')
+    parser.add_argument('--wire-cap', type=float, default=0.22,
+                        help='wire capacitance of a planned route, fF/um: 0.214 over the signal nets of the finished layout')
     parser.add_argument('--solver', default='z3')
     parser.add_argument('--edits', required=True)
     parser.add_argument('--report', required=True)
