@@ -1027,9 +1027,17 @@ and to bad inputs (13 passed, 0 failed). On the unfilled release 1.3 GDS it fail
      - 0
 
 Every window meets the rule on li1 and met1 to met5. The windows that stay short of FOM lie over the macro rows.
-An SRAM averages about 10% FOM over its outline, a window there is up to 58% SRAM, and such a window stays under
-33% FOM even with a decap in every free site of its rows. These windows are listed as open (``tb/pending``,
-metal-fill). The chip's density check will report them whatever the chip fills, since the chip cannot fill over a
+An SRAM averages about 10% FOM over its outline (10.1% for the 1 kbyte macros, 10.9% for the 2 kbyte ones), and
+a window there is up to 58% SRAM. With the SRAMs at those figures and every other point of a window at the 57%
+maximum, 44 of the 459 windows still stay under 33%, the lowest at 30.4% (the window at (70, 1120) um, 57.8%
+SRAM), so no cell or fill that the block may draw can bring them into range. These windows are listed as open
+(``tb/pending``, metal-fill).
+
+No other arrangement of the macros at this size can meet the rule either. The block as a whole has 28.9% FOM
+with its decaps, and its area outside the macros 40.4%. A 2 kbyte macro is 683 x 417 um, and the windows step by
+70 um, so whatever its place, one window holds at least 630 x 417 um of it, 53.6% of the window. Even at 57%
+everywhere else that window reaches only 32.3% FOM. The chip can meet the rule over the block only with SRAM
+views that carry their own diffusion fill, or with a waiver of the FOM rule over the macros of each outline. The chip's density check will report them whatever the chip fills, since the chip cannot fill over a
 copy. They need a waiver of the FOM rule over the macro rows of each outline, or SRAM views that carry their own
 diffusion fill. Met1 and met2 reach 35% there only with fill clipped to the minimum spacing beside the wires
 (specification, section Metal fill). That fill adds capacitance that the sign-off extraction does not see, and

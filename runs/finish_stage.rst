@@ -387,6 +387,16 @@ the smaller decaps at the ends of gaps, the low-li1 budget taken by small decaps
 listed in ``tb/pending`` (metal-fill) with this figure. The block draws no diffusion outside its cells, and the
 rows have no free site left: every gap holds a decap or a plain fill cell.
 
+The floorplan sets a bound that no fill reaches. A computation over the 459 windows of the release 1.4 layout
+(macro outlines from its DEF, SRAM FOM as measured above, FOM of each 70 um tile from ``scripts/layer_density.py
+--tiles-csv`` on its GDS) puts the SRAMs at their measured FOM and every other point of the window at the 57%
+maximum. 44 windows stay under 33% that way, the lowest at 30.4% (the window at (70, 1120) um, 57.8% SRAM), where
+the layout gives 24.1%. Nor would another arrangement of the macros meet the rule. The block has 28.9% FOM over
+its area and 40.4% outside the macros, and a 2 kbyte macro of 683 x 417 um lies, wherever it is placed, at least
+630 x 417 um inside one window of the 70 um grid, 53.6% of it, which leaves that window at most 32.3% even at 57%
+elsewhere. What remains is for the chip: SRAM views that carry their own diffusion fill, or a waiver of the FOM
+rule over the macros.
+
 Met1 and met2 took four attempts: trial 4 with the first pass at 0.3 um and track bars at 0.14 um, trial 6 with
 0.4 um and 0.2 um, and a third pass of track bars at 0.14 um in the plan left met1 at 33.8%, 29.8% and 33.5% and
 met2 at 26.5%, 26.2% and 26.6%; the clipped bars of trial 20 reach 36.5% and 35.4%. Not tried: fill on met1 and
