@@ -1292,20 +1292,31 @@ register, macro and port values, and the one net of their common cone that carri
 timer bit 13 and ``map_in_reset``. Giving that net the new term makes all eight registers equal to the new
 synthesis. The rewiring keeps A1, B1 and B2 and feeds A2 and A3 with one new net::
 
-  X = o21ai(A1 = !gx_valid, A2 = handed_over, B1 = nand2(!all_processed, !dropping))
-    = (gx_valid && !handed_over) || (!all_processed && !dropping)
+  X = nand2(o21ai(A1 = !gx_ready, A2 = !gx_last, B1 = gx_valid), nand2(!all_processed, !dropping))
+    = (gx_valid && !(gx_ready && gx_last)) || (!all_processed && !dropping)
 
-so the gate gives ``(pending_valid | X) & (timer_limit | map_in_reset)``. The o32a_2 sits 73 um from cluster
-``spare_g25`` and 224 um from the next one (``spare_g15``). The cluster's nand2, o21ai and buf_4 sit side by side,
-and the buf_4 drives X to the gate, since an o21ai reaches the slew limit on about 50 um of wire. A form with two
-nor2 gates (one for each of the two terms of X) would need two long wires and so two buf_4, and each cluster has
-one. The existing nets that gain a branch are those of the needed function (found by the same simulation and
-proved by the plan's SMT proof) whose nearest pin lies closest to the spare pin, provided that their driver keeps
-the limit with the branch.
+so the gate gives ``(pending_valid | X) & (timer_limit | map_in_reset)``. Since ``handed_over`` is
+``gx_valid && gx_ready && gx_last``, ``gx_valid && !handed_over`` equals ``gx_valid && !(gx_ready && gx_last)``.
+The form takes the crossing's ready and last terms, whose nets pass beside the cluster, rather than the
+hand-over strobe itself: every net that carries the strobe lies about 190 um from the cluster, and with that
+branch its driver would reach 0.36 to 0.38 ns at ss on the planned route, over the plan's limit of 0.32 ns (a
+first plan that took it, with an o21ai, a nand2 and the buf_4, was dropped for that reason). The ready term may
+be any net that is low, with gx_valid and gx_last high, exactly when the last grant is handed over; the plan
+takes the buffered one that feeds the sequencer's own hand-over logic. The o32a_2 sits 73 um from cluster
+``spare_g25`` and 224 um from the next one (``spare_g15``). The cluster's two nand2, its o21ai and its buf_4 sit side
+by side, and the buf_4 drives X to the gate, since the planned route to the gate's two pins (187 um, counted as
+a star from the driver) is over the 150 um that a nand2 drives within the limit. The existing nets that gain a branch are those of the needed function (found by
+the same simulation and proved by the plan's SMT proof) whose nearest pin lies closest to the spare pin, provided
+that their driver keeps 0.32 ns with the branch.
+
+Two of the changed nets, ``net3508`` and ``net18441``, each lose one of the term gate's pins and gain a spare's
+input, and both have wires on met4 with via3 in release 1.4. The stage trims the stub that served the lost pin
+back to the first junction or via3, keeps every via3 and met4 shape of the two nets, and routes only the new
+branches on met1 to met3.
 
 .. list-table:: Changed nets at ss on their planned routes (plan of ``make metal-plan``; load from the
-   extraction of the finished release 1.4 layout at ss with its fill, planned wire at 0.2 fF/um and 25% over the
-   Manhattan distance, input slew 0.25 ns; limit 0.40 ns, plan limit 0.32 ns)
+   extraction of the finished release 1.4 layout at ss with its fill, plus the pins, planned wire at 0.22 fF/um
+   and 25% over the Manhattan distance, input slew 0.25 ns; limit 0.40 ns, plan limit 0.32 ns)
    :header-rows: 1
 
    * - net
@@ -1318,58 +1329,64 @@ the limit with the branch.
      - ``!all_processed``, gains nand2 A, loses the o32a's A3
      - inv_2
      - 27
-     - 29.7
-     - 0.232
+     - 37.2
+     - 0.284
    * - ``net23787``
      - ``!dropping``, gains nand2 B
      - inv_1
      - 14
-     - 6.7
-     - 0.125
-   * - ``net18440``
-     - ``!gx_valid``, gains o21ai A1
+     - 9.3
+     - 0.150
+   * - ``net15727``
+     - ``!gx_ready`` (buffered), gains o21ai A1
+     - buf_4
+     - 55
+     - 58.9
+     - 0.271
+   * - ``_02510_``
+     - ``!gx_last``, gains o21ai A2
      - inv_2
-     - 60
-     - 26.0
-     - 0.208
-   * - ``net11016``
-     - ``handed_over``, gains o21ai A2
-     - inv_6
-     - 276
-     - 89.2
-     - 0.286
+     - 25
+     - 40.4
+     - 0.306
+   * - ``net18441``
+     - ``gx_valid``, gains o21ai B1, loses the o32a's A2
+     - inv_4
+     - 31
+     - 55.6
+     - 0.252
    * - ``metal_sweep_passed``
-     - new, nand2 to o21ai B1
+     - new, nand2 to nand2
      - nand2_1
-     - 2
-     - 2.3
-     - 0.090
-   * - ``metal_grants_remain``
-     - new, o21ai to buf_4
-     - o21ai_1
      - 5
      - 3.4
-     - 0.190
+     - 0.102
+   * - ``metal_no_grant_held``
+     - new, o21ai to nand2
+     - o21ai_1
+     - 7
+     - 4.0
+     - 0.205
+   * - ``metal_grants_remain``
+     - new, nand2 to buf_4
+     - nand2_1
+     - 12
+     - 5.0
+     - 0.122
    * - ``metal_grants_remain_buffered``
      - new, buf_4 to the o32a's A2 and A3
      - buf_4
      - 187 (star from the driver)
-     - 42.0
-     - 0.202
-   * - ``net18441``
-     - ``gx_valid``, loses the o32a's A2
-     - inv_4
-     - none
-     - less than before
-     - less than before
+     - 45.8
+     - 0.217
 
 Before the layout is touched the plan proves, with the SMT solver, that the next-state function of each of the
 eight registers in the edited netlist equals that of the new synthesis, and checks every other register by
 simulation. The sign-off command's equivalence check then compares the change's final netlist with that synthesis,
 and its rtl check with the patched RTL.
 
-Every input of the three spares that the change uses is taken off the cluster's tie net, so the tie cell keeps
-the other nine spares of the cluster. No cell is added, removed, moved or resized, no spare flop is used, and the
+Every input of the four spares that the change uses is taken off the cluster's tie net, so the tie cell keeps
+the other seven spares of the cluster. No cell is added, removed, moved or resized, no spare flop is used, and the
 clock tree and the scan chains stay as they are.
 
 Stage, layers and fill
@@ -1396,7 +1413,7 @@ Size of the change
    * - cells added, removed, resized or moved
      - 0
      - 0
-   * - nets rerouted: 3 new nets, 4 nets that gain a branch (one of which also loses the term gate's A3), the
-       net that loses the gate's A2, the cluster's tie net, and the fill, which the frozen check counts as one net
-     - 10
+   * - nets rerouted: 4 new nets, 5 nets that gain a branch (two of which also lose one of the term gate's pins),
+       the cluster's tie net, and the fill, which the frozen check counts as one net
+     - 11
      - 14
