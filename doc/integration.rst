@@ -6,6 +6,13 @@ and placed four times on the OLT chip, once for each GPON port. Every copy is th
 set of timing views. Each copy has its own clock, reset, frame_sync, AHB, upstream, map and scan connections,
 and its supply is taken from the ends of its met5 straps on the west and east edges.
 
+Release 1.5 corrects the count of abandoned maps (the specification, section Abandoned maps) as a metal-only
+change on the release 1.4 layout: four spare gates of cluster ``spare_g25`` are wired in, and only the masks
+mcon, met1, via, met2, via2 and met3 differ from release 1.4 (section Metal-only change of release 1.5). The
+cells, their places, the clock tree, the scan chains, the pins and the abstract are those of release 1.4, and
+``make handoff`` fails if the abstract differs from release 1.2's. The hand-off views and the four-copy timing of
+release 1.5 are built from its layout in ``build/metal``.
+
 Release 1.4 finishes the release 1.3 layout for tape-out with a stage of its own on the routed database: 63
 clusters of spare cells for metal-only changes (section Spare cells), decaps in the rows, and metal fill on met1 to
 met5 (section Fill and density). The function, the ports, the pins with their shapes and antenna data, the outline,
@@ -269,6 +276,24 @@ The picture is drawn by ``make -f tools/finish.mk finish-image`` (with IMAGE_PIX
 reduced to 1,400 pixels and 64 colours, as the README's picture to 256 colours.
 
 .. include:: spare_map.rst
+
+Metal-only change of release 1.5
+--------------------------------
+
+Release 1.5 uses four spares of cluster ``spare_g25``, beside the sequencer: ``spare_g25_nand21``,
+``spare_g25_nand22``, ``spare_g25_o21ai1`` and ``spare_g25_buf1`` (the spare map above marks them). Every input of
+the four is taken off the cluster's tie net, and the other eight cells of the cluster stay as release 1.4 left
+them. No spare flop is used. The other 61 clusters are untouched, and the spare check holds them to the release
+1.4 rules.
+
+Chip software that reads the counters of releases 1.3 and 1.4 should know what they count differently. In an
+overfull frame, a reset of the map side (rst_map_n) after the last structure has been handed over, or the
+8,192-cycle limit reached after it, is counted as an abandonment by releases 1.3 and 1.4: ABANDONED is one too
+high, and DROPPED misses the dropped allocations that the final sweep had not yet passed when the reset or the
+limit came (nearly all of them for a reset right after the last hand-over). The limit reached in the very cycle of
+the last hand-over also counts an abandonment there, although LATENCY_LAST takes that cycle and the framer may
+receive the whole map. Release 1.5 counts none of these. In every release, a map-side reset or the limit during
+the final sweep before its drop point abandons the map, even one that turns out to have no structure.
 
 Clocks
 ------
