@@ -132,8 +132,7 @@ metal-masks:
 	  > $(METAL_MASKS)/compare.txt; status=$$?; cat $(METAL_MASKS)/compare.txt; exit $$status
 
 metal-masks-tests:
-	$(KLAYOUT_PYTHON) $(DBA_ROOT)/tests/masks/run.py --gds $(METAL_GDS) --threads $(METAL_THREADS) \
-	  --work $(METAL_MASKS)/tests
+	$(KLAYOUT_PYTHON) $(DBA_ROOT)/tests/masks/run.py $(METAL_GDS) --threads $(METAL_THREADS) --work $(METAL_MASKS)/tests
 
 # every check runs, and the target fails at the end if any failed
 metal-own-checks: metal-sources
