@@ -26,6 +26,21 @@ $(METAL_SRC)/applied: $(METAL_STAMPS)/sources.sum
 	done
 	touch $@
 
+# the release 1.5 bench fails on the release 1.4 RTL in the runs that hold the abandonment cases, each case of
+# the change failing on its own, and passes on the release 1.5 RTL
+METAL_BENCH_FAILS ?= map stall
+METAL_BENCH_CASES = 'rst_map_n acting 0 cycles from the last hand-over' \
+  'rst_map_n acting 2 cycles from the last hand-over' \
+  'last hand-over 0 cycles from the abandon point' \
+  'last hand-over -2 cycles from the abandon point'
+
+.PHONY: metal-bench-frozen
+
+metal-bench-frozen: $(METAL_SRC)/applied
+	$(PYTHON) $(DBA_ROOT)/tests/eco/bench_on_frozen.py --config signoff/dba_metal.toml \
+	  --patched build/metal/src/ --frozen build/eco/src/ --frozen-name 'release 1.4 RTL' \
+	  --expect-fail $(METAL_BENCH_FAILS) --failing-cases $(METAL_BENCH_CASES) --work $(METAL_BUILD)/bench-on-frozen
+
 # synthesis of the patched RTL with the frozen script, for the proofs and the sign-off's equivalence check
 METAL_NETLIST = $(METAL_BUILD)/synth/$(DESIGN_NAME).v
 
