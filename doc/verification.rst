@@ -1290,9 +1290,9 @@ These survivors stay open:
      - abandonment delayed until the hand-over register holds a grant, and refused after the drop point of an
        overfull map
      - A reset of the map side after the last hand-over of an overfull map, while the final sweep still passes
-       the allocations after the drop point, is counted as an abandonment by the RTL and not by the mutants. The
-       specification, section Abandoned maps, says that such a reset is not counted (section Open items). The
-       bench drives no rst_map_n there.
+       the allocations after the drop point, is counted as an abandonment by the release 1.3 RTL and not by the
+       mutants, which behave as release 1.5 does. The release 1.3 bench drives no rst_map_n there; the release 1.5
+       bench does (section Release 1.5).
    * - 91 (166)
      - the held request address loaded at every edge of the register clock
      - The AHB side holds the address while the request is high. A write cut by hresetn could land at the address
@@ -1345,6 +1345,176 @@ verified on the finished layout by these checks.
        sign-off frozen check counts the nets that the stage reroutes (111, the fill among them), and its routing
        and drc checks judge the routed nets against the true wires of the held ones.
 
+
+Release 1.5
+-----------
+
+Release 1.5 changes the sequencer's abandonment term (specification, section Abandoned maps). The RTL patch
+``eco/abandonment_rtl.patch`` and the testbench patch ``eco/abandonment_tb.patch`` apply after the release 1.3
+patches. The reference model has no abandonment and needs no patch. The new cases sit in the map, stall and
+floors runs, since the bench is at the twelve runs that the sign-off command takes, and each clears ABANDONED,
+DROPPED and OVERFULL before it and checks them, LATENCY_LAST and the map port after it (structures received,
+map_first and map_last, and whether the framer model drops the map).
+
+The bench places a map-side reset relative to the last hand-over from the ports alone. map_ready is held low six
+structures before the end of an overfull map, which fills the port, the map builder, both crossing entries and the
+hand-over register, and the final sweep waits at the drop point with the last grant pending. When map_ready
+rises a quarter period after the clk_map edge of cycle E, the last grant is handed over in cycle E+6, which a
+temporary probe in a scratch copy of the RTL confirmed (the bench does not read the design's inside). The
+synchronized rst_map_n acts at the third clk_map edge after it falls, so the cases set the edge at which it acts
+to H-2, H and H+2 for a hand-over in cycle H. The crossing is never ready while the core sees the map side in
+reset, so no reset can be seen in the hand-over cycle itself, and the case "at the hand-over" is one in which the
+core sees the reset in the cycle after it.
+
+.. list-table:: New cases (release 1.5 RTL; ABANDONED, DROPPED, OVERFULL, LATENCY_LAST; the release 1.4 RTL where it
+   differs)
+   :header-rows: 1
+   :widths: 8 34 26 32
+
+   * - run
+     - case
+     - release 1.5
+     - release 1.4 and map port
+   * - map
+     - rst_map_n acting 2 cycles before the last hand-over
+     - 1, 1, 1, unchanged
+     - the same; 37 of 41 structures, the framer drops the map
+   * - map
+     - rst_map_n acting at the last hand-over
+     - 0, 59, 1, 1,108 cycles
+     - 1 and 3; 38 of 41 structures, map cut by the reset
+   * - map
+     - rst_map_n acting 2 cycles after the last hand-over
+     - 0, 59, 1, 1,108 cycles
+     - 1 and 5; 39 of 41 structures
+   * - stall
+     - last hand-over 2 cycles after the limit
+     - 1, 0, 1, unchanged
+     - the same; 9 of 10 structures
+   * - stall
+     - last hand-over in the cycle of the limit
+     - 0, 54, 1, 8,192 cycles
+     - 1 and 2; the map complete with map_last
+   * - stall
+     - last hand-over 2 cycles before the limit
+     - 0, 54, 1, 8,190 cycles
+     - 1 and 4; the map complete
+   * - stall
+     - map_ready still low at the limit
+     - 1, 0, 1, unchanged
+     - the same; 6 of 10 structures, the rest of the frame not sent
+   * - floors
+     - reset during the sweep of an empty overfull map (RESERVE 2,500, first enabled allocation past the
+       capacity), before the drop point
+     - 1, 0, 1, unchanged
+     - the same; nothing on the port
+   * - floors
+     - reset during the sweep of a frame with ENABLE high and every allocation disabled
+     - 1, 0, 0, unchanged
+     - the same; nothing on the port
+
+The empty-map resets fall as soon as STATUS bit 2 shows that the frame's search has ended, about 200 cycles
+before the sweep would reach the drop point. ``make eco-bench-frozen`` runs the release 1.5 bench on the release
+1.4 RTL as well as the release 1.3 bench on the frozen RTL. On the release 1.4 RTL exactly the map and stall runs
+fail, and each of the four cases of the change fails its own checks there (four failed checks each, on ABANDONED
+and DROPPED among them), while the other ten runs pass (28 passed, 0 failed, 3.5 minutes, run at commit 3746b9e).
+The bench of release 1.5 takes 21.3 s of simulation over its twelve runs (19.2 s for release 1.3), 1.45 million
+cycles in all.
+
+Mutant draws on the sequencer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make metal-mutants`` (outside CI) runs four draws with ``signoff/dba_metal_mutants.toml``, seeds 1 to 4. A kept
+module keeps the modules inside it, and the top cannot be kept, so the configuration keeps the thirteen modules
+that ``dba`` and ``dba_core`` instantiate beside the sequencer, and the draws fall into the sequencer and into the
+logic of ``dba`` and ``dba_core``. Each seed puts mutants into the abandonment logic. Each draw took 2.7 to 3.6
+minutes with four jobs. The figures are those of the draws on the final patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - over all (bar 26 of 30)
+     - control logic (bar 14 of 20)
+     - mutants in the abandonment logic
+   * - 1
+     - 28
+     - 18
+     - 5 and 21 caught; 95 survives (below)
+   * - 2
+     - 29
+     - 19
+     - 20 (``gx_flush`` stuck at 0), 27, 92 and 94 caught
+   * - 3
+     - 26
+     - 19
+     - 4, 10, 13, 20 and 25 (``!handed_over`` stuck at 1) caught; 23 proved equivalent by the command
+   * - 4
+     - 26
+     - 17
+     - 10, 11, 24 (``!handed_over`` inverted) and 103 caught
+
+Four survivors of earlier draws got cases in the patch, and the final draws catch them: mutant 24 of seed 1
+(bit 3 of the overhead total lost; a floors frame of 404 words of floors against a capacity of 400 with OVERHEAD
+3), mutant 96 of seed 2 (the burst chain takes a disabled allocation's ONU; allocations 202 and 203 disabled with
+other ONU numbers), mutant 91 of seed 2 (the RESERVE snapshot follows the register in mid-frame; RESERVE written
+300 cycles after a frame start) and ``gx_flush`` stuck at 0 (the case with map_ready still low at the limit).
+
+The survivors below were established by reading the RTL against the specification, except where the row says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - mutant (seed)
+     - why no port shows it
+   * - 22 (1)
+     - The lane writes bits 31:26 of a grant state word as constant 0.
+   * - 95 (1)
+     - ``take`` needs a non-empty queue, and the queue is empty in every state but FINAL.
+   * - 101 (1)
+     - The register keeps its clock during reset. rst_core_n lasts at least two cycles with the clock running, and
+       in reset its next value (a frame start without a frame end) is 0.
+   * - 22 (2)
+     - ``gx_first`` is read only with ``gx_valid``, is loaded with it, and the reset clears ``gx_valid``.
+   * - 17 (3)
+     - In the RTL the gated registers reset asynchronously.
+   * - 24 and 101 (3)
+     - Extra idle reads on a usage table port do not change the lane's capture, and nothing else reads that port
+       between the capture and its use (also checked against the SRAM model).
+   * - 3 and 98 (4)
+     - One extra zero write to word 0 at the end of the clearing.
+   * - 25 (4)
+     - The timer saturates earlier, but only while it is not armed.
+   * - 8 (3)
+     - The clearing counter with bit 4 inverted still writes each of the 512 words once in 512 steps, in another
+       order. Established by enumerating the sequence.
+   * - 16 (1), 99 (2), 21 (3), 109 (4), 18 (4)
+     - Timing only: an extra bubble outside a sweep (the handshake keeps the next access more than nine cycles
+       away, an estimate from the handshake that was not measured), extra bubbles in the lanes' issue, a sweep
+       that starts a few cycles earlier, a read that waits one cycle. The results are the same, and the
+       specification bounds these timings without fixing them.
+   * - 1 (4)
+     - The compute gate stays open. Established by reading and by the passing draw, not proved; the gating checks
+       of section Clock gating cover such a gate.
+
+One survivor has no test and is open: mutant 96 of seed 4 gives the register interface a table slot every 8
+cycles in place of 16, which breaks the rule of one slot in 16 (specification, section Frame of work). The bench
+checks only the bound of 20 wait states on a table access, which the mutant keeps, and no run measures the
+spacing of the slots at the ports.
+
+Weaknesses of the new cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The reset and limit cases rest on the pipeline depth between the sweep and the port (six structures, hand-over
+  in cycle E+6). A legal change to the crossing or the map builder would make them fail on counts rather than
+  with a message that names the cause.
+* Coverage and gate-level simulation of the new bench run only in the sign-off runs, and the bench runs with
+  seed 1 alone.
+* The older abandonment cases do not check that the rest of the frame is not sent; only the new case with
+  map_ready still low at the limit does.
+
 Open items
 ----------
 
@@ -1363,11 +1533,10 @@ that the testbench uses until the point is settled.
        engine must flag it as overfull as well.
      - The floors and workload runs keep the pattern of the case with numbers scaled so that the floors fit.
        Raising the minimum grant to 9 words in the floors run shows the overfull path.
-   * - rst_map_n after the last hand-over of an overfull map
-     - The specification, section Abandoned maps, does not count a reset of the map side after the last hand-over.
-       The RTL counts it while the final sweep still passes the allocations after the drop point. In a trial
-       outside the project, the floors run on the patched RTL with a copy of the testbench that resets the map
-       side right after the last of 56 structures was taken read ABANDONED 0 before and 1 after, with all 8
-       dropped allocations counted in DROPPED. Mutants 106 (seed 170) and 92 (seed 253) of section Mutant draws
-       on the changed modules behave as the specification says there.
-     - No run resets the map side in that part of an overfull frame.
+   * - rst_map_n and the 8,192-cycle limit after the last hand-over of an overfull map, releases 1.3 and 1.4
+     - The RTL of releases 1.3 and 1.4 counts a reset of the map side, or the limit, after the last hand-over
+       while the final sweep still passes the allocations after the drop point, and stops DROPPED there; release
+       1.5 corrects this (section Release 1.5). Mutants 106 (seed 170) and 92 (seed 253) of section Mutant draws
+       on the changed modules behave as release 1.5 does.
+     - The release 1.3 bench does not drive these cases; the release 1.5 bench does, and fails on the release
+       1.4 RTL there.
