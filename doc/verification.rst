@@ -1499,10 +1499,11 @@ otherwise.
      - The compute gate stays open. Established by reading and by the passing draw, not proved; the gating checks
        of section Clock gating cover such a gate.
 
-One survivor has no test and is open: mutant 96 of seed 4 gives the register interface a table slot every 8
-cycles in place of 16, which breaks the rule of one slot in 16 (specification, section Frame of work). The bench
-checks only the bound of 20 wait states on a table access, which the mutant keeps, and no run measures the
-spacing of the slots at the ports.
+Mutant 96 of seed 4 gives the register interface a table slot every 8 cycles in place of 16 (specification,
+section Frame of work). As for mutants 21 (seed 105) and 12 (seed 166) of release 1.3, neither limit binds with
+a single AHB master, since an access reaches the core at least 18 cycles after the one before it was served, and
+the interface description states that the limit adds nothing at the ports. Established by reading; the bench
+checks the bound of 20 wait states, which the mutant keeps.
 
 Weaknesses of the new cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
