@@ -97,6 +97,193 @@ METAL_GDS = $(METAL_BUILD)/gds/$(DESIGN_NAME).gds
 METAL_CHAIN_FILE = $(METAL_BUILD)/scan/chains.txt
 METAL_THREADS ?= 8
 
+# the layout of the change: the edit list on the finished release 1.4
+# layout, the stubs that the moved pins leave trimmed, the changed nets
+# routed on met1 to met3, and the fill mended where the new wires pass
+METAL_DEFS = $(METAL_BUILD)/def
+METAL_EDITS = $(METAL_PLAN)/edits.txt
+METAL_LAYOUT = $(OPENROAD_EXE) -exit -no_init -threads $(METAL_THREADS)
+
+# The stage reads the finished layout's files by their content only, so that
+# it never starts the finishing stage's rules.
+METAL_FINISH_INPUTS = $(FINISH_ODB) $(FINISH_DEF) $(FINISH_PLAN)/fill.txt $(FINISH_REPORTS)/added_cells.txt \
+  $(FINISH_PLACED_GDS) $(FINISH_CHAIN_FILE) $(FINISH_BUILD)/gds/ef_cells.gds
+
+.PHONY: metal-layout metal-reports metal-nets metal-stage-tests
+
+metal-layout: $(METAL_DEF) $(METAL_GDS) $(METAL_CHAIN_FILE) metal-reports metal-nets
+
+$(METAL_STAMPS)/inputs.sum: $(METAL_EDITS) FORCE
+	@for file in $(METAL_FINISH_INPUTS); do test -f $$file || { echo "metal: no $$file"; exit 1; }; done
+	$(call digest,$(METAL_FINISH_INPUTS) $(METAL_EDITS),)
+
+# first session: the fill out, the pins moved
+METAL_CHANGED = $(METAL_REPORTS)/changed_nets.txt
+METAL_MOVES = $(METAL_REPORTS)/moves.txt
+METAL_EDITED_ODB = $(METAL_RESULTS)/edited.odb
+METAL_EDITED_DEF = $(METAL_DEFS)/edited.def
+
+$(METAL_STAMPS)/edit.sum: $(METAL_STAMPS)/inputs.sum FORCE
+	$(call digest,$(METAL_STAMPS)/inputs.sum $(DBA_ROOT)/flow/metal/edit.tcl,$(LAYOUT_OVERRIDES))
+
+$(METAL_EDITED_DEF): $(METAL_STAMPS)/edit.sum
+	@mkdir -p $(METAL_RESULTS) $(METAL_REPORTS) $(dir $@)
+	METAL_START_ODB=$(FINISH_ODB) METAL_OLD_FILL=$(FINISH_PLAN)/fill.txt METAL_SPARES=$(FINISH_REPORTS)/added_cells.txt \
+	  METAL_EDITS=$(METAL_EDITS) METAL_CHANGED=$(METAL_CHANGED) METAL_MOVES=$(METAL_MOVES) \
+	  METAL_EDITED_ODB=$(METAL_EDITED_ODB) METAL_EDITED_DEF=$@.new $(METAL_LAYOUT) $(DBA_ROOT)/flow/metal/edit.tcl \
+	  > $(METAL_REPORTS)/edit.log 2>&1 || { tail -30 $(METAL_REPORTS)/edit.log; exit 1; }
+	grep -E '^metal:' $(METAL_REPORTS)/edit.log
+	mv $@.new $@
+
+# the wiring that served only a pin that left its net, down to a branch, a
+# pin or a via3, which stays as a dangling stub
+METAL_TRIMMED_DEF = $(METAL_DEFS)/trimmed.def
+METAL_STUBS = $(METAL_REPORTS)/stubs.txt
+
+$(METAL_STAMPS)/trim.sum: $(METAL_STAMPS)/edit.sum FORCE
+	$(call digest,$(METAL_STAMPS)/edit.sum $(DBA_ROOT)/flow/metal/trim.py,)
+
+$(METAL_TRIMMED_DEF): $(METAL_STAMPS)/trim.sum $(METAL_EDITED_DEF)
+	$(PYTHON) $(DBA_ROOT)/flow/metal/trim.py --def $(METAL_EDITED_DEF) --moves $(METAL_MOVES) --tech-lef $(TECH_LEF) \
+	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --out $@.new --report $(METAL_REPORTS)/trim.txt --stubs $(METAL_STUBS)
+	mv $@.new $@
+
+# second session, in scratch: the changed nets routed with every other net
+# held, without the antenna cure, which could add a diode
+# The top layer is met4, so that the met4 that the changed nets have stays in
+# the route. Blockages in the scratch DEF and a range of their own keep the
+# changed nets' new wires on met1 to met3, and the router wants a clock range
+# of two layers at least.
+METAL_SCRATCH_DEF = $(METAL_DEFS)/scratch.def
+METAL_BLOCKED_DEF = $(METAL_DEFS)/scratch_blocked.def
+METAL_SCRATCH_ROUTED_DEF = $(METAL_DEFS)/scratch_routed.def
+METAL_ROUTES_DEF = $(METAL_DEFS)/edited_routed.def
+METAL_RESTORED_DEF = $(METAL_DEFS)/restored.def
+METAL_ROUTED_ODB = $(METAL_RESULTS)/routed.odb
+METAL_ROUTED_DEF = $(METAL_DEFS)/routed.def
+METAL_ROUTE_SETTINGS = MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 MIN_CLK_ROUTING_LAYER=met2 \
+  METAL_NET_LAYERS=met1-met3 METAL_ROUTE_ARGS=-skip_antennas
+METAL_ROUTE_SCRIPTS = $(DBA_ROOT)/flow/finish/hold_nets.py $(DBA_ROOT)/flow/metal/scratch.py \
+  $(DBA_ROOT)/flow/metal/route.tcl $(DBA_ROOT)/tools/metal_nets.tcl $(DBA_ROOT)/flow/metal/routes.tcl \
+  $(DBA_ROOT)/flow/metal/compare_nets.py
+
+$(METAL_STAMPS)/routes.sum: $(METAL_STAMPS)/trim.sum FORCE
+	$(call digest,$(METAL_STAMPS)/trim.sum $(METAL_ROUTE_SCRIPTS),$(METAL_ROUTE_SETTINGS) $(ROUTE_LAYER_ADJUSTMENTS))
+
+$(METAL_ROUTED_DEF): $(METAL_STAMPS)/routes.sum $(METAL_TRIMMED_DEF)
+	$(PYTHON) $(DBA_ROOT)/flow/finish/hold_nets.py hold --def $(METAL_TRIMMED_DEF) --changed $(METAL_CHANGED) \
+	  --lef $(TECH_LEF) --out $(METAL_SCRATCH_DEF)
+	$(KLAYOUT_PYTHON) $(DBA_ROOT)/flow/metal/scratch.py block --def $(METAL_SCRATCH_DEF) --changed $(METAL_CHANGED) \
+	  --stubs $(METAL_STUBS) --lef $(TECH_LEF) --out $(METAL_BLOCKED_DEF)
+	METAL_LEFS="$(FINISH_LEFS)" METAL_SCRATCH_DEF=$(METAL_BLOCKED_DEF) METAL_SCRATCH_ROUTED_DEF=$(METAL_SCRATCH_ROUTED_DEF) \
+	  METAL_DRC_REPORT=$(METAL_REPORTS)/route_drc.rpt METAL_ROUTE_NETS_TCL=$(DBA_ROOT)/tools/metal_nets.tcl \
+	  ROUTE_LAYER_ADJUSTMENTS="$(ROUTE_LAYER_ADJUSTMENTS)" $(METAL_ROUTE_SETTINGS) \
+	  $(METAL_LAYOUT) $(DBA_ROOT)/flow/metal/route.tcl \
+	  > $(METAL_REPORTS)/route.log 2>&1 || { tail -30 $(METAL_REPORTS)/route.log; exit 1; }
+	grep -E '^metal:|GRT-00(2[01]|96)|DRT-0199|DRT-99|ANT-|Violations left' $(METAL_REPORTS)/route.log || true
+	$(PYTHON) $(DBA_ROOT)/flow/finish/hold_nets.py take --def $(METAL_SCRATCH_ROUTED_DEF) --into $(METAL_TRIMMED_DEF) \
+	  --changed $(METAL_CHANGED) --out $(METAL_ROUTES_DEF)
+	$(KLAYOUT_PYTHON) $(DBA_ROOT)/flow/metal/scratch.py restore --def $(METAL_ROUTES_DEF) --before $(METAL_TRIMMED_DEF) \
+	  --changed $(METAL_CHANGED) --stubs $(METAL_STUBS) --lef $(TECH_LEF) --out $(METAL_RESTORED_DEF)
+	METAL_LEFS="$(FINISH_LEFS)" METAL_ROUTES_DEF=$(METAL_RESTORED_DEF) METAL_CHANGED=$(METAL_CHANGED) \
+	  METAL_AREA_DRC=$(METAL_REPORTS)/area_drc.rpt METAL_ROUTED_ODB=$(METAL_ROUTED_ODB) METAL_ROUTED_DEF=$@.new \
+	  $(METAL_LAYOUT) $(DBA_ROOT)/flow/metal/routes.tcl \
+	  > $(METAL_REPORTS)/routes.log 2>&1 || { tail -30 $(METAL_REPORTS)/routes.log; exit 1; }
+	grep -E '^metal:|ANT-' $(METAL_REPORTS)/routes.log || true
+	$(PYTHON) $(DBA_ROOT)/flow/metal/compare_nets.py --before $(FINISH_DEF) --after $@.new --changed $(METAL_CHANGED) \
+	  --lef $(TECH_LEF) --report $(METAL_REPORTS)/wiring.txt
+	mv $@.new $@
+
+# GDS of the routed layout without fill, which the refill reads
+# The technology file names the LEFs relative to the DEF's folder.
+METAL_KLAYOUT_TECH = $(METAL_BUILD)/gds/klayout.lyt
+METAL_ROUTED_GDS = $(METAL_BUILD)/gds/routed.gds
+
+$(METAL_KLAYOUT_TECH): $(DBA_ROOT)/flow/finish/gds_setup.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/$(PLATFORM).lyt --output $@.base \
+	  --lef-files $(WORK)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/base/klayout_tech.lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --reference-dir $(METAL_DEFS)/
+	$(PYTHON) $(DBA_ROOT)/flow/finish/gds_setup.py technology --tech $@.base --out $@
+
+$(METAL_ROUTED_GDS): $(METAL_ROUTED_DEF) $(METAL_KLAYOUT_TECH)
+	$(call finish_stream,$(METAL_ROUTED_DEF),$(METAL_KLAYOUT_TECH),$(METAL_BUILD)/gds/routed_merged.gds,$@,$(METAL_BUILD)/gds/routed)
+
+# third step: release 1.4's fill less the shapes within the layer's largest
+# spacing of the new metal on met1 to met3, each tile that lost fill refilled
+METAL_FILL = $(METAL_PLAN)/fill.txt
+
+$(METAL_STAMPS)/fill.sum: $(METAL_STAMPS)/routes.sum FORCE
+	$(call digest,$(METAL_STAMPS)/routes.sum $(DBA_ROOT)/flow/metal/refill.py $(DBA_ROOT)/flow/finish/fill.py,)
+
+$(METAL_FILL): $(METAL_STAMPS)/fill.sum $(METAL_ROUTED_GDS)
+	$(KLAYOUT_PYTHON) $(DBA_ROOT)/flow/metal/refill.py --gds $(METAL_ROUTED_GDS) --old-gds $(FINISH_PLACED_GDS) \
+	  --def $(METAL_ROUTED_DEF) --lef $(ADDITIONAL_LEFS) --fill $(FINISH_PLAN)/fill.txt --changed $(METAL_CHANGED) \
+	  --out $@.new --report $(METAL_REPORTS)/fill.json --threads $(METAL_THREADS) > $(METAL_REPORTS)/refill.log \
+	  || { cat $(METAL_REPORTS)/refill.log; exit 1; }
+	cat $(METAL_REPORTS)/refill.log
+	mv $@.new $@
+
+# last session: the routed layout with the new fill, final database, DEF and
+# netlist, and the same comparison with release 1.4, the met4 and met5 fill
+# included
+$(METAL_STAMPS)/final.sum: $(METAL_STAMPS)/fill.sum FORCE
+	$(call digest,$(METAL_STAMPS)/fill.sum $(DBA_ROOT)/flow/finish/fill.tcl,)
+
+$(METAL_DEF): $(METAL_STAMPS)/final.sum $(METAL_FILL)
+	@mkdir -p $(dir $(METAL_FINAL_NETLIST))
+	FINISH_PLACED_ODB=$(METAL_ROUTED_ODB) FINISH_FILL=$(METAL_FILL) FINISH_ODB=$(METAL_ODB) \
+	  FINISH_DEF=$@.new FINISH_NETLIST=$(METAL_FINAL_NETLIST) \
+	  $(METAL_LAYOUT) $(DBA_ROOT)/flow/finish/fill.tcl \
+	  > $(METAL_REPORTS)/final.log 2>&1 || { tail -30 $(METAL_REPORTS)/final.log; exit 1; }
+	grep -E '^finish:|DPL-' $(METAL_REPORTS)/final.log || true
+	$(PYTHON) $(DBA_ROOT)/flow/metal/compare_nets.py --before $(FINISH_DEF) --after $@.new --changed $(METAL_CHANGED) \
+	  --lef $(TECH_LEF) --frozen-fill met4,met5 --report $(METAL_REPORTS)/wiring_final.txt
+	mv $@.new $@
+
+$(METAL_GDS): $(METAL_DEF) $(METAL_KLAYOUT_TECH)
+	$(call finish_stream,$(METAL_DEF),$(METAL_KLAYOUT_TECH),$(METAL_BUILD)/gds/merged.gds,$@,$(METAL_BUILD)/gds/final)
+	cat $(METAL_BUILD)/gds/final_pins.log
+
+# no scan flop is touched, so the chains are release 1.4's
+$(METAL_CHAIN_FILE): $(METAL_DEF)
+	@mkdir -p $(dir $@)
+	cp $(FINISH_CHAIN_FILE) $@
+
+# timing of the stage, one mode and one corner a session, on the database's own extraction
+METAL_REPORT_CORNERS = slow fast
+METAL_STAGE_REPORTS = $(foreach mode,$(REPORT_MODES),$(foreach corner,$(METAL_REPORT_CORNERS),$(METAL_REPORTS)/metal_$(mode)_$(corner).txt))
+
+metal-reports: $(METAL_STAGE_REPORTS)
+
+$(METAL_REPORTS)/metal_%.txt: $(METAL_DEF) $(REPORT_INPUTS)
+	mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
+	REPORT_CORNER=$$corner REPORT_MODE=$$mode REPORT_TREE=1 REPORT_PARASITICS=extraction \
+	  ODB_FILE=$(METAL_ODB) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(METAL_LAYOUT) $(DBA_ROOT)/flow/report_stage.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -E '^[a-z0-9_]+( -?[0-9.]+)+$$|^(corner|mode) ' $@.log > $@
+
+# the changed nets in func at ss: driver, length, capacitance and slews
+METAL_SLEW_LIMIT ?= 0.40
+
+metal-nets: $(METAL_REPORTS)/nets_func_slow.txt
+
+$(METAL_REPORTS)/nets_func_slow.txt: $(METAL_DEF) $(DBA_ROOT)/flow/metal/nets.tcl $(REPORT_INPUTS)
+	REPORT_CORNER=slow REPORT_MODE=func ODB_FILE=$(METAL_ODB) NETS_CHANGED=$(METAL_CHANGED) NETS_REPORT=$@.new \
+	  NETS_SLEW_LIMIT=$(METAL_SLEW_LIMIT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(METAL_LAYOUT) $(DBA_ROOT)/flow/metal/nets.tcl > $(METAL_REPORTS)/nets_func_slow.log 2>&1; \
+	  status=$$?; cat $@.new 2> /dev/null || tail -20 $(METAL_REPORTS)/nets_func_slow.log; \
+	  test $$status -eq 0 || exit 1
+	mv $@.new $@
+
+# the stage's own scripts on copies with one fault each, which must fail
+metal-stage-tests:
+	$(KLAYOUT_PYTHON) $(DBA_ROOT)/tests/metal/run.py --edited $(METAL_EDITED_DEF) --moves $(METAL_MOVES) \
+	  --trimmed $(METAL_TRIMMED_DEF) --stubs $(METAL_STUBS) --routes $(METAL_ROUTES_DEF) --routed $(METAL_ROUTED_DEF) \
+	  --before $(FINISH_DEF) --changed $(METAL_CHANGED) --tech-lef $(TECH_LEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --work $(METAL_BUILD)/stage-tests
+
+
 # own checks of the change's layout: those of release 1.4 on its files, the spares that it uses, and the masks
 METAL_CHECKS ?= $(DBA_ROOT)/build/metal-checks
 METAL_CLOCK_SPEF_SLOW ?= $(METAL_CHECKS)/clocks/slow.spef
@@ -109,7 +296,7 @@ METAL_LAYOUT_SETTINGS = ECO_LAYOUT_ODB=$(METAL_ODB) ECO_LAYOUT_DEF=$(METAL_DEF) 
 METAL_ECO_CHECKS = eco-clocks eco-clock-pairs eco-gating-checks eco-chains eco-scan-shift eco-xcheck eco-check-final \
   eco-gating-compare eco-gate-activity
 METAL_OWN = metal-chains-equal metal-density metal-fill-check metal-spares metal-spares-tests metal-masks \
-  metal-masks-tests
+  metal-masks-tests metal-stage-tests
 METAL_MAKE = $(MAKE) --no-print-directory -f $(DBA_ROOT)/tools/metal.mk
 
 .PHONY: metal-own-checks metal-clock-spef metal-chains-equal metal-density metal-fill-check metal-spares \
