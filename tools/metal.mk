@@ -387,3 +387,16 @@ metal-handoff:
 
 metal-handoff-tests:
 	$(ECO_MAKE) eco-handoff-tests $(METAL_LAYOUT_SETTINGS)
+
+# picture of the change: met1 to met3 around cluster spare_g25, with the metal that differs from release 1.4 in red
+METAL_IMAGES = $(METAL_BUILD)/images
+METAL_IMAGE_BOX ?= 1450,1095,1600,1205
+
+.PHONY: metal-image
+
+metal-image: $(METAL_IMAGES)/metal_change.png
+
+$(METAL_IMAGES)/metal_change.png: $(METAL_GDS) $(DBA_ROOT)/flow/metal/image.py
+	@mkdir -p $(METAL_IMAGES)
+	$(KLAYOUT_PYTHON) $(DBA_ROOT)/flow/metal/image.py --earlier $(FINISH_GDS) --later $(METAL_GDS) \
+	  --box $(METAL_IMAGE_BOX) --out $@
