@@ -41,3 +41,17 @@ dba_finish,setup_slack_ns,1.03989
 dba_finish,synth_cells,18928
 dba_finish,timed_endpoints,43636
 dba_finish,wire_length_um,2.12897e+06
+dba_metal,bench_map_latency_cycles,1870
+dba_metal,cell_area_um2,380288
+dba_metal,core_area_um2,4.43295e+06
+dba_metal,die_area_um2,4.45466e+06
+dba_metal,excepted_endpoints,188
+dba_metal,exceptions,11
+dba_metal,hold_slack_ns,0.116031
+dba_metal,max_delays_ns,12.86
+dba_metal,period_ns,12.86
+dba_metal,power_mw,75.4155
+dba_metal,setup_slack_ns,1.03989
+dba_metal,synth_cells,18805
+dba_metal,timed_endpoints,43636
+dba_metal,wire_length_um,2.12919e+06
