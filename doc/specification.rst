@@ -1410,10 +1410,18 @@ Size of the change
    * - item
      - plan
      - bound in the change's sign-off configuration
+     - release 1.5 layout
    * - cells added, removed, resized or moved
      - 0
      - 0
+     - 0 by the stage's comparison of all 307,131 components with release 1.4's; the frozen check gives 0 added,
+       resized and moved, and counts the 65,747 ef decaps as removed although its placement item finds them in
+       place (``tb/pending``)
    * - nets rerouted: 4 new nets, 5 nets that gain a branch (two of which also lose one of the term gate's pins),
        the cluster's tie net, and the fill, which the frozen check counts as one net
      - 11
      - 14
+     - 11
+
+The figures of the last column come from the frozen check of the trial sign-off run of the stage's layout (final
+DEF sha256 d1f8146a93fc, run record Metal-only change) and from the stage's wiring comparison.
