@@ -286,6 +286,42 @@ the four is taken off the cluster's tie net, and the other eight cells of the cl
 them. No spare flop is used. The other 61 clusters are untouched, and the spare check holds them to the release
 1.4 rules.
 
+Only six masks differ from release 1.4. The mask comparison (``scripts/compare_masks.py``, run by ``make -f
+tools/metal.mk metal-masks``) XORs every layer and datatype of the two GDS files, fill and labels included, and
+fails on any difference outside these masks.
+
+.. list-table:: Masks of release 1.5 against release 1.4 (XOR area, drawn and fill shapes together; trial run of the
+   stage's layout, final DEF sha256 d1f8146a93fc)
+   :header-rows: 1
+
+   * - mask
+     - changed area (um2)
+   * - mcon
+     - 0.289
+   * - met1
+     - 9.660
+   * - via
+     - 0.360
+   * - met2
+     - 32.750
+   * - via2
+     - 0.520
+   * - met3
+     - 5.879
+   * - every other layer, via3, met4, via4 and met5 among them
+     - 0
+
+The change's wires run on met1 to met3 within about 150 x 110 um around cluster ``spare_g25`` (x 1,450 to 1,600
+um, y 1,095 to 1,205 um), where the fill of met1 to met3 was mended as well. Two nets keep short dangling stubs of
+their release 1.4 wiring (a via3 with its met3 and the met4 above it) where the term gate's pins left them, so
+that via3 and met4 stay as release 1.4 has them.
+
+.. image:: images/dba_metal_change.png
+   :width: 640
+   :alt: met1 to met3 around cluster spare_g25, with the metal that differs from release 1.4 in red
+
+The picture is drawn by ``make -f tools/metal.mk metal-image``.
+
 Chip software that reads the counters of releases 1.3 and 1.4 should know what they count differently. In an
 overfull frame, a reset of the map side (rst_map_n) after the last structure has been handed over, or the
 8,192-cycle limit reached after it, is counted as an abandonment by releases 1.3 and 1.4: ABANDONED is one too
