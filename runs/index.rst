@@ -416,3 +416,35 @@ ideal clocks, later rows with the tree. The record named in the last column give
      - 35,131
      - 380,288
      - signoff_release_1_4.rst
+   * - metal-only change, trial 1 (first plan, changed nets routed at a top layer of met3)
+     - the stage's scratch route; stopped by its wiring comparison, since two nets with met4 were routed anew
+     - +0.829 (on a copy past the failure)
+     - 0
+     - +0.149
+     - 0
+     - 0
+     - 35,131
+     - 380,288
+     - metal_change.rst
+   * - metal-only change, trial 2 (second plan, stubs trimmed, via3 and met4 held)
+     - the stage to GDS, reproducible (final DEF d1f8146a93fc); own checks pass but FOM density; masks differ on
+       mcon to met3 only
+     - +0.954
+     - 0
+     - +0.149
+     - 0
+     - 0
+     - 35,131
+     - 380,288
+     - metal_change.rst
+   * - sign-off of trial 2's layout (``signoff run signoff/dba_metal.toml``)
+     - SIGNOFF FAIL: 29 checks passed; goals failed on cells_removed (the 65,747 ef decaps, listed as a fault of
+       the command) and record had no row of the configuration yet
+     - +1.040
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 35,131
+     - 380,288
+     - metal_change.rst

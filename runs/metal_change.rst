@@ -159,3 +159,26 @@ The planned route is the branch alone, the routed length the whole net. The mask
 with release 1.4's (``scripts/compare_masks.py``, 6 minutes with four threads) passed: mcon 0.289 um2, met1 9.660
 um2, via 0.360 um2, met2 32.750 um2, via2 0.520 um2 and met3 5.879 um2 of XOR, fill included, and nothing on any
 other layer or datatype.
+
+Sign-off of trial 2
+-------------------
+
+``signoff run signoff/dba_metal.toml -j 10`` on trial 2's layout (41 minutes) passed 29 checks, among them
+frozen (ports, pins, pin order, outline, placement, clock tree, base layers, and via3, met4, via4 and met5 with no
+change), equiv, rtl, lvs, drc, antenna, electrical, slack and clocks, and gave SIGNOFF FAIL on two::
+
+    FAIL  goals        8 of 9 items passed, 0 s
+            fail cells_removed: 65747 (at most 0)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for dba_metal: run once with --record, and commit it
+
+The configuration's figures were then recorded in ``runs/signoff.csv`` from this run's report
+(``scripts/record_figures.py --name dba_metal``). The 65,747 cells are exactly the ef decaps of release 1.4
+(``sky130_ef_sc_hd__decap_12``, which has no Liberty view), and they stand in both DEFs under the same names, masters
+and places, which the stage's wiring comparison confirms for all 307,131 components. The frozen check's own
+placement and base_layers items found no change, and a trial with ``except = ["DECAP_ROW_*"]`` failed with
+``frozen.except names that match no change: DECAP_ROW_*`` while the figure stayed at 65,747. The figure thus counts
+cells that its own items find unchanged, so it stands in ``tb/pending`` as a fault of the command, with the
+stage's component comparison in its place, and the goal of 0 is kept. The own checks of the change's layout
+(``make -f tools/metal.mk metal-own-checks`` on this run's extraction) passed but for the density measurement,
+which fails on the FOM windows of release 1.4 alone.
