@@ -1208,11 +1208,12 @@ misspelt in its input delays. Every edit fails both corners with a problem line 
 Hand-off views
 --------------
 
-From release 1.4 ``make handoff`` brings the finished layout up to date (``finish-layout``, which brings the
-change's layout and the release 1.2 layout up to date first), builds the views from it in ``build/handoff`` and
-checks them. The GDS holds the spares, the decaps and the fill, the netlist holds the spares, and the SPEF and
-timing models come from an extraction that sees the fill as grounded metal. Release 1.3 built them the same way
-from the change's layout. It then writes the
+From release 1.5 ``make handoff`` brings the layout of the metal-only change up to date (``metal-layout``, which
+brings the finished layout, the change's layout and the release 1.2 layout up to date first), builds the views
+from it in ``build/handoff`` and checks them. The GDS holds the spares, the decaps, the fill and the change's
+wires, the netlist holds the spares with the four that the change uses, and the SPEF and timing models come from
+an extraction that sees the fill as grounded metal. Release 1.4 built them the same way from the finished layout,
+and release 1.3 from the change's layout. It then writes the
 abstract of the release 1.2 layout to ``build/eco-checks/frozen-views`` and compares the two abstracts
 (``scripts/compare_lef.py``). The comparison fails when the sizes differ, when a pin is missing or added, or when a
 pin differs in a shape, its direction, its use or its antenna data. ``make -f tools/flow.mk handoff`` still builds
