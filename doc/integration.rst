@@ -290,8 +290,8 @@ Only six masks differ from release 1.4. The mask comparison (``scripts/compare_m
 tools/metal.mk metal-masks``) XORs every layer and datatype of the two GDS files, fill and labels included, and
 fails on any difference outside these masks.
 
-.. list-table:: Masks of release 1.5 against release 1.4 (XOR area, drawn and fill shapes together; trial run of the
-   stage's layout, final DEF sha256 d1f8146a93fc)
+.. list-table:: Masks of release 1.5 against release 1.4 (XOR area, drawn and fill shapes together; release run,
+   ``make signoff`` at commit 6ed29a9, final DEF sha256 d1f8146a93fc)
    :header-rows: 1
 
    * - mask
@@ -320,7 +320,7 @@ that via3 and met4 stay as release 1.4 has them.
    :width: 640
    :alt: met1 to met3 around cluster spare_g25, with the metal that differs from release 1.4 in red
 
-The picture is drawn by ``make -f tools/metal.mk metal-image``.
+The picture is drawn by ``make -f tools/metal.mk metal-image``, here from the release run's layout.
 
 Chip software that reads the counters of releases 1.3 and 1.4 should know what they count differently. In an
 overfull frame, a reset of the map side (rst_map_n) after the last structure has been handed over, or the
@@ -1412,13 +1412,18 @@ passes when the comparison with the release 1.2 abstract fails on every edit and
 Status
 ------
 
-The sign-off command gave SIGNOFF PASS on the finished layout of release 1.4, with the kit's class of the ef
-decap, and the hand-off views, their check and tests and the four-copy timing passed on the finished views (run
-record Release 1.4 runs). Its density stays under the kit's minimum FOM in the windows over the macro rows,
+The sign-off command gave SIGNOFF OPEN on the layout of release 1.5, whose one open item is its own fault: the
+frozen check counts the 65,747 unchanged ef decaps of release 1.4 as removed cells (``tb/pending``; the stage's
+comparison of every component with release 1.4's stands in). The hand-off views of release 1.5, their check and
+tests and the four-copy timing passed (run record Release 1.5 runs). The sign-off command gave SIGNOFF PASS on the
+finished layout of release 1.4, with the kit's class of the ef decap, and on its views (run record Release 1.4
+runs). Its density stays under the kit's minimum FOM in the windows over the macro rows,
 which the own density measurement fails (``tb/pending``, metal-fill); li1 and met1 to met5 are in range in every
-window. That target of release 1.4
+window. That target of release 1.4, which release 1.5 keeps,
 is missed, so release 1.3 stays the signed-off release until the windows are waived or met. The figures of
-sections Fill and density and Spare cells are those of release 1.4. The other figures of this document, but where a section says otherwise,
+sections Fill and density and Spare cells are those of release 1.4, which release 1.5 keeps but for the four
+spares that it uses and the fill that it mends around them; those of section Metal-only change of release 1.5
+are its own. The other figures of this document, but where a section says otherwise,
 are those of the release 1.2 layout, built by ``make signoff`` at commit 30ae74d. In that run the sign-off command gave SIGNOFF PASS in func, shift and
 capture and every project check passed, and the hand-off views, the hand-off check and tests and the four-copy
 timing were built and passed on the same layout. The first sign-off run with mode capture, which failed only the

@@ -1423,5 +1423,6 @@ Size of the change
      - 14
      - 11
 
-The figures of the last column come from the frozen check of the trial sign-off run of the stage's layout (final
-DEF sha256 d1f8146a93fc, run record Metal-only change) and from the stage's wiring comparison.
+The figures of the last column come from the frozen check of the release run of release 1.5 (``make signoff`` at
+commit 6ed29a9, final DEF sha256 d1f8146a93fc, equal to trial 2 of the run record Metal-only change) and from the
+stage's wiring comparison.
