@@ -448,3 +448,15 @@ ideal clocks, later rows with the tree. The record named in the last column give
      - 35,131
      - 380,288
      - metal_change.rst
+   * - make signoff from a clean checkout with the locked files (commit 6ed29a9), release 1.5
+     - releases 1.2, 1.3 and 1.4 equal to their releases with SIGNOFF PASS, the metal-only stage to GDS with
+       SIGNOFF OPEN (the frozen check's count of the unchanged ef decaps, a fault of the command); every own check
+       passed but the density measurements (FOM alone, listed); hand-off and chip-level runs passed
+     - +1.040
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 35,131
+     - 380,288
+     - signoff_release_1_5.rst
