@@ -66,4 +66,4 @@ Beside the run, from 10:18: ``make handoff`` 14 passed, 0 failed, with the abstr
 16 passed, 0 failed; ``make -f tools/metal.mk metal-image`` drew ``doc/images/dba_metal_change.png``. ``signoff run signoff/dba_metal.toml --release -j 6``
 (46 minutes) gave SIGNOFF FAIL dba_metal, 30 passed, failed goals: a release takes no open item, and the
 command's count of removed cells stays open.
-The clock-pair tables and the spare map are from this run. CI passed at commit 1afd972 in 890 s before the run.
+The clock-pair tables and the spare map are from this run. CI passed at commit 1afd972 in 890 s before the run, and at commit 1d96f48, which records the run, in 851 s.
