@@ -55,7 +55,10 @@ export IO_PLACER_V = met2
 # clock domain each. The root cells sit in a fence in the middle of the band.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DBA_ROOT)/flow/clock_root.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DBA_ROOT)/flow/scan_chains.tcl
-export CLOCK_GATE_CELLS = u_core.u_search_gate.u_cell u_core.g_lane*.u_gate.u_cell u_registers.u_register_gate.u_cell
+# sixteen gates at the SRAM clock pins, two in each table wrapper
+export SRAM_GATE_CELLS = u_core.u_*.u_gate0.u_cell u_core.u_*.u_gate1.u_cell
+export CLOCK_GATE_CELLS = u_core.u_search_gate.u_cell u_core.g_lane*.u_gate.u_cell u_registers.u_register_gate.u_cell \
+  $(SRAM_GATE_CELLS)
 export CLOCK_ROOT_CELLS = u_clocks.u_*_mux.u_cell u_clocks.u_divider.u_*_flop u_clocks.u_*_buffer.u_cell u_clocks.u_*_delay.u_stage* $(CLOCK_GATE_CELLS)
 export CLOCK_ROOT_SIZE = 30
 export SCAN_DOMAINS = clk_core=u_clocks.u_core_mux.u_cell clk_map=u_clocks.u_map_mux.u_cell clk_us=u_clocks.u_us_mux.u_cell hclk=u_clocks.u_hclk_mux.u_cell
