@@ -15,6 +15,7 @@ REMOVED_PIN = "hresp"
 FLIPPED_PIN = "scan_en"
 ANTENNA_PIN = "frame_sync"
 COPIED_PIN = "test_mode"
+USE_PIN = "hready"
 # one routing track of each pin layer, along the pin's edge
 TRACKS = {"met2": (0.46, 0.0), "met3": (0.0, 0.68)}
 
@@ -62,6 +63,16 @@ def as_output(pin):
     return edit
 
 
+def as_clock(pin):
+    def edit(text):
+        block = pin_block(text, pin)
+        changed = block.group(0).replace("USE SIGNAL ;", "USE CLOCK ;")
+        if changed == block.group(0):
+            raise SystemExit(f"pin {pin} is not a signal pin")
+        return text[:block.start()] + changed + text[block.end():]
+    return edit
+
+
 def doubled_gate_area(pin):
     def edit(text):
         block = pin_block(text, pin)
@@ -88,6 +99,7 @@ CASES = [
     (f"without the pin {REMOVED_PIN}", without_pin(REMOVED_PIN), "pins: 1 missing"),
     ("one site wider", one_site_wider, "size:"),
     (f"{FLIPPED_PIN} an output", as_output(FLIPPED_PIN), f"pin {FLIPPED_PIN}: DIRECTION OUTPUT"),
+    (f"{USE_PIN} a clock pin", as_clock(USE_PIN), f"pin {USE_PIN}: USE CLOCK"),
     (f"gate area of {ANTENNA_PIN} doubled", doubled_gate_area(ANTENNA_PIN), f"pin {ANTENNA_PIN}: ANTENNAGATEAREA"),
     (f"a copy of {COPIED_PIN} named spare_in", copied_pin(COPIED_PIN, "spare_in"), "pins: 1 not in the reference"),
 ]
@@ -95,7 +107,8 @@ CASES = [
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--reference", required=True, help="abstract of the frozen layout")
+    parser.add_argument("--reference", required=True,
+                        help="abstract (LEF) or outline and pins (DEF) of the layout that the chip already has")
     parser.add_argument("--lef", required=True, help="abstract to compare, which must agree with the reference")
     parser.add_argument("--name", default="dba")
     parser.add_argument("--work", required=True, help="scratch folder, emptied first")
@@ -107,6 +120,9 @@ def main():
     text = Path(args.lef).read_text()
     passed = failed = 0
     for number, (name, edit, expected) in enumerate(CASES, 1):
+        if args.reference.endswith(".def") and expected and "ANTENNA" in expected:
+            print(f"not run: {name}, since the reference DEF holds no antenna data")
+            continue
         lef = root / f"case{number:02d}.lef"
         lef.write_text(edit(text) if edit else text)
         result = subprocess.run([sys.executable, str(COMPARE), "--reference", args.reference, "--name", args.name,
