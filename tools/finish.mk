@@ -1,6 +1,7 @@
-include $(dir $(lastword $(MAKEFILE_LIST)))eco.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
+include $(DBA_ROOT)/tools/layout_checks.mk
 
-# release 1.4: spare cells, decaps and metal fill, as a stage on the routed release 1.3 layout
+# spare cells, decaps and metal fill, as a stage on the routed layout
 FINISH_BUILD ?= $(DBA_ROOT)/build/finish
 FINISH_STAMPS = $(FINISH_BUILD)/stamps
 FINISH_PLAN = $(FINISH_BUILD)/plan
@@ -26,18 +27,18 @@ FINISH_FILL_CELLS ?= sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_s
 # plan: the start's density in tiles, the spare clusters and the decap budget
 finish-plan: $(FINISH_PLAN)/spares.tcl
 
-$(FINISH_STAMPS)/plan.sum: $(ECO_STAMPS)/layout.sum FORCE
-	$(call digest,$(ECO_STAMPS)/layout.sum $(DBA_ROOT)/flow/finish/plan.py $(DBA_ROOT)/scripts/layer_density.py \
+$(FINISH_STAMPS)/plan.sum: $(STAMPS)/final.sum FORCE
+	$(call digest,$(STAMPS)/final.sum $(DBA_ROOT)/flow/finish/plan.py $(DBA_ROOT)/scripts/layer_density.py \
 	  $(DBA_ROOT)/scripts/check_floorplan.py,)
 
 # The start is under the density minimums, so the measurement's exit 1 is
 # expected here. Exit 2 means that it could not measure.
-$(FINISH_PLAN)/spares.tcl: $(FINISH_STAMPS)/plan.sum | $(ECO_GDS) $(ECO_DEF)
+$(FINISH_PLAN)/spares.tcl: $(FINISH_STAMPS)/plan.sum | $(GDS) $(DEFS)/6_final.def
 	@mkdir -p $(FINISH_PLAN)
-	$(KLAYOUT_PYTHON) $(DBA_ROOT)/scripts/layer_density.py $(ECO_GDS) --threads $(FINISH_THREADS) \
+	$(KLAYOUT_PYTHON) $(DBA_ROOT)/scripts/layer_density.py $(GDS) --threads $(FINISH_THREADS) \
 	  --tiles-csv $(FINISH_PLAN)/tiles.csv > $(FINISH_PLAN)/start_density.txt; \
 	  code=$$?; cat $(FINISH_PLAN)/start_density.txt; test $$code -le 1
-	$(PYTHON) $(DBA_ROOT)/flow/finish/plan.py --def $(ECO_DEF) --lef $(FINISH_LEFS) --tiles $(FINISH_PLAN)/tiles.csv \
+	$(PYTHON) $(DBA_ROOT)/flow/finish/plan.py --def $(DEFS)/6_final.def --lef $(FINISH_LEFS) --tiles $(FINISH_PLAN)/tiles.csv \
 	  --spares $@.new --decaps $(FINISH_PLAN)/decaps.tcl --keepout $(FINISH_PLAN)/keepout.tcl \
 	  --report $(FINISH_PLAN)/plan.json | tee $(FINISH_PLAN)/plan.log
 	mv $@.new $@
@@ -66,9 +67,9 @@ FINISH_ROUTES_DEF = $(FINISH_BUILD)/def/spares_routed.def
 $(FINISH_STAMPS)/spares.sum: $(FINISH_STAMPS)/plan.sum FORCE
 	$(call digest,$(FINISH_STAMPS)/plan.sum $(DBA_ROOT)/flow/finish/finish.tcl,$(LAYOUT_OVERRIDES))
 
-$(FINISH_SPARES_DEF): $(FINISH_STAMPS)/spares.sum | $(FINISH_PLAN)/spares.tcl $(ECO_DEF)
+$(FINISH_SPARES_DEF): $(FINISH_STAMPS)/spares.sum | $(FINISH_PLAN)/spares.tcl $(DEFS)/6_final.def
 	@mkdir -p $(FINISH_RESULTS) $(dir $@) $(FINISH_REPORTS)
-	FINISH_START_ODB=$(ECO_ODB) FINISH_SPARES=$(FINISH_PLAN)/spares.tcl FINISH_KEEPOUT=$(FINISH_PLAN)/keepout.tcl \
+	FINISH_START_ODB=$(RESULTS)/6_final.odb FINISH_SPARES=$(FINISH_PLAN)/spares.tcl FINISH_KEEPOUT=$(FINISH_PLAN)/keepout.tcl \
 	  FINISH_SPARES_ODB=$(FINISH_SPARES_ODB) FINISH_SPARES_DEF=$@.new FINISH_ADDED=$(FINISH_REPORTS)/added_cells.txt \
 	  FINISH_CHANGED=$(FINISH_CHANGED) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(FINISH_THREADS) $(DBA_ROOT)/flow/finish/finish.tcl \
@@ -113,7 +114,7 @@ $(FINISH_BUILD)/gds/ef_cells.gds: $(FINISH_KIT_GDS) $(DBA_ROOT)/flow/finish/gds_
 	$(KLAYOUT_PYTHON) $(DBA_ROOT)/flow/finish/gds_setup.py cells --kit-gds $(FINISH_KIT_GDS) \
 	  --cells $(FINISH_EF_CELLS) --out $@
 
-FINISH_GDS_FILES = $(ECO_GDS_FILES) $(FINISH_BUILD)/gds/ef_cells.gds
+FINISH_GDS_FILES = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(ADDITIONAL_GDS) $(FINISH_BUILD)/gds/ef_cells.gds
 
 # $(1) DEF, $(2) technology file, $(3) merged GDS, $(4) GDS with pin shapes, $(5) log stem
 define finish_stream
@@ -156,10 +157,10 @@ $(FINISH_GDS): $(FINISH_DEF) $(FINISH_BUILD)/gds/klayout.lyt $(FINISH_BUILD)/gds
 	$(call finish_stream,$(FINISH_DEF),$(FINISH_BUILD)/gds/klayout.lyt,$(FINISH_BUILD)/gds/merged.gds,$@,$(FINISH_BUILD)/gds/final)
 	cat $(FINISH_BUILD)/gds/final_pins.log
 
-# the spares are on no chain, so the chains are the change's
-$(FINISH_CHAIN_FILE): $(FINISH_DEF) $(ECO_CHAIN_FILE)
+# the spares are on no chain, so the chains are the routed layout's
+$(FINISH_CHAIN_FILE): $(FINISH_DEF) $(SCAN_CHAIN_FILE)
 	@mkdir -p $(dir $@)
-	cp $(ECO_CHAIN_FILE) $@
+	cp $(SCAN_CHAIN_FILE) $@
 
 # timing of the stage, one mode and one corner a session, on the database's own extraction
 FINISH_REPORT_CORNERS = slow fast typ
@@ -209,17 +210,18 @@ $(FINISH_TIMING)/%.txt: $(FINISH_DEF) $(REPORT_INPUTS) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) $(DBA_ROOT)/flow/report_stage.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -E '^[a-z0-9_]+( -?[0-9.]+)+$$|^(corner|mode) ' $@.log > $@
 
-# own checks of the finished layout: those of release 1.3 on its files, then
-# density, fill rules and spares
+# own checks of the finished layout: those of the routed layout on its files,
+# then density, fill rules and spares; the gating comparison and gate activity
+# are checks of the RTL, which the routed layout's own checks run
 FINISH_CHECKS ?= $(DBA_ROOT)/build/finish-checks
 FINISH_CLOCK_SPEF_SLOW ?= $(FINISH_CHECKS)/clocks/slow.spef
 FINISH_CLOCK_SPEF_FAST ?= $(FINISH_CHECKS)/clocks/fast.spef
-FINISH_LAYOUT_SETTINGS = ECO_LAYOUT_ODB=$(FINISH_ODB) ECO_LAYOUT_DEF=$(FINISH_DEF) ECO_LAYOUT_NETLIST=$(FINISH_NETLIST) \
-  ECO_LAYOUT_GDS=$(FINISH_GDS) ECO_LAYOUT_CHAINS=$(FINISH_CHAIN_FILE) ECO_CHECKS=$(FINISH_CHECKS) \
-  ECO_CLOCK_PAIRS_DOC=$(DBA_ROOT)/doc/clock_pairs_finish.rst \
-  ECO_CLOCK_SPEF_SLOW=$(FINISH_CLOCK_SPEF_SLOW) ECO_CLOCK_SPEF_FAST=$(FINISH_CLOCK_SPEF_FAST)
-FINISH_ECO_CHECKS = eco-clocks eco-clock-pairs eco-gating-checks eco-chains eco-scan-shift eco-xcheck eco-check-final \
-  eco-gating-compare eco-gate-activity
+FINISH_LAYOUT_SETTINGS = CHECKED_ODB=$(FINISH_ODB) CHECKED_DEF=$(FINISH_DEF) CHECKED_NETLIST=$(FINISH_NETLIST) \
+  CHECKED_GDS=$(FINISH_GDS) CHECKED_CHAINS=$(FINISH_CHAIN_FILE) CHECKED_DIR=$(FINISH_CHECKS) \
+  CHECKED_CLOCK_PAIRS_DOC=$(DBA_ROOT)/doc/clock_pairs_finish.rst \
+  CHECKED_CLOCK_SPEF_SLOW=$(FINISH_CLOCK_SPEF_SLOW) CHECKED_CLOCK_SPEF_FAST=$(FINISH_CLOCK_SPEF_FAST)
+FINISH_LAYOUT_CHECKS = layout-clocks layout-clock-pairs layout-gating-checks layout-chains layout-scan-shift \
+  layout-xcheck layout-check-final
 # keep-off of the fill from the outline, as flow/finish/fill.py draws it
 FINISH_KEEP_OFF = met1=1.5 met2=1.5 met3=1.5 met4=1.5 met5=3.2
 FINISH_FILLED = met1,met2,met3,met4,met5
@@ -228,7 +230,7 @@ FINISH_OWN = finish-density finish-fill-check finish-spares finish-spares-tests
 .PHONY: finish-own-checks finish-clock-spef finish-kit-drc finish-spares finish-spares-tests
 
 finish-clock-spef:
-	$(ECO_MAKE) eco-clock-spef $(FINISH_LAYOUT_SETTINGS)
+	$(FINISH_MAKE) layout-clock-spef $(FINISH_LAYOUT_SETTINGS)
 
 finish-density:
 	$(KLAYOUT_PYTHON) $(DBA_ROOT)/scripts/layer_density.py $(FINISH_GDS) --threads $(FINISH_THREADS)
@@ -265,28 +267,29 @@ finish-own-checks:
 	@failed=""; \
 	$(if $(filter $(FINISH_CHECKS)/%,$(FINISH_CLOCK_SPEF_SLOW) $(FINISH_CLOCK_SPEF_FAST)), \
 	  $(FINISH_MAKE) finish-clock-spef || failed=" finish-clock-spef";) \
-	for check in $(FINISH_ECO_CHECKS); do \
-	  $(ECO_MAKE) $$check $(FINISH_LAYOUT_SETTINGS) || failed="$$failed $$check"; \
+	for check in $(FINISH_LAYOUT_CHECKS); do \
+	  $(FINISH_MAKE) $$check $(FINISH_LAYOUT_SETTINGS) || failed="$$failed $$check"; \
 	done; \
 	for check in $(FINISH_OWN); do \
 	  $(FINISH_MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks of the finished layout failed:$$failed"; exit 1; fi; \
-	echo "own checks of the finished layout passed: $(FINISH_ECO_CHECKS) $(FINISH_OWN)"
+	echo "own checks of the finished layout passed: $(FINISH_LAYOUT_CHECKS) $(FINISH_OWN)"
 
 FINISH_MAKE = $(MAKE) --no-print-directory -f $(DBA_ROOT)/tools/finish.mk
+CHECKED_MAKE = $(FINISH_MAKE)
 
-# hand-off views of release 1.4 from the finished layout, with the abstract held to release 1.2's
+# hand-off views from the finished layout, with the abstract held to release 1.2's outline and pins
 .PHONY: finish-handoff finish-handoff-views finish-handoff-tests
 
 finish-handoff-views:
-	$(ECO_MAKE) eco-handoff-views $(FINISH_LAYOUT_SETTINGS)
+	$(FINISH_MAKE) layout-handoff-views $(FINISH_LAYOUT_SETTINGS)
 
 finish-handoff:
-	$(ECO_MAKE) eco-handoff $(FINISH_LAYOUT_SETTINGS)
+	$(FINISH_MAKE) layout-handoff $(FINISH_LAYOUT_SETTINGS)
 
 finish-handoff-tests:
-	$(ECO_MAKE) eco-handoff-tests $(FINISH_LAYOUT_SETTINGS)
+	$(FINISH_MAKE) layout-handoff-tests $(FINISH_LAYOUT_SETTINGS)
 
 # pictures of the finished layout, the spares highlighted
 FINISH_IMAGES = $(FINISH_BUILD)/images
@@ -295,10 +298,10 @@ FINISH_IMAGES = $(FINISH_BUILD)/images
 
 finish-image: $(FINISH_IMAGES)/finish_routing.png
 
-$(FINISH_IMAGES)/finish_routing.png: $(FINISH_DEF) $(DBA_ROOT)/flow/eco/image.tcl
+$(FINISH_IMAGES)/finish_routing.png: $(FINISH_DEF) $(DBA_ROOT)/flow/finish/image.tcl
 	@mkdir -p $(FINISH_IMAGES)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINISH_DEF) IMAGE_STEM=$(FINISH_IMAGES)/finish \
 	  IMAGE_ADDED=$(FINISH_REPORTS)/added_cells.txt IMAGE_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
-	  $(IMAGE_EXE) -exit $(DBA_ROOT)/flow/eco/image.tcl > $(FINISH_IMAGES)/image.log 2>&1 \
+	  $(IMAGE_EXE) -exit $(DBA_ROOT)/flow/finish/image.tcl > $(FINISH_IMAGES)/image.log 2>&1 \
 	  || { tail -20 $(FINISH_IMAGES)/image.log; exit 1; }
 	test -s $@ || { grep -i warn $(FINISH_IMAGES)/image.log; exit 1; }
