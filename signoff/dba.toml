@@ -76,6 +76,12 @@ reason = "AHB-Lite treats SEQ like NONSEQ for a slave without bursts, so only ht
 [decks]
 density = true
 
+# the chip keeps release 1.2's outline, pins and macros; the start is a generated
+# DEF that holds only those (scripts/reference_pins.py)
+[frozen]
+start = "flow/reference/dba_release_1_2_pins.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
 # release 1.1: workload power at tt with the compute and counter clocks gated
 [[goal]]
 figure = "power_mw"

@@ -1,13 +1,12 @@
 include = "signoff/dba.limits.toml"
-design = "eco/design.json"
+design = "design.json"
 
 [vars]
 layout = "build/flow"
-eco = "build/eco"
 finish = "build/finish"
 
 [files]
-synth = "$eco/synth/dba.v"
+synth = "$layout/synth/dba.v"
 def = "$finish/def/dba_finish.def"
 gds = "$finish/gds/dba.gds"
 
@@ -26,12 +25,12 @@ sdc = ["constraints/dba_capture.sdc"]
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "$layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-model = ["build/eco/src/tb/sram/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+model = ["tb/sram/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-model = ["build/eco/src/tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+model = ["tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
 name = ["u_core.u_*.u_ram/addr0*", "u_core.u_*.u_ram/addr1*", "u_core.u_*.u_ram/wmask0*"]
@@ -84,10 +83,10 @@ lef = ["$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef", "$finish/views/
 [decks]
 density = true
 
-# release 1.4: spare cells, decaps and metal fill on the routed release 1.3 layout, which keeps its ports, pins,
-# outline, placement, clock tree and logic
+# spare cells, decaps and metal fill on the routed layout, which keeps its ports, pins, outline, placement,
+# clock tree and logic
 [frozen]
-start = "$eco/def/dba_eco.def"
+start = "$layout/def/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 except = ["spare_*_flop1"]
 reason = "the spare flops are clocked from the nearest ungated clk_core leaf net, so they are new sinks of the clock tree"
