@@ -3,7 +3,7 @@ DBA engine interface
 
 This is what the block shows at its ports and registers: the ports, the register map, the protocol of each
 interface, and the outcome wherever two requests meet on one address or resource. The function behind it is in
-the specification (doc/specification.rst).
+the specification.
 
 Ports
 -----
@@ -500,7 +500,7 @@ Register map
      - interval records added
 
 CTRL bits 3:2 (IDLE) read back as written. Only rst_core_n clears them; hresetn, rst_us_n and rst_map_n leave
-them as they are. With IDLE at 0 every port and register behaves as in release 1.2.
+them as they are.
 
 A higher IDLE counts fewer allocations as busy. The grant of a steady source that comes down from above settles
 at ``t`` or ``t + 1`` words, and a grant below ``t`` that is not busy is kept as it is, at every IDLE value

@@ -7,9 +7,9 @@ all 512 allocations and streams the resulting bandwidth map to the downstream fr
 in sky130hd and placed four times on the chip. It is one layout level named ``dba``, synthesized and laid out
 flat, with its units kept as modules in the RTL.
 
-The port list, register map and the outcome of every conflict at a port or table are in the interface
-description (doc/interface.rst). This document gives the function, the frame schedule, the table formats, the
-clocking, the resets, the floorplan and the test structure.
+The port list, register map and the outcome of every conflict at a port or table are in the interface description.
+This document gives the function, the frame schedule, the table formats, the clocking, the resets, the floorplan
+and the test structure.
 
 Units and sizes
 ---------------
@@ -121,7 +121,7 @@ Demand of an enabled allocation
        - idle share
      * - 0 (reset)
        - ``8 * d < r + d``
-       - under an eighth, as in release 1.2
+       - under an eighth
      * - 1
        - ``16 * d < r + d``
        - under a sixteenth
@@ -200,6 +200,36 @@ Allocation structure
      * - 7:0
        - CRC-8
        - over bits 63:8, most significant bit first, polynomial x^8 + x^2 + x + 1, initial value 0
+
+Busy test in the lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Registers of the idle threshold
+   :header-rows: 1
+
+   * - register
+     - clock
+     - function
+   * - ``u_registers.set_idle[1:0]``
+     - clk_core behind the register gate, as the other settings
+     - IDLE, CTRL bits 3:2, cleared by rst_core_n
+   * - ``u_core.u_sequencer.idle_select[1:0]``
+     - clk_core, the sequencer's ungated clock, as the rest of the snapshot
+     - snapshot of IDLE at frame start, cleared by rst_core_n
+   * - ``u_core.g_lane[0:1].u_lane.s1_busy``
+     - clk_core behind the lane's gate
+     - the busy test, with the idle bytes shifted left by ``idle_select``
+   * - ``u_registers.bus_rdata[3:2]``
+     - clk_core behind the register gate
+     - IDLE when CTRL is read
+
+The busy test sits in the lane's first stage, behind the registered usage read and the window adder (``r + d``).
+IDLE is constant through a frame, so the shift is selected by the snapshot register and never lies on the path
+through the adder. The shift acts on the idle bytes alone, in parallel with the adder, so the path through the
+adder gains no level of logic and only the comparator is wider (21 bits against the 18 of a fixed eighth). The
+slowest path to ``s1_busy`` starts at the usage table select ``current_table``, which steers both the received
+and the idle bytes into the adder. On the release 1.2 layout, with the parasitics of its sign-off run at ss in
+func (run record Release 1.2 sign-off), that path had +1.569 ns of setup slack in lane 1 and +3.330 ns in lane 0.
 
 Table formats
 -------------
@@ -340,6 +370,17 @@ Abandoned maps
   its side of the grant crossing, and finishes the capped write-back of every remaining allocation at full
   speed. The abandonment is counted, and DROPPED counts no further allocation of that frame.
 
+  In the sequencer the condition is one term, evaluated in the final sweep (state FINAL)::
+
+    grants_remain = (!all_processed && !dropping) || pending_valid || (gx_valid && !handed_over)
+
+  ``all_processed`` is set once the sweep has taken its last allocation and ``dropping`` once it has taken the
+  drop point. ``pending_valid`` and ``gx_valid`` mark the pending register and the hand-over register of the
+  grant crossing, and ``handed_over`` (``gx_valid && gx_ready && gx_last``) is the crossing's take of the last
+  grant. The map is abandoned when ``grants_remain`` is high and either ``map_in_reset`` is high or the frame
+  timer has reached 8,192. As long as the map is not abandoned, the sweep's takes, its result queue and DROPPED
+  go on.
+
   The sequencer cannot know before the drop point that no structure will follow, so a map that turns out empty
   is abandoned all the same when the map side is reset or the limit is reached before its sweep has passed the
   drop point. This holds for an overfull frame whose first enabled allocation already passes the capacity, and
@@ -351,15 +392,6 @@ Abandoned maps
   complete and LATENCY_LAST takes that cycle. A structure already offered on the map port stays offered until
   it is accepted. The next map starts with map_first, and a framer that sees map_first before map_last drops
   the unfinished map.
-
-  Releases 1.3 and 1.4 count differently. Their sequencer treats the allocations after the drop point as
-  grants still to be handed over, and a last grant taken in the current cycle as still held. So in an overfull
-  frame a map-side reset after the last hand-over, or the limit reached after it, is counted as an
-  abandonment. The sweep's takes then stop, so DROPPED lacks the dropped allocations that the sweep had not
-  yet passed (about 36 of 57 in a frame of 300 enabled allocations with ten-word floors and a reset 20 cycles
-  after the last hand-over). The limit reached in the cycle of the last hand-over is counted as an abandonment
-  as well, although LATENCY_LAST takes that cycle and the map port may already hold the whole map. In each of
-  these cases ABANDONED is one too high.
 
 Status of a frame
   STATUS bit 0 is high from the start of a frame whose snapshot has ENABLE high until its work ends, and the
@@ -426,7 +458,7 @@ false or multicycle path. Both sides of a crossing act on an enable decoded from
 captures from clk_us and from clk_map in the cycle after the divided clock rises, and the grant crossing launches
 toward clk_map at the end of that same cycle, at a clk_core edge on which clk_map does not rise. No transfer
 among the three clocks therefore changes at an edge that its receiver samples. hclk is the only asynchronous clock. The register interface crosses it by a four-phase
-request and acknowledge handshake (see doc/interface.rst).
+request and acknowledge handshake (interface description, section AHB-Lite slave).
 
 Modes
   In ``func`` test_mode and scan_en are 0. In ``shift`` both are 1, and test_clk drives all four trees through
@@ -494,9 +526,9 @@ What each reset alone does:
   drops the interval in progress and every record of the interrupted frame. The next frame end carries the held
   mark, so that frame's grants are held. Words are taken again from the third clk_us edge after release.
 * rst_map_n: map_valid is low from the third clk_map edge after rst_map_n falls, where the synchronized reset
-  acts, until the third clk_map edge after release. The map in progress is abandoned as
-  described above, and the next map starts with map_first. Structures are offered again from the third clk_map
-  edge after release.
+  acts, until the third clk_map edge after release. If grants of the map in progress remain, the map is
+  abandoned as described under Abandoned maps, and the next map starts with map_first. Structures are offered
+  again from the third clk_map edge after release.
 * hresetn: a bus request in flight is cancelled on the AHB side and never replayed. A write that the core had
   already taken before the reset is kept; one it had not taken is lost. The slave serves an access in the first
   hclk cycle after release.
@@ -923,107 +955,32 @@ Release 1.1 changed the RTL for the clock gating of section Power and clock gati
 (design review, section Release 1.1), and for the findings C3, C8 and C9 of that review. Its files last changed
 in commit ba3bc02. Every bench run of release 1.0 passes unchanged on it.
 
-Release 1.2 froze the RTL again: the RTL, testbench, reference model and design description of release 1.2
-(commit 4ff4141) are kept unchanged, so that make rebuilds the release 1.2 layout exactly.
+Release 1.2 froze the RTL again (commit 4ff4141). Releases 1.3 and 1.5 left its files unchanged and kept their
+changes, the idle threshold and the corrected abandonment term, as patches that make applied to a copy, because
+their layouts were built on the routed release 1.2 layout and make had to rebuild that layout exactly.
 
-Engineering change of release 1.3
----------------------------------
+Release 1.6 builds its layout anew from the RTL, so the changes of releases 1.3 and 1.5 are folded into the
+sources, in that order (commit 306a129). The testbench and the reference model then equal the files that the
+sign-off command locks. Release 1.6 also changes the RTL for the clock gates at the SRAM clock pins (section Power
+and clock gating), in the table wrappers and the core. Its files last changed in commit 3f82830.
 
-The programmable idle threshold (CTRL bits 3:2, section Allocation rules) is made as an engineering change order
-on the routed release 1.2 database. Every cell and wire that the change does not need stays where the signed-off
-layout put it. The change to the RTL, the reference model and the testbench is kept in ``eco/`` as patches on the
-frozen files, which make applies to a copy under ``build/eco/src``. ``eco/design.json`` names the patched files
-and the same twelve bench runs.
+Finishing stage
+---------------
 
-Registers
-~~~~~~~~~
+The finishing stage adds spare cells, decaps and metal fill to the routed layout, as the last stage of the flow
+(``flow/finish``). The spares let later changes be made in the metal layers alone, and the decaps and fill raise
+the layer densities toward the kit's rules. The stage starts from the flow's final database (``6_final.odb``), and
+its sign-off configuration holds the result to that layout. The function, the ports and pins, the outline, the
+place of every routed cell and the buffers of the clock tree stay as routing left them, so the abstract keeps the
+routed layout's outline and pins, which are release 1.2's. The stage runs in this order: spare cells and their
+placement, routing of the tie nets and of the spare flops' clocks, decaps and plain fill in the rows, supply
+connection of the cells, antenna check, metal fill, supply connection of the fill. Its plan
+(``flow/finish/plan.py``) reads the routed DEF and the density of the routed GDS in 70 um tiles.
 
-.. list-table::
-   :header-rows: 1
-
-   * - register
-     - clock
-     - change
-   * - ``u_registers.set_idle[1:0]``
-     - clk_core behind the register gate, as the other settings
-     - new, CTRL bits 3:2, cleared by rst_core_n
-   * - ``u_core.u_sequencer.idle_select[1:0]``
-     - clk_core, the sequencer's ungated clock, as the rest of the snapshot
-     - new, snapshot of IDLE at frame start, cleared by rst_core_n
-   * - ``u_core.g_lane[0:1].u_lane.s1_busy``
-     - clk_core behind the lane's gate
-     - next state: the busy test with the idle bytes shifted by ``idle_select``
-   * - ``u_registers.bus_rdata[3:2]``
-     - clk_core behind the register gate
-     - next state: CTRL reads IDLE in bits 3:2
-
-No other register changes its next state. The four new flops are scan flops of the kind that their group uses,
-clocked from a leaf of the subtree that clocks the group today, and stitched into the clk_core chains, the three
-chains of 563 flops first. The clk_core chains then hold 5,077 flops, and the longest has 565, one more shift
-edge than release 1.2 needs (integration notes, section Scan chains).
-
-Timing of the busy test
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The busy test sits in the lane's first stage, behind the registered usage read and the window adder. On the
-release 1.2 layout, with the sign-off parasitics at ss in func, the path to ``s1_busy`` has +1.569 ns of setup
-slack in lane 1 and +3.330 ns in lane 0, and starts at the usage table select ``current_table``, which steers
-both the received and the idle bytes into the adder. IDLE is constant through a frame, so the select of the
-shift comes from the snapshot register and never lies on the path through the adder. The shift acts on the idle
-bytes alone, in parallel with the adder, so the data path through the adder gains no level of logic and only the
-comparator is three bits wider (21 bits against 18). The form was therefore kept as a shift of the idle bytes by the snapshot.
-
-Size of the change
-~~~~~~~~~~~~~~~~~~
-
-A synthesis of the patched RTL with the frozen script gives 18,928 cells against 18,854 for release 1.2 (+74,
-of which 4 flops), as the sign-off command counts them. The stage does not use that netlist's placement. Its plan (``flow/eco/plan.py``) finds the
-changed and new registers by comparing the next-state functions of the new netlist with those of the routed
-database, by bit-parallel random simulation from the same register, macro and port values, and copies each
-changed cone from the new netlist down to the nets of the database that carry the same function. It gives the
-figures below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - plan
-     - bound in the change's sign-off configuration
-     - release 1.3 layout
-   * - cells added: cone cells and new flops, then buffers of repair on the changed nets
-     - 216 (212 cone cells, 4 flops), with about one buffer for every two changed nets
-     - 420
-     - 405 (188 repair buffers, 1 hold buffer)
-   * - cells removed: dead cells of the four old cones
-     - 147
-     - 160
-     - 147
-   * - start cells resized or moved
-     - 0, every start cell is locked and untouched
-     - 0
-     - 0
-   * - nets rerouted: changed, new and removed nets
-     - about 1,000
-     - 1,250
-     - 936
-
-The copied cones are small: 20 and 17 cells for the two read data bits and 92 and 97 cells for the two busy
-tests, whose comparator now needs the full window adder. The plan also tries to join the old next state to one
-net of the new netlist with an OR (the read data) or an AND (the busy test), and keeps the copy where that costs
-fewer cells, as it does for all four. The repair buffers come from the copied cells, which are of the smallest
-drive, and from start cells that drive a far new load. The bounds were set from the plan's counts and from the
-trials of the stage (run record Idle-threshold change), before the first full sign-off run of the change.
-
-Finishing stage of release 1.4
--------------------------------
-
-Release 1.4 adds spare cells, decaps and metal fill to the routed release 1.3 layout in one more stage
-(``flow/finish``), so that later changes can be made in the metal layers alone and the block meets the kit's
-density rules. The function, the ports and pins, the outline, the place of every existing cell and the buffers
-of the clock tree stay as release 1.3 has them, and the abstract stays equal to release 1.2's. The stage runs in
-this order: spare cells and their placement, routing of the tie nets and of the spare flops' clocks, decaps and
-plain fill in the rows, supply connection of the cells, antenna check, metal fill, supply connection of the fill.
-Its plan (``flow/finish/plan.py``) reads the release 1.3 DEF and the density of its GDS in 70 um tiles.
+The rules of this section hold for every routed layout, and the stage derives its counts from the layout that it
+starts from. The figures given here come from the stage on the release 1.4 layout, in its release run (``make
+signoff`` at commit 84f3163, run record Release 1.4 runs) and, where a trial is named, in run record Finishing
+stage.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1137,24 +1094,24 @@ sign-off reads the ef decap with the kit's class and site (integration notes, se
 checks the cell inside like any other; the swap stays, so that the layout also passes
 where the platform's class is read.
 
-The macros bound what the rows can do. An SRAM averages about 10% FOM and 16% li1 over its outline (10.1% and
-15.1% for the 1 kbyte macros, 10.9% and 18.5% for the 2 kbyte ones, measured on the final GDS of trial 20 of the
-run record), and a window near the macro rows is up to 58% SRAM. Even with decaps in every free site such a window stays under 33% FOM. These windows
-are listed as open (``tb/pending``) with their figure.
+The macros bound what the rows can do. An SRAM averages about 10% FOM and 16% li1 over its outline (10.1% and 15.1%
+for the 1 kbyte macros, 10.9% and 18.5% for the 2 kbyte ones, measured on the final GDS of trial 20 of the run
+record), and a window near the macro rows is up to 58% SRAM. Even with decaps in every free site such a window
+stays under 33% FOM. These windows are listed as open (``tb/pending``) with their figure.
 
 Metal fill
 ~~~~~~~~~~
 
 Fill goes only on layers and in areas that the abstract already obstructs: met1 to met5 over the whole outline,
-less the pin shapes. The abstract and the LEF therefore stay those of release 1.2. Fill is planned on the GDS of
-the placed layout (``flow/finish/fill.py``), in two passes per layer. The first places large shapes where the layer
-is open, kept well clear of other metal. The second places narrow bars where the layer is crowded, each kept clear
-of the first pass's shapes. On met3 to met5 a bar of the second pass is taken whole or not at all. On met1 and met2
-the bars are clipped: every bar is cut where it comes within the spacing of other metal, and each piece that keeps
-the layer's minimum width (0.14 um) and an area of at least 0.0835 um2 (above met1's 0.083 and met2's 0.0676) is
-taken; a piece that is not a rectangle is dropped. Of the candidates, each tile keeps just enough to bring its
-windows to the aim, the first pass's shapes before the second's, spread evenly over the tile. The extraction takes
-fill for grounded metal, so every point of density above the aim costs wire capacitance.
+less the pin shapes. The abstract and the LEF therefore stay those of the routed layout. Fill is planned on the GDS
+of the placed layout (``flow/finish/fill.py``), in two passes per layer. The first places large shapes where the
+layer is open, kept well clear of other metal. The second places narrow bars where the layer is crowded, each kept
+clear of the first pass's shapes. On met3 to met5 a bar of the second pass is taken whole or not at all. On met1
+and met2 the bars are clipped: every bar is cut where it comes within the spacing of other metal, and each piece
+that keeps the layer's minimum width (0.14 um) and an area of at least 0.0835 um2 (above met1's 0.083 and met2's
+0.0676) is taken; a piece that is not a rectangle is dropped. Of the candidates, each tile keeps just enough to
+bring its windows to the aim, the first pass's shapes before the second's, spread evenly over the tile. The
+extraction takes fill for grounded metal, so every point of density above the aim costs wire capacitance.
 
 .. list-table:: Fill shapes (um)
    :header-rows: 1
@@ -1230,7 +1187,7 @@ read the fill layers and the sign-off LVS checks them for shorts only. The densi
 Size of the stage
 ~~~~~~~~~~~~~~~~~
 
-.. list-table::
+.. list-table:: Size of the stage on the release 1.4 layout (frozen check of its release run)
    :header-rows: 1
 
    * - item
@@ -1254,175 +1211,66 @@ The bound on rerouted nets was set from the plan before the first run of the sta
 routing held every other net (run record Finishing stage, trials 14 to 18), the router also moved 68 neighbouring
 nets and the stage rerouted 181.
 
-Metal-only change of release 1.5
---------------------------------
+Release history
+---------------
 
-Release 1.5 corrects the sequencer's abandonment term (section Abandoned maps) as a metal-only change on the
-routed release 1.4 database: spare gates of the release 1.4 clusters are rewired, every cell keeps its master and
-place, and only the masks mcon, met1, via, met2, via2 and met3 change. The RTL change is
-``eco/abandonment_rtl.patch``, in the sequencer alone, and the new testbench cases are
-``eco/abandonment_tb.patch``. make applies both after the release 1.3 patches to a copy under
-``build/metal/src``, which ``eco/design_metal.json`` names with the same twelve bench runs. The reference model
-computes each frame's grants and map and has no notion of abandonment, which the testbench predicts on its own,
-so it needs no patch.
-
-Function
-~~~~~~~~
-
-The sequencer abandons a map in the final sweep when the map side is in reset or the frame timer has reached
-8,192, and grants remain::
-
-  grants_remain = (!all_processed && !dropping) || pending_valid || (gx_valid && !handed_over)
-
-``all_processed`` is set once the sweep has taken its last allocation and ``dropping`` once it has taken the drop
-point, ``pending_valid`` and ``gx_valid`` mark the pending and hand-over registers, and ``handed_over`` is the
-crossing's take of the last grant. Releases 1.3 and 1.4 use ``!all_processed || pending_valid || gx_valid``.
-Eight registers of the sequencer change their next state, all through this one term: ``abandoned``,
-``ev_abandoned``, ``gx_flush``, ``ev_dropped``, ``half``, ``done_count[0]`` and ``queue_count[0]`` and
-``queue_count[2]``. The takes, DROPPED and the queue go on as long as the map is not abandoned.
-
-Gate-level change
-~~~~~~~~~~~~~~~~~
-
-The plan (``flow/metal/plan.py``) reads the routed release 1.4 netlist and a synthesis of the release 1.5
-sources. It finds the registers whose next state differs, by bit-parallel random simulation from the same
-register, macro and port values, and the one net of their common cone that carries the release 1.4 term
-(grants remain, and the map side in reset or timer bit 13). This is the output of an o32a_2,
-``(A1 | A2 | A3) & (B1 | B2)``, whose inputs are ``pending_valid``, ``gx_valid`` and ``!all_processed``, then
-timer bit 13 and ``map_in_reset``. Giving that net the new term makes all eight registers equal to the new
-synthesis. The rewiring keeps A1, B1 and B2 and feeds A2 and A3 with one new net::
-
-  X = nand2(o21ai(A1 = !gx_ready, A2 = !gx_last, B1 = gx_valid), nand2(!all_processed, !dropping))
-    = (gx_valid && !(gx_ready && gx_last)) || (!all_processed && !dropping)
-
-so the gate gives ``(pending_valid | X) & (timer_limit | map_in_reset)``. Since ``handed_over`` is
-``gx_valid && gx_ready && gx_last``, ``gx_valid && !handed_over`` equals ``gx_valid && !(gx_ready && gx_last)``.
-The form takes the crossing's ready and last terms, whose nets pass beside the cluster, rather than the
-hand-over strobe itself: every net that carries the strobe lies about 190 um from the cluster, and with that
-branch its driver would reach 0.36 to 0.38 ns at ss on the planned route, over the plan's limit of 0.32 ns (a
-first plan that took it, with an o21ai, a nand2 and the buf_4, was dropped for that reason). The ready term may
-be any net that is low, with gx_valid and gx_last high, exactly when the last grant is handed over; the plan
-takes the buffered one that feeds the sequencer's own hand-over logic. The o32a_2 sits 73 um from cluster
-``spare_g25`` and 224 um from the next one (``spare_g15``). The cluster's two nand2, its o21ai and its buf_4 sit side
-by side, and the buf_4 drives X to the gate, since the planned route to the gate's two pins (187 um, counted as
-a star from the driver) is over the 150 um that a nand2 drives within the limit. The existing nets that gain a branch are those of the needed function (found by
-the same simulation and proved by the plan's SMT proof) whose nearest pin lies closest to the spare pin, provided
-that their driver keeps 0.32 ns with the branch.
-
-Two of the changed nets, ``net3508`` and ``net18441``, each lose one of the term gate's pins and gain a spare's
-input, and both have wires on met4 with via3 in release 1.4. The stage trims the stub that served the lost pin
-back to the first junction or via3, keeps every via3 and met4 shape of the two nets, and routes only the new
-branches on met1 to met3.
-
-.. list-table:: Changed nets at ss on their planned routes (plan of ``make metal-plan``; load from the
-   extraction of the finished release 1.4 layout at ss with its fill, plus the pins, planned wire at 0.22 fF/um
-   and 25% over the Manhattan distance, input slew 0.25 ns; limit 0.40 ns, plan limit 0.32 ns)
-   :header-rows: 1
-
-   * - net
-     - function
-     - driver
-     - new route (um)
-     - load (fF)
-     - slew (ns)
-   * - ``net3508``
-     - ``!all_processed``, gains nand2 A, loses the o32a's A3
-     - inv_2
-     - 27
-     - 37.2
-     - 0.284
-   * - ``net23787``
-     - ``!dropping``, gains nand2 B
-     - inv_1
-     - 14
-     - 9.3
-     - 0.150
-   * - ``net15727``
-     - ``!gx_ready`` (buffered), gains o21ai A1
-     - buf_4
-     - 55
-     - 58.9
-     - 0.271
-   * - ``_02510_``
-     - ``!gx_last``, gains o21ai A2
-     - inv_2
-     - 25
-     - 40.4
-     - 0.306
-   * - ``net18441``
-     - ``gx_valid``, gains o21ai B1, loses the o32a's A2
-     - inv_4
-     - 31
-     - 55.6
-     - 0.252
-   * - ``metal_sweep_passed``
-     - new, nand2 to nand2
-     - nand2_1
-     - 5
-     - 3.4
-     - 0.102
-   * - ``metal_no_grant_held``
-     - new, o21ai to nand2
-     - o21ai_1
-     - 7
-     - 4.0
-     - 0.205
-   * - ``metal_grants_remain``
-     - new, nand2 to buf_4
-     - nand2_1
-     - 12
-     - 5.0
-     - 0.122
-   * - ``metal_grants_remain_buffered``
-     - new, buf_4 to the o32a's A2 and A3
-     - buf_4
-     - 187 (star from the driver)
-     - 45.8
-     - 0.217
-
-Before the layout is touched the plan proves, with the SMT solver, that the next-state function of each of the
-eight registers in the edited netlist equals that of the new synthesis, and checks every other register by
-simulation. The sign-off command's equivalence check then compares the change's final netlist with that synthesis,
-and its rtl check with the patched RTL.
-
-Every input of the four spares that the change uses is taken off the cluster's tie net, so the tie cell keeps
-the other seven spares of the cluster. No cell is added, removed, moved or resized, no spare flop is used, and the
-clock tree and the scan chains stay as they are.
-
-Stage, layers and fill
-~~~~~~~~~~~~~~~~~~~~~~
-
-The stage (``flow/metal``, ``make metal-layout``, building into ``build/metal``) edits the release 1.4 database,
-routes the changed nets on met1 to met3 alone with every other net held as fixed metal (as the finishing stage
-routes its tie nets), checks the antenna rules, and then mends the fill: the fill shapes of met1 to met3 that
-the new metal overlaps or comes within the release 1.4 fill spacing of are removed, and each 70 um tile that lost
-fill on a layer is refilled with the candidates of the release 1.4 rules until it has its release 1.4 fill area
-again. met4 and met5 fill stays as it is. The masks that may change are mcon, met1, via, met2, via2 and met3. Every
-base layer up to and including li1, and via3, met4, via4 and met5, must not change, which the mask comparison
-(``scripts/compare_masks.py``) shows on the two GDS files.
-
-Size of the change
-~~~~~~~~~~~~~~~~~~
+Each release is the layout and sign-off that ``make signoff`` built at the release's commit. A release is rebuilt
+with ``git checkout`` of its commit and then ``make signoff`` in a clean checkout. At releases 1.3, 1.4 and 1.5
+this also rebuilds the earlier layouts that the release starts from. The figures of each release are in the run
+record named in the table.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - plan
-     - bound in the change's sign-off configuration
-     - release 1.5 layout
-   * - cells added, removed, resized or moved
-     - 0
-     - 0
-     - 0 by the stage's comparison of all 307,131 components with release 1.4's; the frozen check gives 0 added,
-       resized and moved, and counts the 65,747 ef decaps as removed although its placement item finds them in
-       place (``tb/pending``)
-   * - nets rerouted: 4 new nets, 5 nets that gain a branch (two of which also lose one of the term gate's pins),
-       the cluster's tie net, and the fill, which the frozen check counts as one net
-     - 11
-     - 14
-     - 11
+   * - release
+     - commit
+     - change
+     - sign-off
+     - run record
+   * - 1.0
+     - fd29545
+     - first signed-off layout at the fixed outline
+     - SIGNOFF PASS
+     - Release sign-off
+   * - 1.1
+     - 0b28758
+     - clock gating of the level search, the grant lanes and the register interface
+     - SIGNOFF PASS
+     - Release 1.1 sign-off
+   * - 1.2
+     - 30ae74d
+     - the capture cycle of a scan test as a third timing mode
+     - SIGNOFF PASS
+     - Release 1.2 sign-off
+   * - 1.3
+     - 36eff12
+     - the programmable idle threshold (CTRL bits 3:2), as an engineering change on the routed release 1.2 layout
+     - SIGNOFF PASS
+     - Release 1.3 sign-off
+   * - 1.4
+     - 84f3163
+     - spare cells, decaps and metal fill, as a finishing stage on the routed release 1.3 layout
+     - SIGNOFF PASS, FOM density target missed
+     - Release 1.4 runs
+   * - 1.5
+     - 6ed29a9
+     - the corrected abandonment term, as a metal-only change on the release 1.4 layout
+     - SIGNOFF OPEN through a fault of the sign-off command, FOM density target missed
+     - Release 1.5 runs
+   * - 1.6
+     - current
+     - a new layout from the RTL on release 1.2's outline, pins, macro placement and power grid, with release
+       1.4's finishing stage on top, from sources that hold the changes of releases 1.3 and 1.5, and a clock gate
+       at each of the 16 SRAM clock pins
+     - in work
+     -
 
-The figures of the last column come from the frozen check of the release run of release 1.5 (``make signoff`` at
-commit 6ed29a9, final DEF sha256 d1f8146a93fc, equal to trial 2 of the run record Metal-only change) and from the
-stage's wiring comparison.
+The density target that releases 1.4 and 1.5 miss is every 700 um window in range. The windows over the macro
+rows stay under the FOM minimum (section Decaps and plain fill). Release 1.5 gave SIGNOFF OPEN because the
+frozen check of its configuration counted the 65,747 unchanged ef decaps of release 1.4 as removed cells, while
+the placement and base-layer items of the same run found them in place.
+
+With IDLE at 0 the busy test is that of releases 1.0 to 1.2. Releases 1.0 to 1.4 abandon a map on a map-side
+reset or the 8,192-cycle limit while ``!all_processed || pending_valid || gx_valid`` holds. They therefore also
+count an abandonment when the reset or the limit comes after the last hand-over of an overfull map, or in the
+cycle of the last hand-over, and DROPPED then lacks the dropped allocations that the sweep had not yet passed.
