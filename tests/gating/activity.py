@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Run the workload of the bench with a monitor on every clock gate, and fail when a gate is closed for less
-than the given share of the clk_core cycles of whole frames."""
+than its share of the clk_core cycles of whole frames: its own share for an SRAM gate, one share for the others."""
 
 import argparse
 import fnmatch
@@ -17,10 +17,19 @@ MONITOR = HERE / "gate_activity.sv"
 
 GATE_LINE = re.compile(r"^gate activity: (\S+)\.u_activity: (\d+) frames, (\d+) cycles, (\d+) closed, (\d+) busy, "
                        r"(\d+) edges against the enable$", re.M)
+RUN_LINE = re.compile(r"^gate run: (\S+)\.u_activity: (\d+) edges, (\d+) passed$", re.M)
+PORT_LINE = re.compile(r"^port activity: (\S+): (\d+) edges, (\d+) selected, (\d+) closing, (\d+) in reset, "
+                       r"(\d+) passed$", re.M)
+LIMITS_HEADER = "gate,closed_min_percent"
+
+
+def gate_name(path):
+    """The instance below dba, as CLOCK_GATE_CELLS names it without the cell."""
+    return path.split(".", 2)[2] if path.count(".") >= 2 else path
 
 
 def measure(rtl, models, design_file, command, work, run="workload", timeout=300, edit=None):
-    """Simulate one bench run and return its status, log text and a record for each gate."""
+    """Simulate one bench run and return its status, log text and the figures of each gate."""
     work = Path(work).resolve()
     rtl = [Path(source).resolve() for source in rtl]
     shutil.rmtree(work, ignore_errors=True)
@@ -30,8 +39,9 @@ def measure(rtl, models, design_file, command, work, run="workload", timeout=300
         copy.mkdir()
         for source in rtl:
             shutil.copy(source, copy)
-        rtl = [copy / source.name for source in rtl]
         edit(copy)
+        names = [source.name for source in rtl]
+        rtl = [copy / name for name in names] + sorted(path for path in copy.iterdir() if path.name not in names)
 
     bench_files, runs = read_bench(design_file)
     plusargs = dict(runs).get(run)
@@ -49,17 +59,76 @@ def measure(rtl, models, design_file, command, work, run="workload", timeout=300
     text = log.read_text(errors="replace")
     gates = {}
     for match in GATE_LINE.finditer(text):
-        path = match.group(1)
-        name = path.split(".", 2)[2] if path.count(".") >= 2 else path
         frames, cycles, closed, busy, disagreements = map(int, match.groups()[1:])
-        gates[name] = {"frames": frames, "cycles": cycles, "closed": closed, "busy": busy,
-                       "disagreements": disagreements}
-    return {"run": run, "status": status, "seconds": seconds, "log": log, "text": text, "gates": gates}
+        gates[gate_name(match.group(1))] = {"frames": frames, "cycles": cycles, "closed": closed, "busy": busy,
+                                            "disagreements": disagreements}
+    whole = {gate_name(match.group(1)): {"edges": int(match.group(2)), "passed": int(match.group(3))}
+             for match in RUN_LINE.finditer(text)}
+    ports = {}
+    for match in PORT_LINE.finditer(text):
+        edges, selected, closing, in_reset, passed = map(int, match.groups()[1:])
+        ports[match.group(1)] = {"edges": edges, "selected": selected, "closing": closing, "in_reset": in_reset,
+                                 "passed": passed}
+    return {"run": run, "status": status, "seconds": seconds, "log": log, "text": text, "gates": gates,
+            "whole": whole, "ports": ports}
 
 
-def judge(result, minimum, min_frames, expected):
-    """Print the figures and return the faults, each naming its gate where it has one."""
+def read_limits(path):
+    """Return the least closed share of each SRAM gate from its table, and the faults of the table."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        return {}, [f"limits: cannot read {path} ({error.strerror})"]
+    if not lines or lines[0].strip() != LIMITS_HEADER:
+        return {}, [f"limits: {path} does not begin with the line {LIMITS_HEADER}"]
+    limits = {}
     faults = []
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = [field.strip() for field in line.split(",")]
+        if len(fields) != 2 or not re.fullmatch(r"u_[\w.\[\]]+", fields[0]) \
+                or not re.fullmatch(r"\d+(\.\d+)?", fields[1]):
+            faults.append(f"limits: line {number} cannot be read: {line!r}")
+            continue
+        gate, value = fields[0], float(fields[1])
+        if value > 100:
+            faults.append(f"{gate}: limit of {value:g}% is above 100%")
+        if gate in limits:
+            faults.append(f"{gate}: two limits")
+        limits[gate] = value
+    return limits, faults
+
+
+def is_sram_gate(name, patterns):
+    return any(fnmatch.fnmatchcase(f"{name}.u_cell", pattern) for pattern in patterns)
+
+
+def print_whole_run(result, sram_patterns):
+    whole = result["whole"]
+    ports = result["ports"]
+    if not whole:
+        return
+    print(f"whole run, from power-up to the end of the {result['run']} run:")
+    print(f"  {'SRAM gate':34} {'edges':>8} {'selected':>9} {'closing':>8} {'in reset':>9} {'passed':>8} {'closed':>7}")
+    for name in sorted(name for name in whole if is_sram_gate(name, sram_patterns)):
+        port = ports.get(name)
+        run = whole[name]
+        if port:
+            share = 100.0 * (run["edges"] - run["passed"]) / run["edges"] if run["edges"] else 0.0
+            print(f"  {name:34} {run['edges']:>8} {port['selected']:>9} {port['closing']:>8} {port['in_reset']:>9} "
+                  f"{run['passed']:>8} {share:>6.1f}%")
+    print(f"  {'other gate':34} {'edges':>8} {'passed':>8} {'closed':>7}")
+    for name in sorted(name for name in whole if not is_sram_gate(name, sram_patterns)):
+        run = whole[name]
+        share = 100.0 * (run["edges"] - run["passed"]) / run["edges"] if run["edges"] else 0.0
+        print(f"  {name:34} {run['edges']:>8} {run['passed']:>8} {share:>6.1f}%")
+
+
+def judge(result, minimum, min_frames, expected, sram_patterns=(), limits=None, limit_faults=(), gate_count=None):
+    """Print the figures and return the faults, each naming its gate where it has one."""
+    limits = limits or {}
+    faults = list(limit_faults)
     text = result["text"]
     if result["status"] is None:
         faults.append("simulation: " + ("the simulator did not start" if text.startswith("cannot start") else "time-out"))
@@ -69,9 +138,9 @@ def judge(result, minimum, min_frames, expected):
         faults.append("bench: no BENCH PASS")
     bench_busy = re.search(r"^workload: engine busy ([\d.]+)% ", text, re.M)
 
-    unread = [line for line in text.splitlines()
-              if line.startswith("gate activity: ") and not GATE_LINE.fullmatch(line)]
-    faults += [f"monitor: cannot read {line!r}" for line in unread]
+    for prefix, pattern in (("gate activity: ", GATE_LINE), ("gate run: ", RUN_LINE), ("port activity: ", PORT_LINE)):
+        unread = [line for line in text.splitlines() if line.startswith(prefix) and not pattern.fullmatch(line)]
+        faults += [f"monitor: cannot read {line!r}" for line in unread]
 
     gates = result["gates"]
     if not gates:
@@ -80,6 +149,20 @@ def judge(result, minimum, min_frames, expected):
     for pattern in expected:
         if not any(fnmatch.fnmatchcase(f"{name}.u_cell", pattern) for name in gates):
             faults.append(f"{pattern}: not reported")
+    print(f"gates reported: {len(gates)}")
+    if gate_count is not None and len(gates) != gate_count:
+        faults.append(f"monitor: {len(gates)} gates reported, {gate_count} expected")
+
+    sram = {name for name in gates if is_sram_gate(name, sram_patterns)}
+    for name in sorted(set(gates) - set(result["whole"])):
+        faults.append(f"{name}: no figures of the whole run")
+    for name in sorted(sram - set(result["ports"])):
+        faults.append(f"{name}: no port figures")
+    for name in sorted(set(result["ports"]) & set(result["whole"])):
+        if result["ports"][name]["passed"] != result["whole"][name]["passed"]:
+            faults.append(f"{name}: the gate and port monitors count different passed edges")
+    for name in sorted(set(limits) - sram):
+        faults.append(f"{name}: limit for a gate that is not an SRAM gate of this run")
 
     counts = {(gate["frames"], gate["cycles"], gate["busy"]) for gate in gates.values()}
     frames, cycles, busy = sorted(counts)[0]
@@ -95,11 +178,16 @@ def judge(result, minimum, min_frames, expected):
 
     for name, gate in sorted(gates.items()):
         share = 100.0 * gate["closed"] / cycles
-        print(f"{name}: closed {share:.1f}% ({gate['closed']} cycles)")
-        if share < minimum:
-            faults.append(f"{name}: closed {share:.1f}%, below {minimum}%")
+        bound = limits.get(name) if name in sram else minimum
+        print(f"{name}: closed {share:.1f}% ({gate['closed']} cycles), at least "
+              + (f"{bound:g}%" if bound is not None else "?"))
+        if bound is None:
+            faults.append(f"{name}: no closed-share limit")
+        elif share < bound:
+            faults.append(f"{name}: closed {share:.1f}%, below {bound:g}%")
         if gate["disagreements"]:
             faults.append(f"{name}: {gate['disagreements']} edges passed or stopped against the latched enable")
+    print_whole_run(result, sram_patterns)
     return faults
 
 
@@ -111,17 +199,23 @@ def main():
     parser.add_argument("--simulate", required=True,
                         help="simulator command with the bench top, to which a file list and plusargs are appended")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--min-closed", type=float, required=True, help="least closed share of every gate, in percent")
+    parser.add_argument("--min-closed", type=float, required=True,
+                        help="least closed share of every gate that is not an SRAM gate, in percent")
+    parser.add_argument("--sram-gates", default="", help="instance patterns of the SRAM gate cells")
+    parser.add_argument("--sram-limits", required=True, help="table of the least closed share of each SRAM gate")
     parser.add_argument("--min-frames", type=int, default=3)
     parser.add_argument("--gates", default="", help="instance patterns of gate cells that must be reported")
+    parser.add_argument("--gate-count", type=int, help="number of gates that must be reported")
     parser.add_argument("--run", default="workload")
     parser.add_argument("--timeout", type=int, default=300, help="seconds")
     args = parser.parse_args()
 
+    limits, limit_faults = read_limits(args.sram_limits)
     result = measure(args.rtl.split(), args.models.split(), args.design, args.simulate, args.work, args.run,
                      args.timeout)
     print(f"{args.run} run: exit {result['status']}, {result['seconds']:.0f} s, log {result['log']}")
-    faults = judge(result, args.min_closed, args.min_frames, args.gates.split())
+    faults = judge(result, args.min_closed, args.min_frames, args.gates.split(), args.sram_gates.split(), limits,
+                   limit_faults, args.gate_count)
     for fault in faults:
         print(f"FAIL {fault}")
     print("gate activity: " + ("PASS" if not faults else "FAIL"))

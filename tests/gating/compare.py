@@ -3,6 +3,7 @@
 on any difference at the ports of dba or at the SRAM macros' inputs."""
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -20,6 +21,7 @@ from copies import write_copies
 
 SUMMARY = re.compile(r"^gating compare: (\d+) samples, (\d+) mismatches$", re.M)
 FIRST = re.compile(r"^gating compare: (.+) first differs at (\S+)$", re.M)
+HELD = re.compile(r"^gating compare: (held open|not held open) \S+\.u_open\.(\S+)\.u_held$", re.M)
 
 
 def read_bench(design_file):
@@ -84,8 +86,10 @@ def judge(name, status, seconds, log):
         if samples == 0:
             faults.append("nothing compared")
     unread = [line for line in text.splitlines() if line.startswith("gating compare: ")
-              and not (SUMMARY.fullmatch(line) or FIRST.fullmatch(line))]
+              and not (SUMMARY.fullmatch(line) or FIRST.fullmatch(line) or HELD.fullmatch(line))]
     faults += [f"cannot read {line!r}" for line in unread]
+    held = sorted(name for state, name in HELD.findall(text) if state == "held open")
+    faults += [f"{name} is not held open" for state, name in HELD.findall(text) if state != "held open"]
     return {
         "name": name,
         "faults": faults,
@@ -93,19 +97,21 @@ def judge(name, status, seconds, log):
         "samples": samples,
         "mismatches": mismatches,
         "first": FIRST.findall(text),
+        "held": held,
         "seconds": seconds,
         "log": log,
     }
 
 
-def compare(rtl, models, design_file, command, work, jobs=2, timeout=300, gated_edit=None, expected_runs=None):
+def compare(rtl, models, design_file, command, work, jobs=2, timeout=300, gated_edit=None, expected_runs=None,
+            open_edit=None):
     """Run every bench run on one build of both copies and return a result for each."""
     work = Path(work).resolve()
     shutil.rmtree(work, ignore_errors=True)
     bench_files, runs = read_bench(design_file)
     if expected_runs is not None and len(runs) != expected_runs:
         raise SystemExit(f"the bench lists {len(runs)} runs, not {expected_runs}")
-    copies = write_copies(rtl, work / "copies", gated_edit)
+    copies = write_copies(rtl, work / "copies", gated_edit, open_edit)
     files = [Path(model).resolve() for model in models] + copies + bench_files
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
@@ -121,6 +127,24 @@ def compare(rtl, models, design_file, command, work, jobs=2, timeout=300, gated_
 
     with ThreadPoolExecutor(max_workers=jobs) as pool:
         return list(pool.map(run, runs))
+
+
+def held_open(results, patterns, count=None):
+    """Return the gates that the open copy holds open, and the faults against the expected gates."""
+    faults = []
+    sets = {tuple(result["held"]) for result in results}
+    held = sorted(sets)[0] if sets else ()
+    if len(sets) > 1:
+        faults.append("the runs hold different gates open")
+    for pattern in patterns:
+        if not any(fnmatch.fnmatchcase(f"{name}.u_cell", pattern) for name in held):
+            faults.append(f"{pattern}: no gate held open")
+    for name in held:
+        if not any(fnmatch.fnmatchcase(f"{name}.u_cell", pattern) for pattern in patterns):
+            faults.append(f"{name}: held open, but not a gate of the list")
+    if count is not None and len(held) != count:
+        faults.append(f"{len(held)} gates held open, {count} expected")
+    return held, faults
 
 
 def report(results):
@@ -160,6 +184,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, help="simulations at a time")
     parser.add_argument("--timeout", type=int, default=300, help="seconds a run")
     parser.add_argument("--runs", type=int, help="number of bench runs that the design must list")
+    parser.add_argument("--gates", default="", help="instance patterns of the gate cells that must be held open")
+    parser.add_argument("--gate-count", type=int, help="number of gates that must be held open")
     args = parser.parse_args()
 
     start = time.monotonic()
@@ -167,10 +193,16 @@ def main():
                       args.jobs, args.timeout, expected_runs=args.runs)
     report(results)
     failed = [result["name"] for result in results if result["faults"]]
+    held, gate_faults = held_open(results, args.gates.split(), args.gate_count)
+    print(f"gates held open in the open copy: {len(held)}")
+    for name in held:
+        print(f"  {name}")
+    for fault in gate_faults:
+        print(f"FAIL {fault}")
     print(f"{len(results)} runs in {time.monotonic() - start:.0f} s")
     print(f"{len(results) - len(failed)} passed, {len(failed)} failed")
-    print("gating compare: " + ("PASS" if not failed else "FAIL"))
-    return 0 if not failed else 1
+    print("gating compare: " + ("PASS" if not failed and not gate_faults else "FAIL"))
+    return 0 if not failed and not gate_faults else 1
 
 
 if __name__ == "__main__":

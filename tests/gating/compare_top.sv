@@ -170,3 +170,15 @@ module dba #(parameter int CANDIDATES = 32) (
   end
 
 endmodule
+
+// every gate cell of the open copy reports whether its GATE pin is held at 1
+module dba_gate_held_open (
+  input logic gate
+);
+
+  final
+    $display("gating compare: %s %m", (gate === 1'b1) ? "held open" : "not held open");
+
+endmodule
+
+bind dba_clock_gate_open dba_gate_held_open u_held (.gate(u_cell.GATE));

@@ -24,12 +24,46 @@ def hold_gate_open(folder):
     path.write_text(text)
 
 
+def one_table(instance, change):
+    """Return an edit that gives one table wrapper of dba_core a changed copy of its module, so that the
+    other tables keep theirs."""
+    def edit(folder):
+        core = folder / "dba_core.sv"
+        text = core.read_text()
+        found = list(re.finditer(rf"^([ \t]*)(dba_sram_\w+)(\s+{instance}\s*\()", text, re.M))
+        if len(found) != 1:
+            raise SystemExit(f"dba_core.sv does not instantiate {instance} exactly once")
+        module = found[0].group(2)
+        copy = f"{module}_{instance[2:]}"
+        source, count = re.subn(rf"\bmodule\s+{module}\b", f"module {copy}", (folder / f"{module}.sv").read_text())
+        if count != 1:
+            raise SystemExit(f"{module}.sv does not hold module {module}")
+        (folder / f"{copy}.sv").write_text(change(source))
+        match = found[0]
+        core.write_text(text[:match.start()] + match.group(1) + copy + match.group(3) + text[match.end():])
+    return edit
+
+
+def edit_port_enable(text, port, term, new=None):
+    """Replace one term of the OR that enables the gate of a port of a table wrapper, or take it out."""
+    pattern = re.compile(rf"^([ \t]*assign\s+clock{port}_enable\s*=\s*)(.+?);", re.M | re.S)
+    found = list(pattern.finditer(text))
+    if len(found) != 1:
+        raise SystemExit(f"clock{port}_enable is not assigned exactly once")
+    terms = [" ".join(term_text.split()) for term_text in found[0].group(2).split("||")]
+    if terms.count(term) != 1:
+        raise SystemExit(f"clock{port}_enable has no single term {term}")
+    terms = [new if each == term else each for each in terms if each != term or new]
+    match = found[0]
+    return text[:match.start()] + match.group(1) + " || ".join(terms) + ";" + text[match.end():]
+
+
 def rename_modules(text, names, suffix):
     pattern = re.compile(r"\b(" + "|".join(sorted(names, key=len, reverse=True)) + r")\b")
     return pattern.sub(lambda match: match.group(1) + suffix, text)
 
 
-def write_copies(rtl, folder, gated_edit=None):
+def write_copies(rtl, folder, gated_edit=None, open_edit=None):
     """Fill folder and return the file list, packages first, then the gated copy, the open copy and the top."""
     folder = Path(folder).resolve()
     shutil.rmtree(folder, ignore_errors=True)
@@ -51,14 +85,15 @@ def write_copies(rtl, folder, gated_edit=None):
         (common / name).write_text(texts[name])
         files.append(common / name)
 
-    for suffix, edit in (("_gated", gated_edit), ("_open", hold_gate_open)):
+    for suffix, edits in (("_gated", [gated_edit]), ("_open", [hold_gate_open, open_edit])):
         copy = folder / suffix[1:]
         copy.mkdir()
         for name, text in texts.items():
             if name not in packages:
                 (copy / name).write_text(rename_modules(text, names, suffix))
-        if edit:
-            edit(copy)
+        for edit in edits:
+            if edit:
+                edit(copy)
         files += sorted(copy / name for name in texts if name not in packages)
 
     files.append(COMPARE_TOP)
