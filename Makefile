@@ -14,7 +14,7 @@ SIGNOFF_SPEFS = CLOCK_SPEF_SLOW=$(OUT)/dba/parasitics/ss_100C_1v60.spef CLOCK_SP
 FINISH_SIGNOFF_SPEFS = FINISH_CLOCK_SPEF_SLOW=$(OUT)/dba_finish/parasitics/ss_100C_1v60.spef \
   FINISH_CLOCK_SPEF_FAST=$(OUT)/dba_finish/parasitics/ff_n40C_1v95.spef
 
-.PHONY: ci gating function function-ci synth floorplan place image final flowcheck flowcheck-tests equiv early \
+.PHONY: ci gating gate-variants function function-ci synth floorplan place image final flowcheck flowcheck-tests equiv early \
   floorplan-check own-tests tools-present signoff own-checks finish-layout finish-own-checks finish-fill-timing \
   handoff handoff-tests chip-sta chip-sta-tests clean
 
@@ -28,6 +28,10 @@ function-ci:
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(OUT)/function
+
+# the SRAM gate variants that the bench and the wrapper's reset bench must fail (not in ci)
+gate-variants:
+	$(MAKE) --no-print-directory -f tools/variants.mk gate-variants
 
 # flow
 synth floorplan place image final:

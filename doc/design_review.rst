@@ -460,3 +460,61 @@ reading, whose findings are M1 to M4.
        tested in the cycle before, of and after the last hand-over.
      - the testbench's limit cases, with map_ready held low so that the last hand-over falls in each of those
        cycles
+
+Release 1.6
+-----------
+
+The plan of the SRAM clock gates (specification, section SRAM clock gates) had one review by reading, whose
+findings are G1 to G4 of this section. They are not the G1 and G2 of section Release 1.2, and other documents
+cite them with this section's title.
+
+.. list-table:: Findings on the SRAM clock gates
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The kit's macro stores csb at the rising edge and keeps its word line on (clock low, select stored)
+       until the port's next rising edge. A gate that passes only selected edges leaves the access open. After
+       one usage record, port 0 writes the new sum into the row that port 1 still holds open, and each frame's
+       clearing writes word 510 on port 0 while port 1 still holds it from lane 0's read.
+     - high
+     - Each gate also passes the one edge after each run of selected edges: the enable is the select of the
+       pin driver ORed with a copy of it one cycle later, from a flop on the free clock that resets to
+       deselected.
+     - the open-access check of the macro models and the wrappers' assertion in every bench run; the gate
+       variants target, on which both fail with the closing term removed from one gate
+   * - G2
+     - rst_core_n in mid-sweep sets the pin drivers deselected and closes the gate at once, so an access stays
+       open through the reset and the 512 clearing cycles, which then write into it. Power-up and scan exit
+       leave the macro's select flops anywhere.
+     - high
+     - Every SRAM gate is open while rst_core_n is asserted, so the deselected pin drivers close any access.
+       A scan test must be followed by rst_core_n before functional use (integration notes, section SRAM clock
+       gates).
+     - the wrapper assertion in the bench's resets run; the gate variants target, whose wrapper reset bench
+       fails on both checks with the reset term removed (no bench run holds a reset during an open port 1
+       access, verification document, section Weaknesses)
+   * - G3
+     - The release 1.5 tree reaches its sinks at 2.947 to 3.245 ns at ss (3.107 to 3.387 ns with the fill
+       seen), and a gate at a single pin adds 0.27 to 0.35 ns, so a gate beside its pin lands at about 3.52 to
+       3.60 ns against 3.5 ns. A sink insertion delay given to the builder only delays every register.
+     - medium
+     - The 16 gates stand in the clock root fence with the four older ones, each with a subtree of its own to
+       its macro pin, built and balanced against the trunk.
+     - the clock measurement of the own checks on the routed and finished layouts (macro pins counted as
+       sinks), with the fill seen on the finished one; the gating checks of all 20 gates
+   * - G4
+     - The macro models act only at edges, the kit model's collision warning needs a clk1 edge, the lockstep
+       run agrees in either model and the activity check measures only closed time, so a gate that misses the
+       closing edge passes every planned check.
+     - medium
+     - The macro models hold an access open from its selected edge to that port's next rising edge and fail a
+       run on a write into a row that the other port holds open or a read of a row that an open write holds.
+       The wrappers assert that each selected edge is followed by a passed edge. Each check is seen to fail
+       once.
+     - the gate variants target (``make gate-variants``), outside CI

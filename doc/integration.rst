@@ -331,6 +331,38 @@ the last hand-over also counts an abandonment there, although LATENCY_LAST takes
 receive the whole map. Release 1.5 counts none of these. In every release, a map-side reset or the limit during
 the final sweep before its drop point abandons the map, even one that turns out to have no structure.
 
+SRAM clock gates
+----------------
+
+Release 1.6 stops the clock pins of the eight SRAMs whenever a port has no access (specification, section SRAM
+clock gates). Each of the 16 macro clock pins has a clock gate of its own, open for each selected edge of its port,
+for the edge after each run of them, which ends the access in the macro, and while rst_core_n is asserted. The
+macros' clock pins then see 2.4% to 11.7% of the clk_core edges in the workload, and the plan estimates the
+workload power at tt at 50.1 mW for the routed layout and 50.5 mW for the finished one, against 75.4 mW for
+release 1.5. The goals of the sign-off configurations are 52.6 and 53.0 mW.
+
+The 16 gates stand in the clock root fence in the middle of the logic band, with the four older gates, and each
+drives a subtree of its own across the band to its macro pin. The fence is enlarged for them (section Clocks).
+A macro pin's insertion at ss is budgeted at 0.74 ns to the core mux, 0.35 to 0.42 ns through its gate and the
+rest in its subtree, within 3.35 ns on the sign-off extraction and 3.5 ns with the fill seen, and the macro pins
+count as sinks of clk_core within its 0.6 ns skew. Each gate's enable comes from three flops in its wrapper at the
+macro face and crosses the band to the fence, with about 9.7 ns of the clk_core period for its logic and wire.
+
+The chip sees these changes:
+
+* The macro clock pins are behind gates, so the SRAM paths, the timing views and the power of release 1.6 are
+  the new layout's. The gates pass every edge in scan shift (scan_en high).
+* In capture each SRAM gate follows its functional enable from the loaded pin drivers and closing flops. The
+  SRAMs still give unknown data until they are written, as before.
+* After a scan test the macros hold the select of the last shift edge, and after power-up an unknown one.
+  rst_core_n must be asserted before functional use in either case, so that the open gates give each macro a
+  deselected edge (design review, section Release 1.6, G2). Its minimum length is unchanged (interface
+  description, section Reset minimum lengths).
+* The 16 closing flops are scan flops on the clk_core chains, so the chains and the shift length change
+  (section Scan chains).
+* The outline, the pins, their shapes, directions and uses, and the supply pins are those of release 1.2. The
+  abstract's antenna figures are those of the new layout's wiring.
+
 Clocks
 ------
 

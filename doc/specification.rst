@@ -602,7 +602,8 @@ so the scan outputs stay low in functional mode as in the RTL and show nothing o
 unknown data after reset. The RTL declares twelve chains (scan_in and scan_out, 12 bits each, the
 outputs tied low until stitching). Chains 0 to 8 hold the clk_core registers, chain 9 the clk_map registers,
 chain 10 the clk_us registers and chain 11 the hclk registers. The registers behind the four clock gates shift
-through their gates, whose test enable is scan_en (section Power and clock gating).
+through their gates, whose test enable is scan_en (section Power and clock gating), and the SRAM gates pass every
+shift edge to the macros in the same way (section SRAM clock gates).
 
 Timing of the test modes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -763,8 +764,7 @@ Groups left ungated
      - 882
      - 2.770
      - each wrapper's pin drivers and read capture serve the bus, the accumulator, the clearing and the lanes.
-       Eight gates at the macro faces, each with an enable from the port selects of the same cycle, are left
-       for a later release.
+       Release 1.6 gates the macros' clock pins instead (section SRAM clock gates).
    * - accumulator
      - 171
      - 0.544
@@ -943,6 +943,203 @@ cells count, while the gated subtrees of release 1.1 stop every cell below each 
 that the builder puts ahead of a gate, which runs in every cycle. The goal of release 1.1 is 80.0 mW of
 workload power at tt in the sign-off run, a goal of the project's sign-off configuration, and the measured
 breakdown of release 1.1 is in the run record of its sign-off run.
+
+SRAM clock gates
+----------------
+
+Release 1.6 gates the clock pins of the eight SRAMs. The macros' Liberty views charge internal power on every
+edge of clk0 and clk1, selected or not: 9.59 pJ an edge for a port of the 1 kbyte macro and 13.81 pJ for the
+2 kbyte macro, which is 1.491 and 2.148 mW a port at 77.76 MHz with two edges a cycle. In the release 1.5 workload
+this is 26.49 mW of the 58.59 mW charged to the SRAMs, the other 32 mW being the 4 mW a macro that the limits
+state.
+
+Each table wrapper drives clk0 and clk1 through a gate of its own (``u_gate0``, ``u_gate1``, the kit's
+``sdlclkp_4`` behind ``dba_clock_gate``). The pin drivers and the read capture registers stay on the free clock.
+
+.. list-table:: Enable of the gate of port N (0 or 1)
+   :header-rows: 1
+
+   * - term
+     - source
+     - edges that it passes
+   * - ``!selectN_n``
+     - the pin driver of csbN, loaded from the port enable at the edge before
+     - every selected edge
+   * - ``selectedN_d``
+     - a flop on the free clock that loads ``!selectN_n`` and resets to deselected
+     - the edge after each run of selected edges, at which the macro takes csbN high and ends the access
+   * - ``!rst_n``
+     - the clk_core reset of the core
+     - every edge while rst_core_n is asserted and for the two cycles of its synchronizer
+   * - ``scan_en``, the test enable
+     - the port
+     - every edge of a scan shift
+
+The macro stores csb at the rising edge and keeps the word line on until that port's next rising edge. A gate
+that passed only the selected edges would leave each access open: after a usage record, port 0 would write the
+new sum into the row that port 1 still holds open, and each frame's clearing would write word 510 on port 0 while
+port 1 still holds it from lane 0's read (design review, section Release 1.6, G1). The closing term passes the
+one edge that ends the access. A reset in mid-sweep sets the pin drivers deselected at once, and power-up or the
+end of a scan test leaves the macro's stored select anywhere, so every SRAM gate is open while the reset is
+asserted and the deselected pin drivers close whatever access is left (G2). Each wrapper asserts that a selected
+edge that its gate passes is followed by a passed edge of the same port.
+
+Edges and saving
+~~~~~~~~~~~~~~~~
+
+The figures below count the workload run from power-up to its end, 65,992 clk_core edges, which is the run that
+the sign-off command prices (``make -f tools/gating.mk gate-activity``, the whole-run table of the gate activity
+check). Passed edges are the selected edges, the closing edges and the 11 edges of the reset. The planned share
+of a port is its closed share here, and the gate activity check holds each SRAM gate to that share less ten
+points over the workload's whole frames (verification document, section Clock gating).
+
+.. list-table:: Edges of each SRAM port in the workload run
+   :header-rows: 1
+
+   * - table
+     - port
+     - selected
+     - closing
+     - passed
+     - closed share
+     - saving (mW)
+   * - ``u_sla_bank0``, ``u_sla_bank1``
+     - 0
+     - 1,138 and 1,161
+     - 627 and 650
+     - 1,776 and 1,822
+     - 97.3% and 97.2%
+     - 1.451 and 1.450
+   * - ``u_grant_bank0``, ``u_grant_bank1``
+     - 0
+     - 3,854 and 3,860
+     - 1,782 and 1,790
+     - 5,647 and 5,661
+     - 91.4% each
+     - 1.364 and 1.363
+   * - ``u_history_bank0``, ``u_history_bank1``
+     - 0
+     - 1,930 and 1,918
+     - 151 and 159
+     - 2,092 and 2,088
+     - 96.8% each
+     - 1.444 each
+   * - ``u_sla_bank0``, ``u_sla_bank1``, ``u_history_bank0``, ``u_history_bank1``
+     - 1
+     - 1,536 each
+     - 38 each
+     - 1,585 each
+     - 97.6% each
+     - 1.456 each
+   * - ``u_grant_bank0``, ``u_grant_bank1``
+     - 1
+     - 6,144 each
+     - 1,586 each
+     - 7,741 each
+     - 88.3% each
+     - 1.316 each
+   * - ``u_usage_even``
+     - 0 and 1
+     - 4,105 and 2,057
+     - 1,310 and 1,309
+     - 5,426 and 3,377
+     - 91.8% and 94.9%
+     - 1.971 and 2.038
+   * - ``u_usage_odd``
+     - 0 and 1
+     - 3,840 and 1,792
+     - 1,043 and 1,042
+     - 4,894 and 2,845
+     - 92.6% and 95.7%
+     - 1.988 and 2.055
+   * - total
+     -
+     -
+     -
+     -
+     -
+     - 25.03
+
+The saving of a port is its closed share times its per-port power. The gates and the closing flops run in every
+cycle: 16 gates at about 3.8 uW and 16 flops at about 3.3 uW at tt (the release 1.5 power table's figures for the
+same cells), 0.11 mW in all. The tree cells between each gate and its macro pin run only on passed edges and are
+left out, as is the saving of the release 1.5 tree cells that drove the macro pins, which now stop with them.
+
+.. list-table:: Workload power at tt, estimate and goal
+   :header-rows: 1
+
+   * - layout
+     - release 1.3 or 1.5 figure
+     - estimate for release 1.6
+     - goal (estimate and a tenth of the saving)
+   * - routed (``signoff/dba.toml``)
+     - 75.03 mW (release 1.3)
+     - 75.03 - 25.03 + 0.11 = 50.11 mW
+     - 52.6 mW
+   * - finished (``signoff/dba_finish.toml``)
+     - 75.41 mW (release 1.5; the spare flops' clocks add 0.39 mW)
+     - 50.50 mW
+     - 53.0 mW
+
+Clock tree and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate beside its macro pin cannot meet the insertion limit. The release 1.5 tree reached its sinks at 2.947 to
+3.245 ns at ss (3.107 to 3.387 ns with the fill seen), and a gate at a single pin adds 0.27 to 0.35 ns, which lands
+at about 3.52 to 3.60 ns against 3.5 ns. A sink insertion delay given to the tree builder would only delay every
+register (design review, section Release 1.6, G3). The 16 gates therefore stand in the clock root fence with the
+four older gates, on the core mux output beside the divider flops, and each drives a subtree of its own to its
+macro pin, which the tree builder builds and balances against the trunk as it does the older gates' subtrees. The
+fence grows for the 16 gates (integration notes, section SRAM clock gates).
+
+.. list-table:: Insertion budget of a macro pin at ss, clk_core, from the pin
+   :header-rows: 1
+
+   * - stage
+     - budget
+   * - pin to the core mux output
+     - 0.74 ns
+   * - gate, at the load of its subtree's first stage
+     - 0.35 to 0.42 ns
+   * - subtree across the band to the macro pin, up to about 1,200 um
+     - the rest, balanced against the trunk
+   * - limit on the routed layout with the sign-off extraction, which does not see the fill
+     - 3.35 ns
+   * - limit with the fill seen, which adds about 0.15 ns (finishing stage of release 1.4)
+     - 3.5 ns
+
+The macro pins count as sinks of clk_core in the clock measurement, as they did before, with the domain's
+0.6 ns skew.
+
+The enable is launched by the wrapper's flops at the macro face, at about 3.0 to 3.3 ns at ss, and runs through
+one OR of three inputs and up to about 1,200 um of wire to the gate's GATE pin in the fence. It must settle before
+the next rising edge at the gate's clock pin, which is at about 0.74 ns, so its budget is about 12.86 + 0.74 - 3.3
+- 0.386 (the setup uncertainty) - 0.2 (the latch's setup), 9.7 ns, for the logic and the wire. Hold at the gate
+is met by the same difference of latency, since the launch at the leaf comes after the gate's clock at the root.
+Both are timed as the clock-gating checks of each gate in func and capture, at ss and ff.
+
+Reset, power-up and test
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - SRAM gates
+   * - rst_core_n asserted, and two cycles after its release
+     - open; the pin drivers are deselected, so each macro takes one deselected edge and closes any access
+   * - after power-up, before rst_core_n
+     - unknown; the macros' stored selects are unknown as well, and rst_core_n must be asserted before the first
+       access, as for every other register of the core
+   * - scan shift (scan_en high)
+     - open through the test enable; the macros see a shift edge with whatever select the pin drivers hold
+   * - capture (test_mode high, scan_en low)
+     - each gate follows its functional enable from the loaded pin drivers and closing flops; the reset term is
+       not active, since test_mode holds the reset synchronizer released, and the SRAMs give unknown data until
+       written
+   * - after a scan test
+     - the macros' stored selects are those of the last shift edge, so rst_core_n must be asserted before
+       functional use (integration notes, section SRAM clock gates)
 
 RTL freeze
 ----------

@@ -82,7 +82,8 @@ density = true
 start = "flow/reference/dba_release_1_2_pins.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# release 1.1: workload power at tt with the compute and counter clocks gated
+# workload power at tt with the SRAM clocks gated: the plan's estimate of 50.11 mW and a tenth of its
+# 25.03 mW saving (specification, section SRAM clock gates)
 [[goal]]
 figure = "power_mw"
-max = 80.0
+max = 52.6

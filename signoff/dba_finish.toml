@@ -91,10 +91,11 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 except = ["spare_*_flop1"]
 reason = "the spare flops are clocked from the nearest ungated clk_core leaf net, so they are new sinks of the clock tree"
 
-# release 1.1: workload power at tt with the compute and counter clocks gated
+# workload power at tt with the SRAM clocks gated: the plan's estimate of 50.50 mW and a tenth of its
+# 25.03 mW saving (specification, section SRAM clock gates)
 [[goal]]
 figure = "power_mw"
-max = 80.0
+max = 53.0
 
 # size of the stage: the plan's spares with some room, and no start cell removed, resized or moved
 [[goal]]
