@@ -64,5 +64,11 @@ set root_group [odb::dbGroup_create $region clock_root]
 foreach inst $members {
   $root_group addInst $inst
 }
-utl::report [format "clock root: %d cells in %.1f %.1f %.1f %.1f" [llength $members] \
-  [expr {$x1 / $dbu}] [expr {$y1 / $dbu}] [expr {$x2 / $dbu}] [expr {$y2 / $dbu}]]
+set area 0.0
+foreach inst $members {
+  set master [$inst getMaster]
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+}
+utl::report [format "clock root: %d cells of %.0f um2 in %.1f %.1f %.1f %.1f, %.0f%% full" [llength $members] \
+  $area [expr {$x1 / $dbu}] [expr {$y1 / $dbu}] [expr {$x2 / $dbu}] [expr {$y2 / $dbu}] \
+  [expr {100 * $area * $dbu * $dbu / ($x2 - $x1) / ($y2 - $y1)}]]

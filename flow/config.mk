@@ -12,7 +12,9 @@ export DESIGN_NAME = dba
 export DESIGN_NICKNAME = dba
 export VERILOG_FILES ?= $(DBA_ROOT)/rtl/dba_pkg.sv $(filter-out %/dba_pkg.sv,$(sort $(wildcard $(DBA_ROOT)/rtl/*.sv)))
 export SDC_FILE ?= $(DBA_ROOT)/constraints/dba_func.sdc
-export NUM_CORES ?= 8
+# Threads are pinned, not taken from the environment. The layout came out the
+# same on 4 threads as on 8.
+export NUM_CORES = 8
 
 # corners and macro views
 # Both corners read the same typical SRAM view, the only one the kit has.
@@ -60,7 +62,9 @@ export SRAM_GATE_CELLS = u_core.u_*.u_gate0.u_cell u_core.u_*.u_gate1.u_cell
 export CLOCK_GATE_CELLS = u_core.u_search_gate.u_cell u_core.g_lane*.u_gate.u_cell u_registers.u_register_gate.u_cell \
   $(SRAM_GATE_CELLS)
 export CLOCK_ROOT_CELLS = u_clocks.u_*_mux.u_cell u_clocks.u_divider.u_*_flop u_clocks.u_*_buffer.u_cell u_clocks.u_*_delay.u_stage* $(CLOCK_GATE_CELLS)
-export CLOCK_ROOT_SIZE = 30
+# The sixteen SRAM gates would fill 73% of the fence at 30 um, against 33%
+# with the four older gates. At 40 um its cells fill 41%.
+export CLOCK_ROOT_SIZE = 40
 export SCAN_DOMAINS = clk_core=u_clocks.u_core_mux.u_cell clk_map=u_clocks.u_map_mux.u_cell clk_us=u_clocks.u_us_mux.u_cell hclk=u_clocks.u_hclk_mux.u_cell
 export SCAN_CHAIN_LIMIT = 600
 export SCAN_SYNC_FIRST = *.first_stage*
@@ -100,6 +104,12 @@ export CLOCK_ROOT_DRIVER = u_clocks.u_core_mux.u_cell
 export CLOCK_ROOT_LOADS = u_clocks.u_divider.u_*_flop
 export CLOCK_TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_PORT_BUFFERS = hclk
+# branches of the SRAM gates, a buffer 30 um off the macro face, beyond the
+# fences along it, and inverter pairs at most 500 um apart
+export SRAM_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_8
+export SRAM_CLOCK_BUFFER_OFFSET = 30
+export SRAM_CLOCK_INVERTER = sky130_fd_sc_hd__clkinv_16
+export SRAM_CLOCK_SPACING = 500
 export CROSSING_CLOCKS = clk_core clk_map clk_core clk_us
 # Inverters are allowed in the tree. A clkinv_16 stage takes 0.10 to 0.25 ns
 # at ss against 0.28 to 0.46 ns for a clkbuf_16, so the tree is 0.6 ns shorter.

@@ -460,3 +460,14 @@ ideal clocks, later rows with the tree. The record named in the last column give
      - 35,131
      - 380,288
      - signoff_release_1_5.rst
+   * - SRAM clock gates: 16 gates in the root fence, branches built to each macro pin, late pins trimmed (release
+       1.6 RTL, final DEF 7061b9777865)
+     - detailed route; macro pins 2.807 to 3.071 ns at ss, partial sign-off (slack, electrical, clocks) passed
+     - +0.980
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 34,771
+     - 379,261
+     - sram_clock_tree.rst

@@ -187,6 +187,10 @@ def judge(mode, corner, session, limits):
         limit = limits["skew"] if mode == MAIN_MODE else limits["test_skew"]
         label = "skew" if mode == MAIN_MODE else "skew across all sinks"
         row(f"{clock} {label}, {len(flops)} flops", f"{skew:.3f}", limit, skew <= limit)
+        if macros and mode == MAIN_MODE:
+            skew = spread([sink["mean"] for sink in flops + macros])
+            row(f"{clock} skew with macro pins, {len(flops)} flops, {len(macros)} macro pins", f"{skew:.3f}",
+                limit, skew <= limit)
 
         if macros:
             flop_mean = sum(sink["mean"] for sink in flops) / len(flops)

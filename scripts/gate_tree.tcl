@@ -13,9 +13,9 @@ proc rise_arrival { pin } {
   return [format %.3f [expr {($early + $late) / 2}]]
 }
 
-# cells and levels below a gate, down to the register pins
+# cells, levels and the farthest sink below a gate, down to the register pins
 proc below { iterm depth } {
-  global levels cells sinks
+  global levels cells sinks reach origin
   set net [$iterm getNet]
   if { $net eq "NULL" } {
     return
@@ -36,6 +36,8 @@ proc below { iterm depth } {
     } else {
       incr sinks
       lappend levels $depth
+      lassign [$load getAvgXY] -> x y
+      set reach [expr {max($reach, abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1]))}]
     }
   }
 }
@@ -48,11 +50,13 @@ foreach inst [$block getInsts] {
   set levels {}
   set cells 0
   set sinks 0
-  below [$inst findITerm GCLK] 0
+  set reach 0
   lassign [$inst getLocation] x y
-  puts [format "gate\t%s\t%s\t%.1f\t%.1f\t%s\t%s\t%d\t%d\t%d\t%d" [string map {\\ {}} $name] \
+  set origin [list $x $y]
+  below [$inst findITerm GCLK] 0
+  puts [format "gate\t%s\t%s\t%.1f\t%.1f\t%s\t%s\t%d\t%d\t%d\t%d\t%.0f" [string map {\\ {}} $name] \
     [[$inst getMaster] getName] [expr {$x / $dbu}] [expr {$y / $dbu}] \
     [rise_arrival $name/CLK] [rise_arrival $name/GCLK] $sinks $cells \
-    [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels]]
+    [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels] [expr {$reach / $dbu}]]
 }
 puts "end"

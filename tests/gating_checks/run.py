@@ -15,8 +15,8 @@ WRITE_SPEF = HERE.parent / "clocks" / "write_spef.tcl"
 REGISTER_GATE = "u_registers.u_register_gate.u_cell"
 SEARCH_GATE = "u_core.u_search_gate.u_cell"
 LANE_GATE = "u_core.g_lane[1].u_gate.u_cell"
-# Eight of these add about 9.5 ns at ss, past the 4.75 ns of setup slack that
-# the register gate's enable has in func, and less than its 10 ns at ff.
+# Eight of these add about 9.5 ns at ss, past the 2 to 5 ns of setup slack
+# that the register gate's enable has in func, and less than its 9 ns at ff.
 DELAY_CELL = "sky130_fd_sc_hd__dlygate4sd3_1"
 DELAY_COUNT = 8
 
@@ -82,7 +82,8 @@ CASES = [
     ("register gate renamed", edited("rename", REGISTER_GATE, EDIT_NAME="u_registers.u_spare_gate.u_cell"),
      ["FAIL clock gate u_registers.u_spare_gate.u_cell (sky130_fd_sc_hd__sdlclkp_4) is not in CLOCK_GATE_CELLS",
       f"FAIL no clock gate matches {REGISTER_GATE}"]),
-    ("second lane gate removed", edited("remove", LANE_GATE), ["FAIL 3 clock gates in the layout, 4 expected"]),
+    ("second lane gate removed", edited("remove", LANE_GATE),
+     ["FAIL {fewer} clock gates in the layout, {count} expected"]),
     ("search gate's SCE pin on the test_mode net", edited("test_enable", SEARCH_GATE),
      [f"FAIL capture ss {SEARCH_GATE}/SCE setup none hold none, driven from test_mode, not scan_en"]),
     ("capture SDC with scan_en held low", capture_sdc("set_case_analysis 0 [get_ports scan_en]"),
@@ -101,6 +102,7 @@ def main():
     parser.add_argument("--odb", required=True, help="routed database")
     parser.add_argument("--spef-slow", required=True)
     parser.add_argument("--spef-fast", required=True)
+    parser.add_argument("--count", required=True, type=int, help="clock gates that the layout holds")
     parser.add_argument("--work", required=True, help="scratch folder, emptied first")
     args = parser.parse_args()
 
@@ -108,6 +110,7 @@ def main():
     shutil.rmtree(root, ignore_errors=True)
     passed = failed = 0
     for number, (name, inputs, expected) in enumerate(CASES, 1):
+        expected = [text.format(count=args.count, fewer=args.count - 1) for text in expected]
         work = root / f"case{number:02d}"
         work.mkdir(parents=True)
         settings = inputs(args, work) | {"GATE_CHECKS": str(work / "logs")}
