@@ -438,6 +438,40 @@ clock-spef:
 	$(call extract_spef,slow,$(RC_RULES_SLOW))
 	$(call extract_spef,fast,$(RC_RULES_FAST))
 
+# each clock gate in func at ss: place, arrivals at CLK and GCLK, sinks, tree
+# cells, levels and the farthest sink
+.PHONY: gate-tree
+
+gate-tree:
+	@mkdir -p $(CLOCKS)
+	CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_ODB="$(CLOCK_ODB)" CLOCK_DEF="$(CLOCK_DEF)" CLOCK_LEFS="$(CLOCK_LEFS)" \
+	  CLOCK_SPEF="$(CLOCK_SPEF_SLOW)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT) $(DBA_ROOT)/scripts/gate_tree.tcl > $(CLOCKS)/gate_tree.log 2>&1 \
+	  || { tail -20 $(CLOCKS)/gate_tree.log; exit 1; }
+	grep -q '^end$$' $(CLOCKS)/gate_tree.log || { tail -20 $(CLOCKS)/gate_tree.log; exit 1; }
+	{ printf 'gate\tmaster\tx\ty\tclk\tgclk\tsinks\tcells\tlevels_min\tlevels_max\treach_um\n'; \
+	  grep '^gate' $(CLOCKS)/gate_tree.log | cut -f2-; } > $(CLOCKS)/gate_tree.txt
+	column -t -s "$$(printf '\t')" $(CLOCKS)/gate_tree.txt
+
+# each SRAM clock pin in every mode at ss and ff: mid arrival, worst read
+# setup from the pin, worst setup and hold into the port's other inputs
+.PHONY: sram-paths
+
+sram-paths:
+	@mkdir -p $(CLOCKS)/sram-paths
+	@printf 'mode\tcorner\tmacro\tpin\tarrival\tread_setup\tinput_setup\tinput_hold\n' > $(CLOCKS)/sram_paths.txt
+	@status=0; \
+	$(foreach mode,$(REPORT_MODES),$(foreach corner,slow fast, \
+	log=$(CLOCKS)/sram-paths/$(mode)_$(corner).log; \
+	CLOCK_MODE=$(mode) CLOCK_CORNER=$(corner) CLOCK_ODB="$(CLOCK_ODB)" CLOCK_DEF="$(CLOCK_DEF)" \
+	  CLOCK_LEFS="$(CLOCK_LEFS)" CLOCK_SPEF="$(CLOCK_SPEF_$(if $(filter slow,$(corner)),SLOW,FAST))" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) $(DBA_ROOT)/scripts/sram_paths.tcl > $$log 2>&1 || status=1; \
+	grep -q '^end$$' $$log || { echo "sram paths: $(mode) at $(corner) stopped, see $$log"; status=1; }; \
+	grep -q '^port' $$log || { echo "sram paths: no SRAM clock pin in $(mode) at $(corner)"; status=1; }; \
+	grep '^port' $$log | sed 's/^port/$(mode)\t$(corner)/' >> $(CLOCKS)/sram_paths.txt;)) \
+	column -t -s "$$(printf '\t')" $(CLOCKS)/sram_paths.txt; \
+	exit $$status
+
 # the tests move a sink, so they take the tree before global routing
 CLOCK_TEST_TREE ?= $(RESULTS)/4_cts.odb
 CLOCK_TEST_PLACED ?= $(RESULTS)/3_place.odb
@@ -498,8 +532,8 @@ $(HANDOFF)/$(DESIGN_NAME).lef: $(HANDOFF_WORK)/inputs.sum
 # corner has an SDC of its own. A tool that takes one SDC a mode gets the file
 # of the corner that binds the port paths: setup at ss in func, where the
 # budgets divide the periods, and hold at ff in shift and capture, whose setup
-# keeps about 20 ns of slack at every corner. The least is scan_en's in
-# capture at ss (19.8 ns), timed against the same 20.0 ns budget of test_clk.
+# keeps 15 ns of slack or more at every corner. The least is scan_en's in
+# capture at ss (15.0 ns), timed against the same 20.0 ns budget of test_clk.
 HANDOFF_SDC_CORNER_func = ss
 HANDOFF_SDC_CORNER_shift = ff
 HANDOFF_SDC_CORNER_capture = ff

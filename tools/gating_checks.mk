@@ -9,8 +9,9 @@ GATE_CHECK_SPEF_fast = $(or $(CLOCK_SPEF_FAST),$(CLOCKS)/fast.spef)
 # scan_en is held low in func and timed as an input in capture
 GATE_CHECK_PINS_func = GATE
 GATE_CHECK_PINS_capture = GATE SCE
-# CLOCK_GATE_CELLS names the search gate, two lane gates and the register gate
-GATE_CHECK_COUNT ?= 4
+# CLOCK_GATE_CELLS names the search gate, two lane gates, the register gate
+# and the two gates of each of the eight SRAMs
+GATE_CHECK_COUNT ?= 20
 
 .PHONY: gating-checks gating-checks-tests
 
@@ -34,4 +35,4 @@ gating-checks-tests:
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) $(DBA_ROOT)/tests/gating_checks/run.py --layout "$(LAYOUT)" \
 	  --check "$(MAKE) --no-print-directory -f $(DBA_ROOT)/tools/flow.mk gating-checks" \
 	  --odb "$(CLOCK_ODB)" --spef-slow "$(GATE_CHECK_SPEF_slow)" --spef-fast "$(GATE_CHECK_SPEF_fast)" \
-	  --work $(GATE_CHECKS)-tests
+	  --count $(GATE_CHECK_COUNT) --work $(GATE_CHECKS)-tests
