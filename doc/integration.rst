@@ -6,29 +6,22 @@ and placed four times on the OLT chip, once for each GPON port. Every copy is th
 set of timing views. Each copy has its own clock, reset, frame_sync, AHB, upstream, map and scan connections,
 and its supply is taken from the ends of its met5 straps on the west and east edges.
 
-Release 1.5 corrects the count of abandoned maps (the specification, section Abandoned maps) as a metal-only
-change on the release 1.4 layout: four spare gates of cluster ``spare_g25`` are wired in, and only the masks
-mcon, met1, via, met2, via2 and met3 differ from release 1.4 (section Metal-only change of release 1.5). The
-cells, their places, the clock tree, the scan chains, the pins and the abstract are those of release 1.4, and
-``make handoff`` fails if the abstract differs from release 1.2's. The hand-off views and the four-copy timing of
-release 1.5 are built from its layout in ``build/metal``.
+Release 1.6 is a new layout from the RTL on the outline, pins, macro placement and power grid of release 1.2,
+with the finishing stage of release 1.4 on top: 63 clusters of spare cells for metal-only changes (section Spare
+cells), decaps in the rows, and metal fill on met1 to met5 (section Fill and density). Its RTL holds the
+programmable idle threshold of release 1.3 (CTRL bits 3:2) and the corrected count of abandoned maps of release
+1.5 (specification, section Abandoned maps), and adds a clock gate at each of the 16 SRAM clock pins (section SRAM
+clock gates). The outline, the signal pins with their shapes, directions and uses, and the supply pins are those
+of release 1.2, and ``make handoff`` fails if the abstract differs from them. Every cell, wire, chain and timing
+view is new, so the chip must take all the views of release 1.6 together. The hand-off views and the four-copy
+timing are built from the finished layout in ``build/finish``.
 
-Release 1.4 finishes the release 1.3 layout for tape-out with a stage of its own on the routed database: 63
-clusters of spare cells for metal-only changes (section Spare cells), decaps in the rows, and metal fill on met1 to
-met5 (section Fill and density). The function, the ports, the pins with their shapes and antenna data, the outline,
-the place of every existing cell and the clock tree's buffers are those of release 1.3, and ``make handoff`` fails
-if the abstract differs from release 1.2's. The spare flops are on no scan chain, so the chains are those of
-release 1.3. The hand-off views and the four-copy timing of release 1.4 are built from the finished layout in
-``build/finish``.
-
-Release 1.3 adds the programmable idle threshold (CTRL bits 3:2, the specification, section Allocation rules) as
-an engineering change on the routed release 1.2 layout. Nothing changes in the LEF. The outline, the signal pins
-with their shapes, directions and antenna data, and the supply pins are those of release 1.2, and ``make handoff``
-fails if the abstract of the change's layout differs from the release 1.2 abstract in its size or in any pin
-(section Hand-off views). The four new flops are scan flops on the clk_core chains, so the chains grow and the
-longest holds 565 flops, which needs one more shift edge in the test program (section Scan chains). The ports,
-their budgets and the three modes are unchanged. The hand-off views and the four-copy timing of release 1.3 are
-built from the change's layout in ``build/eco``. The other figures of this document are those of release 1.2.
+Releases 1.3 to 1.5 were changes on the release 1.2 layout: the idle threshold as an engineering change (release
+1.3), the finishing stage (release 1.4) and the abandonment term as a metal-only change with four spare gates
+(release 1.5). Chip software that reads the counters of releases 1.3 and 1.4 should know that they count a
+map-side reset, or the 8,192-cycle limit, after the last hand-over of an overfull map as an abandonment, so that
+ABANDONED is one too high and DROPPED misses the allocations that the final sweep had not yet passed. Releases 1.5
+and 1.6 count none of these (specification, section Release history).
 
 Release 1.2 adds a third timing mode, capture, for the capture cycle of a scan test (sections Modes and Capture
 cycle). In capture test_mode is held high and scan_en is timed as an input against test_clk. The mode is carried
@@ -276,60 +269,6 @@ The picture is drawn by ``make -f tools/finish.mk finish-image`` (with IMAGE_PIX
 reduced to 1,400 pixels and 64 colours, as the README's picture to 256 colours.
 
 .. include:: spare_map.rst
-
-Metal-only change of release 1.5
---------------------------------
-
-Release 1.5 uses four spares of cluster ``spare_g25``, beside the sequencer: ``spare_g25_nand21``,
-``spare_g25_nand22``, ``spare_g25_o21ai1`` and ``spare_g25_buf1`` (the spare map above marks them). Every input of
-the four is taken off the cluster's tie net, and the other eight cells of the cluster stay as release 1.4 left
-them. No spare flop is used. The other 61 clusters are untouched, and the spare check holds them to the release
-1.4 rules.
-
-Only six masks differ from release 1.4. The mask comparison (``scripts/compare_masks.py``, run by ``make -f
-tools/metal.mk metal-masks``) XORs every layer and datatype of the two GDS files, fill and labels included, and
-fails on any difference outside these masks.
-
-.. list-table:: Masks of release 1.5 against release 1.4 (XOR area, drawn and fill shapes together; release run,
-   ``make signoff`` at commit 6ed29a9, final DEF sha256 d1f8146a93fc)
-   :header-rows: 1
-
-   * - mask
-     - changed area (um2)
-   * - mcon
-     - 0.289
-   * - met1
-     - 9.660
-   * - via
-     - 0.360
-   * - met2
-     - 32.750
-   * - via2
-     - 0.520
-   * - met3
-     - 5.879
-   * - every other layer, via3, met4, via4 and met5 among them
-     - 0
-
-The change's wires run on met1 to met3 within about 150 x 110 um around cluster ``spare_g25`` (x 1,450 to 1,600
-um, y 1,095 to 1,205 um), where the fill of met1 to met3 was mended as well. Two nets keep short dangling stubs of
-their release 1.4 wiring (a via3 with its met3 and the met4 above it) where the term gate's pins left them, so
-that via3 and met4 stay as release 1.4 has them.
-
-.. image:: images/dba_metal_change.png
-   :width: 640
-   :alt: met1 to met3 around cluster spare_g25, with the metal that differs from release 1.4 in red
-
-The picture is drawn by ``make -f tools/metal.mk metal-image``, here from the release run's layout.
-
-Chip software that reads the counters of releases 1.3 and 1.4 should know what they count differently. In an
-overfull frame, a reset of the map side (rst_map_n) after the last structure has been handed over, or the
-8,192-cycle limit reached after it, is counted as an abandonment by releases 1.3 and 1.4: ABANDONED is one too
-high, and DROPPED misses the dropped allocations that the final sweep had not yet passed when the reset or the
-limit came (nearly all of them for a reset right after the last hand-over). The limit reached in the very cycle of
-the last hand-over also counts an abandonment there, although LATENCY_LAST takes that cycle and the framer may
-receive the whole map. Release 1.5 counts none of these. In every release, a map-side reset or the limit during
-the final sweep before its drop point abandons the map, even one that turns out to have no structure.
 
 SRAM clock gates
 ----------------
@@ -1240,16 +1179,16 @@ misspelt in its input delays. Every edit fails both corners with a problem line 
 Hand-off views
 --------------
 
-From release 1.5 ``make handoff`` brings the layout of the metal-only change up to date (``metal-layout``, which
-brings the finished layout, the change's layout and the release 1.2 layout up to date first), builds the views
-from it in ``build/handoff`` and checks them. The GDS holds the spares, the decaps, the fill and the change's
-wires, the netlist holds the spares with the four that the change uses, and the SPEF and timing models come from
-an extraction that sees the fill as grounded metal. Release 1.4 built them the same way from the finished layout,
-and release 1.3 from the change's layout. It then writes the
-abstract of the release 1.2 layout to ``build/eco-checks/frozen-views`` and compares the two abstracts
-(``scripts/compare_lef.py``). The comparison fails when the sizes differ, when a pin is missing or added, or when a
-pin differs in a shape, its direction, its use or its antenna data. ``make -f tools/flow.mk handoff`` still builds
-and checks the views of the release 1.2 layout. ``make -f tools/flow.mk handoff-views`` builds the views in HANDOFF
+``make handoff`` brings the finished layout up to date (``finish-layout``, which brings the routed layout up to
+date first), builds the views from it in ``build/handoff`` and checks them. The GDS holds the spares, the decaps
+and the fill, the netlist holds the spares, and the SPEF and timing models come from an extraction that sees the
+fill as grounded metal. It then compares the abstract with the outline and pins of release 1.2, which
+``flow/reference/dba_release_1_2_pins.def`` holds (written by ``scripts/reference_pins.py`` from release 1.2's
+final DEF, with the eight macros, which the sign-off command's frozen check needs in a start). The comparison
+(``scripts/compare_lef.py``) fails when the sizes differ, when a pin is missing or added, or when a pin differs in
+a shape, its direction or its use. The reference holds no antenna data, so the abstract's antenna figures, which
+follow the new wiring, are not compared. ``make -f tools/flow.mk handoff`` builds and checks the views of the
+routed layout without the finishing stage. ``make -f tools/flow.mk handoff-views`` builds the views in HANDOFF
 from the layout in FLOW_BUILD (``build/flow`` unless given) as it stands, and ``handoff-check`` builds them and
 runs the check. The views are rebuilt when the content of the final database, GDS or netlist, of the mode SDCs, of
 the Liberty files, of the RC rules or of the hand-off scripts changes. The tools that run each step are listed in
