@@ -79,12 +79,19 @@ export PORT_BUFFER_SKIP = clk_core hclk test_clk
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(DBA_ROOT)/flow/pins.tcl
+# the pins of release 1.2, which the chip keeps, fixed ahead of the placer
+export REFERENCE_PINS = $(DBA_ROOT)/flow/reference/dba_release_1_2_pins.def
 export PRE_GLOBAL_PLACE_TCL = $(DBA_ROOT)/flow/fences.tcl
 export POST_GLOBAL_PLACE_TCL = $(DBA_ROOT)/flow/fence_members.tcl
 export PRE_RESIZE_TCL = $(DBA_ROOT)/flow/port_buffers.tcl
 export POST_RESIZE_TCL = $(DBA_ROOT)/flow/repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(DBA_ROOT)/flow/padding.tcl
-export PLACE_DENSITY = 0.45
+# The timing-driven placer buffers long nets, so a denser placement needs
+# fewer buffers. At 0.45 the SRAM gates and release 1.2's pins left the routed
+# utilization at 48.29%, and the spares on top out of its band. 0.62 gives
+# 48.12% routed and 48.24% finished; 0.58, 0.60, 0.63 and 0.65 left one gcell
+# edge at the AHB gap mouth over by one track.
+export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export HOLD_SLACK_MARGIN = 0.15

@@ -115,11 +115,13 @@ proc path_point { points length } {
 }
 
 # a new cell in front of a load pin, which takes over the load's net
+# The net must not share the cell's name: a netlist written with both names
+# alike cannot be read back.
 proc add_clock_cell { master name load x y } {
   set block [ord::get_db_block]
   set net [$load getNet]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   $load disconnect
   $load connect $output

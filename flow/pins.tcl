@@ -80,3 +80,6 @@ set_io_pin_constraint -pin_names [dict get $edges north] \
   -region top:[expr {$clock_lx - 50}]-[expr {$clock_ux + 50}]
 utl::report [format "pins: band %.1f to %.1f, bus gap %.1f to %.1f, clock gap %.1f to %.1f" \
   $band_ly $band_uy $bus_lx $bus_ux $clock_lx $clock_ux]
+
+# release 1.2's pins, which the chip keeps
+source [file join [file dirname [info script]] reference_pins.tcl]

@@ -17,3 +17,9 @@ foreach entry $::env(ROUTE_LAYER_ADJUSTMENTS) {
   lassign [split $entry =] layer adjustment
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# slew margin of the design repair after global routing, in percent
+# The sign-off extraction read 0.4055 ns on a test_mode branch that the
+# estimates before routing held under 0.4 ns. Set here, the margin acts on
+# the global routes alone and moves nothing that was placed.
+set ::env(SLEW_MARGIN) 10
