@@ -98,7 +98,7 @@ $(DEFS)/2_floorplan.def: $(STAMPS)/floorplan.sum | $(RESULTS)/1_synth.odb
 
 # placement: global, pins, global, repair, detailed
 $(STAMPS)/place.sum: $(STAMPS)/floorplan.sum FORCE
-	$(call digest,$(STAMPS)/floorplan.sum $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(PRE_IO_PLACEMENT_TCL) $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(PRE_RESIZE_TCL) $(POST_RESIZE_TCL) $(PRE_DETAIL_PLACE_TCL),$(LAYOUT_OVERRIDES))
+	$(call digest,$(STAMPS)/floorplan.sum $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(PRE_IO_PLACEMENT_TCL) $(DBA_ROOT)/flow/reference_pins.tcl $(REFERENCE_PINS) $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(PRE_RESIZE_TCL) $(POST_RESIZE_TCL) $(PRE_DETAIL_PLACE_TCL),$(LAYOUT_OVERRIDES))
 
 $(DEFS)/3_place.def: $(STAMPS)/place.sum | $(DEFS)/2_floorplan.def
 	$(ORFS) do-place
