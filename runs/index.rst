@@ -471,3 +471,25 @@ ideal clocks, later rows with the tree. The record named in the last column give
      - 34,771
      - 379,261
      - sram_clock_tree.rst
+   * - release 1.6, first release run (commit 85fb5b4), stopped
+     - routed layout; SIGNOFF FAIL on a netlist with a cell and a net of one name, partial parasitics on the SRAM
+       branch nets; then 145 pins off release 1.2's
+     - +0.980
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 34,771
+     - 379,261
+     - layout_release_1_6.rst
+   * - release 1.6 pins, names, PLACE_DENSITY 0.62, slew margin on the global routes (commit 570c99e)
+     - detailed route and finishing stage; electrical, slack and frozen checks passed; 48.12% routed, 48.24%
+       finished
+     - +0.664
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 33,941
+     - 375,292
+     - layout_release_1_6.rst
