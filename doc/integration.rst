@@ -244,15 +244,16 @@ obstructions (one on li1 and one on met1 at each diode) without the halo, and no
 Spare cells
 -----------
 
-Release 1.4 places 62 clusters of spare cells for changes that are made in the metal layers alone. Each cluster
-holds two each of nand2_1, nor2_1 and inv_1, one each of mux2_1, a21oi_1, o21ai_1 and buf_4, one sdfrtp_1 and the
-conb_1 whose low output holds every spare input of the cluster (86.3 um2). Outputs are open. Each spare flop is
-clocked from the ungated clk_core leaf net nearest to it and held in reset, and lies on no scan chain. 27 clusters
-stand on a grid of 9 x 3 over the logic band, 32 at the eight SRAMs' faces (one for each face; 28 in a fence of
-the face, and 4 just outside the fences, where no fence of the face had room), and 3 in the channels between the
-macros at the north and south edges. No spare lies under another net's met1, so a pin of a spare can be reached
-from met1 without moving a wire of the block. On the finished layout the worst Manhattan
-distance from a logic cell to the centre of the nearest cluster is given by the spare check (section Status).
+The finishing stage places 61 clusters of spare cells in release 1.6 for changes that are made in the metal
+layers alone. Each cluster holds two each of nand2_1, nor2_1 and inv_1, one each of mux2_1, a21oi_1, o21ai_1 and
+buf_4, one sdfrtp_1 and the conb_1 whose low output holds every spare input of the cluster (86.3 um2). Outputs are
+open. Each spare flop is clocked from the ungated clk_core leaf net nearest to it and held in reset, and lies on
+no scan chain. 27 clusters stand on a grid of 9 x 3 over the logic band, 32 at the eight SRAMs' faces (one for
+each face; 30 in a fence of the face, and 2 just outside the fences, where no fence of the face had room), and 2
+cover what the grid and the faces leave beyond about 300 um. No spare lies under another net's met1, so a pin of
+a spare can be reached from met1 without moving a wire of the block. The worst Manhattan distance from a logic
+cell to the centre of the nearest cluster is 293 um, at (28, 1772). Release 1.4 placed 62 clusters on its
+layout by the same rules.
 
 A metal-only change takes a spare gate by cutting its input from the cluster's tie net and wiring it to the nets
 of the change, and wires its open output. A gate on an SRAM pin net should come from the cluster of that macro
@@ -263,10 +264,10 @@ connections are the only wires of the spares.
 
 .. image:: images/dba_spares.png
    :width: 640
-   :alt: the 62 spare clusters of release 1.4, highlighted over the finished layout
+   :alt: the 61 spare clusters of release 1.6, highlighted over the finished layout
 
 The picture is drawn by ``make -f tools/finish.mk finish-image`` (with IMAGE_PIXELS=900 in the environment) and
-reduced to 1,400 pixels and 64 colours, as the README's picture to 256 colours.
+reduced to 64 colours, as the README's picture to 256 colours.
 
 .. include:: spare_map.rst
 
