@@ -1,5 +1,5 @@
-.. written by scripts/fill_timing.py (make finish-fill-timing) on the finished layout of release 1.4 (final DEF
-   sha256 c83fcbadb765), in the release checkout at commit 84f3163; the stage's extraction with the kit's maximum
+.. written by scripts/fill_timing.py (make finish-fill-timing) on the finished layout of release 1.6 (final DEF
+   sha256 ac3911470fec), in the release checkout at commit 9dde134; the stage's extraction with the kit's maximum
    and minimum RC rules, of the layout before its metal fill (placed.odb) and with it (finish.odb)
 
 .. list-table:: Worst slack (ns) without and with the metal fill, on the kit's RC rules
@@ -15,53 +15,53 @@
      - change
    * - func
      - ss
-     - +0.984
-     - +0.731
-     - -0.253
-     - +0.324
-     - +0.414
-     - +0.090
+     - +0.621
+     - +0.532
+     - -0.089
+     - +0.311
+     - +0.428
+     - +0.117
    * - func
      - ff
-     - +5.372
-     - +5.372
-     - +0.000
-     - +0.123
-     - +0.140
-     - +0.017
+     - +5.298
+     - +5.306
+     - +0.008
+     - +0.120
+     - +0.124
+     - +0.004
    * - shift
      - ss
-     - +22.369
-     - +22.380
-     - +0.011
-     - +0.516
-     - +0.481
-     - -0.035
+     - +22.276
+     - +22.417
+     - +0.141
+     - +0.311
+     - +0.428
+     - +0.117
    * - shift
      - ff
-     - +22.843
-     - +22.846
-     - +0.003
-     - +0.141
-     - +0.154
-     - +0.013
+     - +22.851
+     - +22.874
+     - +0.023
+     - +0.115
+     - +0.121
+     - +0.006
    * - capture
      - ss
-     - +19.526
-     - +19.020
-     - -0.506
-     - +0.516
-     - +0.481
-     - -0.035
+     - +16.899
+     - +16.192
+     - -0.707
+     - +0.311
+     - +0.428
+     - +0.117
    * - capture
      - ff
-     - +22.843
-     - +22.846
-     - +0.003
-     - +0.141
-     - +0.154
-     - +0.013
+     - +22.851
+     - +22.874
+     - +0.023
+     - +0.115
+     - +0.121
+     - +0.006
 
-Total net capacitance at ss: 383.9 pF without fill, 459.1 pF with fill (+19.6%).
-Total net capacitance at ff: 307.4 pF without fill, 342.0 pF with fill (+11.3%).
-Total net capacitance at tt: 342.4 pF without fill, 394.8 pF with fill (+15.3%).
+Total net capacitance at ss: 383.9 pF without fill, 451.8 pF with fill (+17.7%).
+Total net capacitance at ff: 306.9 pF without fill, 338.3 pF with fill (+10.2%).
+Total net capacitance at tt: 343.8 pF without fill, 390.4 pF with fill (+13.6%).

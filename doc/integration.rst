@@ -686,9 +686,9 @@ Scan chains
 -----------
 
 Each chain runs from scan_in[N] to scan_out[N] through the registers of one clock domain, in the order of the chain
-list that the layout writes (``build/eco/scan/chains.txt`` in release 1.3, the same list in
-``build/finish/scan/chains.txt`` in release 1.4). The 62 spare flops of release 1.4 are on no chain: their scan
-enable, scan input and data input are tied low and they are held in reset, so they neither shift nor capture. A chain of N flops is loaded or
+list that the layout writes (``build/flow/scan/chains.txt``, the same list in ``build/finish/scan/chains.txt`` for
+the finished layout). The 61 spare flops of release 1.6 are on no chain: their scan enable, scan input and data
+input are tied low and they are held in reset, so they neither shift nor capture. A chain of N flops is loaded or
 unloaded with N test_clk edges.
 
 .. list-table:: Flops on each chain
@@ -698,31 +698,40 @@ unloaded with N test_clk edges.
      - clock
      - release 1.2
      - release 1.3
+     - release 1.6
    * - 0, 3, 6
      - clk_core
      - 563 each
      - 564, 565, 564
+     - 565, 566, 566
    * - 1, 2, 4, 5, 7, 8
      - clk_core
      - 564 each
      - 564 each
+     - 566 each
    * - 9
      - clk_map
+     - 116
      - 116
      - 116
    * - 10
      - clk_us
      - 163
      - 163
+     - 163
    * - 11
      - hclk
+     - 140
      - 140
      - 140
 
 In release 1.3 the four new flops (``u_registers.set_idle[1:0]`` and ``u_core.u_sequencer.idle_select[1:0]``) are
 stitched into the three chains of 563 flops, two of them into chain 3. The clk_core chains then hold 5,077 flops,
 and the longest, chain 3, holds 565, so the test program needs 565 shift edges to load or unload a pattern, one
-more than in release 1.2. Every other flop keeps its chain and its order within it.
+more than in release 1.2. Release 1.6 is a new layout, whose chains are stitched anew by placement: the clk_core
+chains hold 5,093 flops with the 16 closing flops of the SRAM gates, chain 0 holds 565 and every other clk_core
+chain 566, so the test program needs 566 shift edges, and the order of the flops on each chain is that of
+``build/flow/scan/chains.txt`` of the release run.
 
 Capture cycle
 -------------
@@ -734,7 +743,8 @@ this order:
 
 1. With test_clk low, test_mode rises, and it stays high until the test ends. rst_core_n and hresetn are then
    ignored. rst_us_n and rst_map_n are held high, or driven by the test controller within the test budget.
-2. scan_en rises, and the chains are loaded with at most 565 test_clk edges (564 in release 1.2).
+2. scan_en rises, and the chains are loaded with at most 566 test_clk edges (565 in releases 1.3 to 1.5, 564 in
+   release 1.2).
 3. scan_en falls after the last shift edge. It is an input of mode capture with the port budget (not before
    the edge, and at most 20.0 ns after the mean arrival of test_clk at the block's registers), so the capture
    edge may be the next test_clk edge, and no dead cycle is needed.
@@ -1384,26 +1394,21 @@ passes when the comparison with the release 1.2 abstract fails on every edit and
 Status
 ------
 
-The sign-off command gave SIGNOFF OPEN on the layout of release 1.5, whose one open item is its own fault: the
-frozen check counts the 65,747 unchanged ef decaps of release 1.4 as removed cells (``tb/pending``; the stage's
-comparison of every component with release 1.4's stands in). The hand-off views of release 1.5, their check and
-tests and the four-copy timing passed (run record Release 1.5 runs). The sign-off command gave SIGNOFF PASS on the
-finished layout of release 1.4, with the kit's class of the ef decap, and on its views (run record Release 1.4
-runs). Its density stays under the kit's minimum FOM in the windows over the macro rows,
-which the own density measurement fails (``tb/pending``, metal-fill); li1 and met1 to met5 are in range in every
-window. That target of release 1.4, which release 1.5 keeps,
-is missed, so release 1.3 stays the signed-off release until the windows are waived or met. The figures of
-sections Fill and density and Spare cells are those of release 1.4, which release 1.5 keeps but for the four
-spares that it uses and the fill that it mends around them; those of section Metal-only change of release 1.5
-are its own. The other figures of this document, but where a section says otherwise,
-are those of the release 1.2 layout, built by ``make signoff`` at commit 30ae74d. In that run the sign-off command gave SIGNOFF PASS in func, shift and
-capture and every project check passed, and the hand-off views, the hand-off check and tests and the four-copy
-timing were built and passed on the same layout. The first sign-off run with mode capture, which failed only the
-record check against the figures of release 1.1, is described in the run record Capture mode. The open items that
-touch the chip are these:
+The sign-off command gives SIGNOFF PASS on the routed and on the finished layout of release 1.6, and its views
+passed the hand-off check and tests (run record Release 1.6 runs). The figures of sections SRAM clock gates, Spare
+cells and Scan chains, and the density of section Fill and density where it names release 1.6, are those of the
+release 1.6 run, ``make signoff`` at commit 9dde134. The pins, the supply pins, the port budgets and the outline
+are release 1.2's and unchanged. The other figures of this document, but where a section says otherwise, are those
+of the release 1.2 layout, built by ``make signoff`` at commit 30ae74d: the clock insertion, power and timing of
+release 1.6 are in the README and its run record. The open items that touch the chip are these:
 
-* From release 1.4 the block carries its own decaps and fill, and every window meets the kit's density rules on
-  li1 and met1 to met5. Windows over the macro rows stay under the minimum on FOM (section Fill and density).
+* The block carries its own decaps and fill, and every window meets the kit's density rules on li1 and met1 to
+  met5. Windows over the macro rows stay under the minimum on FOM (section Fill and density).
+* The four-copy timing of release 1.6 misses hold by up to 0.018 ns at ff in shift and capture on 10 map_data
+  outputs of each copy, against the modelled chip's delay chain to its map flops. The chip's own tree must clock
+  those flops no later than the copies' earliest map_data (1.420 ns after test_clk at ff) less its hold margin.
+* rst_core_n must be asserted after a scan test and after power-up before functional use (section SRAM clock
+  gates).
 * Paths through the SRAM pins, the power and the IR drop rest on the SRAMs' typical views and are estimates.
 
 The hand-off views themselves have these limits:

@@ -1177,7 +1177,11 @@ connection of the cells, antenna check, metal fill, supply connection of the fil
 The rules of this section hold for every routed layout, and the stage derives its counts from the layout that it
 starts from. The figures given here come from the stage on the release 1.4 layout, in its release run (``make
 signoff`` at commit 84f3163, run record Release 1.4 runs) and, where a trial is named, in run record Finishing
-stage.
+stage. On the release 1.6 layout the stage places 61 clusters (27 grid, 32 face, 2 cover; 732 cells,
+5,266 um2, worst distance from a logic cell 293 um), routes 112 changed nets, places 70,143 ef decap_12 (2,995 of
+them made fd decaps for the taps), 77,492 decap_8, 3,461 decap_6, 4,182 decap_4 and 15,664 decap_3, and draws
+2,087,767 metal fill shapes. The finished layout has 226 windows short of FOM and every other layer's window in
+range (run record Release 1.6 runs).
 
 Spare cells
 ~~~~~~~~~~~

@@ -1155,14 +1155,11 @@ of the table of limits. All 11 cases pass, in about 4 s.
 Gating checks
 ~~~~~~~~~~~~~
 
-The figures below are those of the four gates of release 1.1. The sessions count the gates of ``CLOCK_GATE_CELLS``,
-which now lists twenty, against ``GATE_CHECK_COUNT``, which is still 4, so the target fails on a layout with the
-SRAM gates. A trial on a layout of the release 1.6 sources built in a working copy
-(``make -f tools/flow.mk place final clock-spef NUM_CORES=4``, then ``gating-checks``) failed every session with
-``20 clock gates in the layout, 4 expected``, while each of the 120 pin checks passed. With ``GATE_CHECK_COUNT=20``
-the target passed. The sixteen SRAM gates had at least +6.560 ns of setup at ss and +0.526 ns of hold at ff at their
-GATE pins in func, and +23.101 ns of setup at ss and +1.071 ns of hold at ff at their SCE pins in capture. That
-layout is not a release layout, and its parasitics are those of ``clock-spef``, not of a sign-off run.
+The figures below are those of the four gates of release 1.1. On release 1.6 the checks count the twenty gates
+of ``CLOCK_GATE_CELLS`` (``GATE_CHECK_COUNT`` 20), and in the own checks of its release run (``make signoff`` at
+commit 9dde134, on the sign-off SPEFs) every one of the 120 pin checks passed. The sixteen SRAM gates had at least
++4.524 ns of setup at ss and +0.648 ns of hold at ff at their GATE pins in func, and at least +18.062 ns of setup at
+ss and +0.648 ns of hold at ff in capture.
 
 The gating checks (``gating-checks``) time the enable of each gate at its GATE pin against the rising edge at its
 CLK pin, setup and hold, in func and in capture at ss and at ff. Capture times scan_en as an input at the port
@@ -1555,8 +1552,9 @@ Not covered
        SRAM gates. The wrapper's own reset bench in ``gate-variants`` shows it to the open-access check
        (section SRAM clock gates).
    * - the SRAM gates on a layout
-     - The clock measurement has not been run on a layout with the SRAM gates, and the gating checks only as
-       a trial outside a release layout (section Gating checks).
+     - The clock measurement and the gating checks ran on the routed and finished layouts of the release 1.6 run
+       (section Gating checks, run record Release 1.6 runs). The timing of the macros themselves rests on their
+       typical views.
 
 Release 1.4
 -----------
