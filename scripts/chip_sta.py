@@ -107,11 +107,15 @@ def insertions(args, mode, corner):
 
 
 def chain_for(need, big, small):
-    """Delay cells that come nearest to the delay needed."""
+    """Delay cells that come nearest to the delay needed without passing it.
+
+    A chip flop clocked later than the copies' registers loses hold against
+    their earliest outputs at ff, so the chain stops short of the need rather
+    than pass it."""
     if need <= 0:
         return []
     count = int(math.floor(need / big))
-    rest = round((need - count * big) / small)
+    rest = int(math.floor((need - count * big) / small))
     return [BIG_STAGE] * count + [SMALL_STAGE] * max(rest, 0)
 
 
