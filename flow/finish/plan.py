@@ -27,6 +27,7 @@ GRID_COLUMNS = 9
 GRID_ROWS = 3
 COVERAGE_UM = 300.0
 EDGE_CLEAR_UM = 20.0
+ROOM_UM = 40.0            # side of the square round a grid cluster's place that must hold room for it
 TILE_UM = 70.0
 WINDOW_TILES = 10
 
@@ -162,6 +163,13 @@ def plan_spares(design, masters, regions, members, open_in=None):
     # one cluster in the fences of each macro face, in the fence nearest the
     # middle of the face that has room for it
     need = 2.0 * cluster_area(masters)
+
+    # A grid point in a crowded stretch of rows leaves legalization no place
+    # near it, so a cluster moves to the nearest point that has room for it
+    # within the spare check's reach.
+    if open_in:
+        for cluster in clusters:
+            cluster["x"], cluster["y"] = roomy_point(cluster["x"], cluster["y"], open_in, need)
     areas = {}
     for component, master in components_of(design, masters, "logic"):
         areas[component["name"]] = master["size"][0] * master["size"][1]
@@ -207,8 +215,23 @@ def plan_spares(design, masters, regions, members, open_in=None):
         # of a cluster on them would send round it
         x = min(max(worst_point[0], die[0] + EDGE_CLEAR_UM), die[2] - EDGE_CLEAR_UM)
         y = min(max(worst_point[1], die[1] + EDGE_CLEAR_UM), die[3] - EDGE_CLEAR_UM)
+        if open_in:
+            x, y = roomy_point(x, y, open_in, need)
         clusters.append({"name": f"spare_c{added}", "kind": "cover", "x": x, "y": y, "fence": ""})
     return clusters, worst, worst_point
+
+
+def roomy_point(x, y, open_in, need):
+    """The point nearest to (x, y), on a 10 um grid out to 100 um, whose square of ROOM_UM holds need um2 of open
+    sites; (x, y) itself when none does."""
+    for reach in range(0, 101, 10):
+        ring = [(x + dx, y + dy) for dx in range(-reach, reach + 1, 10) for dy in range(-reach, reach + 1, 10)
+                if max(abs(dx), abs(dy)) == reach]
+        for px, py in sorted(ring, key=lambda point: (manhattan(point, (x, y)), point)):
+            half = ROOM_UM / 2
+            if open_in((px - half, py - half, px + half, py + half)) >= need:
+                return px, py
+    return x, y
 
 
 def centre(box):
