@@ -1404,9 +1404,10 @@ release 1.6 are in the README and its run record. The open items that touch the 
 
 * The block carries its own decaps and fill, and every window meets the kit's density rules on li1 and met1 to
   met5. Windows over the macro rows stay under the minimum on FOM (section Fill and density).
-* The four-copy timing of release 1.6 misses hold by up to 0.018 ns at ff in shift and capture on 10 map_data
-  outputs of each copy, against the modelled chip's delay chain to its map flops. The chip's own tree must clock
-  those flops no later than the copies' earliest map_data (1.420 ns after test_clk at ff) less its hold margin.
+* The chip's tree must clock the flops that take the copies' outputs no later than the copies' mean insertion.
+  The four-copy timing of the release run, whose delay chains could pass it, missed hold by up to 0.018 ns at ff
+  in shift and capture on 10 map_data outputs of each copy (earliest 1.420 ns after test_clk at ff); with the
+  chains stopped short of it, every session passes (worst hold +0.038 ns).
 * rst_core_n must be asserted after a scan test and after power-up before functional use (section SRAM clock
   gates).
 * Paths through the SRAM pins, the power and the IR drop rest on the SRAMs' typical views and are estimates.

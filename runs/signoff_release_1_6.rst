@@ -85,3 +85,26 @@ limits. The release's clock-pair tables are ``doc/clock_pairs.rst`` and ``doc/cl
 spare map ``doc/spare_map.rst``.
 
 CI (``.ci/run`` in a clean clone with an empty HOME) passed at commit 570c99e in 529 s, and at c70544d in 590 s.
+
+Fixes after the release run
+---------------------------
+
+Two of the misses above were mended after the release run, and each fix was checked on the release's own
+layout or views, not yet in a release run.
+
+The four-copy top's delay chains were sized with the small cells rounded to the nearest count, which put the
+chip's flops up to half a cell after the copies' mean insertion. A chip flop clocked later than the copies'
+registers loses hold against their earliest outputs at ff, so ``scripts/chip_sta.py`` now stops each chain short
+of the need (commit 3b61c49). On a copy of the release run's hand-off views, ``scripts/chip_sta.py`` with the chip
+SDCs passed all six sessions (test chain 6 cells in place of 7, divider 2 in place of 3, AHB 3 in place of 4;
+worst hold +0.038 ns at ff in shift and capture and +0.072 ns in func, worst setup +8.941 ns in func at ss), and
+``tests/chip/run.py`` passed 16 of 16 cases.
+
+The spare plan placed each grid cluster at its grid point whatever the room there. With the placement at density
+0.62 the rows round ``spare_g14`` had too few free sites, and legalization moved its tie cell 92.9 um. The plan now
+moves a grid or cover cluster to the nearest point, on a 10 um grid out to 100 um, whose 40 um square holds twice
+the cluster's area of open sites outside the keep-out under the start's met1 (commit 62de076). On the same routed
+layout in the working build, ``make -f tools/finish.mk finish-layout`` then placed 63 clusters (27 grid, 32 face,
+4 cover; 756 cells, 5,439 um2) with no legalization warning, the spare check passed every rule (every cluster
+within 40 um of its plan, worst distance from a logic cell 296 um), and the floorplan check read 48.24%. A
+release run at commit 62de076 was started at 17:24 to confirm both.
