@@ -282,7 +282,8 @@ workload power at tt at 50.1 mW for the routed layout and 50.5 mW for the finish
 release 1.5. The goals of the sign-off configurations are 52.6 and 53.0 mW.
 
 The 16 gates stand in the clock root fence in the middle of the logic band, with the four older gates, and each
-drives a subtree of its own across the band to its macro pin. The fence is enlarged for them (section Clocks).
+drives a subtree of its own across the band to its macro pin. The fence grows from 30 to 40 um for them (section
+Clocks).
 A macro pin's insertion at ss is budgeted at 0.74 ns to the core mux, 0.35 to 0.42 ns through its gate and the
 rest in its subtree, within 3.35 ns on the sign-off extraction and 3.5 ns with the fill seen, and the macro pins
 count as sinks of clk_core within its 0.6 ns skew. Each gate's enable comes from three flops in its wrapper at the
@@ -343,11 +344,13 @@ and downstream framers must keep a copy of the same divider, started and realign
 same clk_core cycle, because the upstream and map ports are timed on clk_us and clk_map. The pulse must reach
 all four copies and the framers' dividers in the same clk_core cycle.
 
-The block contains four integrated clock gates (``sky130_fd_sc_hd__sdlclkp_4``) at the root of the clk_core tree.
-They sit in the clock root fence on the output of the core test mux, beside the divider flops, and gate the two
-grant lanes and the level search (2,911 registers) and the stored registers of the register interface (449). Each
-gate drives a subtree of its own that the tree builder balanced against the ungated trunk. Their test enable is
-scan_en, which matters for the chip's scan test:
+The block contains twenty integrated clock gates (``sky130_fd_sc_hd__sdlclkp_4``) at the root of the clk_core
+tree. They sit in the clock root fence on the output of the core test mux, beside the divider flops. Four gate the
+two grant lanes and the level search (2,911 registers) and the stored registers of the register interface (449),
+each with a subtree of its own that the tree builder balanced against the ungated trunk. The other sixteen, from
+release 1.6, gate the SRAM clock pins, each through a branch of its own to its macro pin (section SRAM clock
+gates). The fence is 40 um square from release 1.6 (30 um before), which the 37 root cells fill to 41%. The gates'
+test enable is scan_en, which matters for the chip's scan test:
 
 * In shift, scan_en holds every gate open, so the gated registers shift on test_clk like the rest, in the
   chains of section Modes. The gates' latches are on no chain.
