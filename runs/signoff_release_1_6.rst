@@ -29,8 +29,8 @@ bad inputs failed as they must. Every other cluster is complete and in place, an
 um). The clock measurement, clock pairs, gating checks of the 20 gates, chains, scan shift, four-state check and
 floorplan check (48.24% utilization) of the finished layout passed, and the fill-rule check passed.
 
-Beside it, on the same build (``after.sh`` of the release checkout), ``signoff run signoff/dba.toml --release -j 4``
-gave SIGNOFF PASS (31 passed). ``make handoff`` passed (14 passed, abstract equal to release 1.2's outline and
+Beside it, on the same build, ``signoff run signoff/dba.toml --release -j 4`` gave SIGNOFF PASS (31 passed), and
+``signoff run signoff/dba_finish.toml --release -j 4`` gave SIGNOFF PASS (31 passed). ``make handoff`` passed (14 passed, abstract equal to release 1.2's outline and
 pins), and ``make handoff-tests`` passed (20 and 7 passed). ``make chip-sta`` failed: four of its six sessions
 passed, and the hold of the four copies' map_data outputs into the chip's receiving flops failed at ff in shift
 and capture, by up to 0.018 ns, on 10 bits of each copy::
@@ -84,7 +84,8 @@ the SPEFs of ``make finish-fill-timing`` (filled_slow.spef, filled_fast.spef): a
 limits. The release's clock-pair tables are ``doc/clock_pairs.rst`` and ``doc/clock_pairs_finish.rst``, and its
 spare map ``doc/spare_map.rst``.
 
-CI (``.ci/run`` in a clean clone with an empty HOME) passed at commit 570c99e in 529 s, and at c70544d in 590 s.
+CI (``.ci/run`` in a clean clone with an empty HOME) passed at commit 570c99e in 529 s, at c70544d in 590 s,
+and at 82eee5b, after the fixes, in 406 s.
 
 Fixes after the release run
 ---------------------------
