@@ -494,7 +494,7 @@ ideal clocks, later rows with the tree. The record named in the last column give
      - 375,292
      - layout_release_1_6.rst
    * - make signoff from a clean checkout with the locked files (commit 9dde134), release 1.6
-     - routed and finished layouts with SIGNOFF PASS, signoff --release passing on the routed one; own checks of
+     - routed and finished layouts with SIGNOFF PASS, signoff --release passing on both; own checks of
        the routed layout passed; density (FOM) and one spare cluster's place failed on the finished one;
        hand-off passed, four-copy timing missed map_data hold by 0.018 ns at ff in shift and capture
      - +0.733
