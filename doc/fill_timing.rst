@@ -1,5 +1,5 @@
 .. written by scripts/fill_timing.py (make finish-fill-timing) on the finished layout of release 1.6 (final DEF
-   sha256 ac3911470fec), in the release checkout at commit 9dde134; the stage's extraction with the kit's maximum
+   sha256 9decb10d1a34), in the release checkout at commit 62de076; the stage's extraction with the kit's maximum
    and minimum RC rules, of the layout before its metal fill (placed.odb) and with it (finish.odb)
 
 .. list-table:: Worst slack (ns) without and with the metal fill, on the kit's RC rules
@@ -16,8 +16,8 @@
    * - func
      - ss
      - +0.621
-     - +0.532
-     - -0.089
+     - +0.533
+     - -0.088
      - +0.311
      - +0.428
      - +0.117
@@ -47,9 +47,9 @@
      - +0.006
    * - capture
      - ss
-     - +16.899
+     - +16.898
      - +16.192
-     - -0.707
+     - -0.706
      - +0.311
      - +0.428
      - +0.117
@@ -62,6 +62,6 @@
      - +0.121
      - +0.006
 
-Total net capacitance at ss: 383.9 pF without fill, 451.8 pF with fill (+17.7%).
-Total net capacitance at ff: 306.9 pF without fill, 338.3 pF with fill (+10.2%).
+Total net capacitance at ss: 383.8 pF without fill, 451.8 pF with fill (+17.7%).
+Total net capacitance at ff: 306.9 pF without fill, 338.2 pF with fill (+10.2%).
 Total net capacitance at tt: 343.8 pF without fill, 390.4 pF with fill (+13.6%).

@@ -244,15 +244,16 @@ obstructions (one on li1 and one on met1 at each diode) without the halo, and no
 Spare cells
 -----------
 
-The finishing stage places 61 clusters of spare cells in release 1.6 for changes that are made in the metal
+The finishing stage places 63 clusters of spare cells in release 1.6 for changes that are made in the metal
 layers alone. Each cluster holds two each of nand2_1, nor2_1 and inv_1, one each of mux2_1, a21oi_1, o21ai_1 and
 buf_4, one sdfrtp_1 and the conb_1 whose low output holds every spare input of the cluster (86.3 um2). Outputs are
 open. Each spare flop is clocked from the ungated clk_core leaf net nearest to it and held in reset, and lies on
 no scan chain. 27 clusters stand on a grid of 9 x 3 over the logic band, 32 at the eight SRAMs' faces (one for
-each face; 30 in a fence of the face, and 2 just outside the fences, where no fence of the face had room), and 2
-cover what the grid and the faces leave beyond about 300 um. No spare lies under another net's met1, so a pin of
+each face; 30 in a fence of the face, and 2 just outside the fences, where no fence of the face had room), and 4
+cover what the grid and the faces leave beyond about 300 um. A grid or cover cluster whose point has too little
+room moves to the nearest point within 100 um that has it. No spare lies under another net's met1, so a pin of
 a spare can be reached from met1 without moving a wire of the block. The worst Manhattan distance from a logic
-cell to the centre of the nearest cluster is 293 um, at (28, 1772). Release 1.4 placed 62 clusters on its
+cell to the centre of the nearest cluster is 296 um, at (707, 1786). Release 1.4 placed 62 clusters on its
 layout by the same rules.
 
 A metal-only change takes a spare gate by cutting its input from the cluster's tie net and wiring it to the nets
@@ -264,7 +265,7 @@ connections are the only wires of the spares.
 
 .. image:: images/dba_spares.png
    :width: 640
-   :alt: the 61 spare clusters of release 1.6, highlighted over the finished layout
+   :alt: the 63 spare clusters of release 1.6, highlighted over the finished layout
 
 The picture is drawn by ``make -f tools/finish.mk finish-image`` (with IMAGE_PIXELS=900 in the environment) and
 reduced to 64 colours, as the README's picture to 256 colours.
@@ -690,7 +691,7 @@ Scan chains
 
 Each chain runs from scan_in[N] to scan_out[N] through the registers of one clock domain, in the order of the chain
 list that the layout writes (``build/flow/scan/chains.txt``, the same list in ``build/finish/scan/chains.txt`` for
-the finished layout). The 61 spare flops of release 1.6 are on no chain: their scan enable, scan input and data
+the finished layout). The 63 spare flops of release 1.6 are on no chain: their scan enable, scan input and data
 input are tied low and they are held in reset, so they neither shift nor capture. A chain of N flops is loaded or
 unloaded with N test_clk edges.
 
@@ -1400,7 +1401,7 @@ Status
 The sign-off command gives SIGNOFF PASS on the routed and on the finished layout of release 1.6, and its views
 passed the hand-off check and tests (run record Release 1.6 runs). The figures of sections SRAM clock gates, Spare
 cells and Scan chains, and the density of section Fill and density where it names release 1.6, are those of the
-release 1.6 run, ``make signoff`` at commit 9dde134. The pins, the supply pins, the port budgets and the outline
+release 1.6 run, ``make signoff`` at commit 62de076. The pins, the supply pins, the port budgets and the outline
 are release 1.2's and unchanged. The other figures of this document, but where a section says otherwise, are those
 of the release 1.2 layout, built by ``make signoff`` at commit 30ae74d: the clock insertion, power and timing of
 release 1.6 are in the README and its run record. The open items that touch the chip are these:
@@ -1408,9 +1409,9 @@ release 1.6 are in the README and its run record. The open items that touch the 
 * The block carries its own decaps and fill, and every window meets the kit's density rules on li1 and met1 to
   met5. Windows over the macro rows stay under the minimum on FOM (section Fill and density).
 * The chip's tree must clock the flops that take the copies' outputs no later than the copies' mean insertion.
-  The four-copy timing of the release run, whose delay chains could pass it, missed hold by up to 0.018 ns at ff
-  in shift and capture on 10 map_data outputs of each copy (earliest 1.420 ns after test_clk at ff); with the
-  chains stopped short of it, every session passes (worst hold +0.038 ns).
+  The four-copy timing of the first release run, whose delay chains could pass it, missed hold by up to 0.018 ns
+  at ff in shift and capture on 10 map_data outputs of each copy (earliest 1.420 ns after test_clk at ff); with
+  the chains stopped short of it, every session passes (worst hold +0.038 ns).
 * rst_core_n must be asserted after a scan test and after power-up before functional use (section SRAM clock
   gates).
 * Paths through the SRAM pins, the power and the IR drop rest on the SRAMs' typical views and are estimates.

@@ -35,15 +35,15 @@
      - 
    * - ``spare_g04``
      - logic band grid
-     - 1246
-     - 602
+     - 1244
+     - 599
      - ``clknet_leaf_16_clk_core_trunk21321``
      - 
    * - ``spare_g05``
      - logic band grid
-     - 1511
-     - 618
-     - ``clknet_leaf_35_clk_core_trunk21321``
+     - 1550
+     - 658
+     - ``clknet_leaf_36_clk_core_trunk21321``
      - 
    * - ``spare_g06``
      - logic band grid
@@ -89,15 +89,15 @@
      - 
    * - ``spare_g14``
      - logic band grid
-     - 1204
-     - 875
+     - 1172
+     - 903
      - ``clknet_leaf_23_clk_core_trunk21321``
      - 
    * - ``spare_g15``
      - logic band grid
-     - 1521
-     - 922
-     - ``clknet_leaf_39_clk_core_trunk21321``
+     - 1589
+     - 855
+     - ``clknet_leaf_36_clk_core_trunk21321``
      - 
    * - ``spare_g16``
      - logic band grid
@@ -143,15 +143,15 @@
      - 
    * - ``spare_g24``
      - logic band grid
-     - 1234
-     - 1202
+     - 1226
+     - 1198
      - ``clknet_leaf_3_clk_core_trunk21321``
      - 
    * - ``spare_g25``
      - logic band grid
-     - 1513
-     - 1197
-     - ``clknet_leaf_60_clk_core_trunk21321``
+     - 1558
+     - 1183
+     - ``clknet_leaf_61_clk_core_trunk21321``
      - 
    * - ``spare_g26``
      - logic band grid
@@ -374,4 +374,16 @@
      - 1302
      - 1784
      - ``clknet_leaf_10_clk_core_trunk21321``
+     - 
+   * - ``spare_c3``
+     - cover
+     - 1334
+     - 1074
+     - ``clknet_leaf_31_clk_core_trunk21321``
+     - 
+   * - ``spare_c4``
+     - cover
+     - 1377
+     - 723
+     - ``clknet_leaf_25_clk_core_trunk21321``
      - 

@@ -1177,11 +1177,13 @@ connection of the cells, antenna check, metal fill, supply connection of the fil
 The rules of this section hold for every routed layout, and the stage derives its counts from the layout that it
 starts from. The figures given here come from the stage on the release 1.4 layout, in its release run (``make
 signoff`` at commit 84f3163, run record Release 1.4 runs) and, where a trial is named, in run record Finishing
-stage. On the release 1.6 layout the stage places 61 clusters (27 grid, 32 face, 2 cover; 732 cells,
-5,266 um2, worst distance from a logic cell 293 um), routes 112 changed nets, places 70,143 ef decap_12 (2,995 of
-them made fd decaps for the taps), 77,492 decap_8, 3,461 decap_6, 4,182 decap_4 and 15,664 decap_3, and draws
-2,087,767 metal fill shapes. The finished layout has 226 windows short of FOM and every other layer's window in
-range (run record Release 1.6 runs).
+stage. On the release 1.6 layout the stage places 63 clusters (27 grid, 32 face, 4 cover; 756 cells,
+5,439 um2, worst distance from a logic cell 296 um), routes 115 changed nets, places 70,133 ef decap_12 (2,992 of
+them made fd decaps for the taps), 77,499 decap_8, 3,459 decap_6, 4,187 decap_4 and 15,663 decap_3, and draws
+2,087,715 metal fill shapes. The finished layout has 225 windows short of FOM and every other layer's window in
+range (run record Release 1.6 runs). A grid or cover cluster whose point holds less than twice the cluster's area
+of open sites in a 40 um square moves to the nearest point, on a 10 um grid out to 100 um, that does, so that
+legalization keeps its cells together.
 
 Spare cells
 ~~~~~~~~~~~

@@ -1157,7 +1157,7 @@ Gating checks
 
 The figures below are those of the four gates of release 1.1. On release 1.6 the checks count the twenty gates
 of ``CLOCK_GATE_CELLS`` (``GATE_CHECK_COUNT`` 20), and in the own checks of its release run (``make signoff`` at
-commit 9dde134, on the sign-off SPEFs) every one of the 120 pin checks passed. The sixteen SRAM gates had at least
+commit 62de076, on the sign-off SPEFs) every one of the 120 pin checks passed. The sixteen SRAM gates had at least
 +4.524 ns of setup at ss and +0.648 ns of hold at ff at their GATE pins in func, and at least +18.062 ns of setup at
 ss and +0.648 ns of hold at ff in capture.
 

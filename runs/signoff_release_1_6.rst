@@ -1,6 +1,67 @@
 Release 1.6 runs
 ================
 
+Release run at commit 62de076
+-----------------------------
+
+``make signoff`` ran in a clean checkout of commit 62de076, with the locked files beside it and an empty HOME
+(``SIGNOFF_CORES=12``), from 17:24 to 18:12. The routed layout is that of the run at commit 9dde134 below (final DEF
+sha256 2cc85ce1b388), and the finishing stage, with the mended spare plan, gave final DEF sha256 9decb10d1a34,
+equal to the working build's::
+
+    SIGNOFF PASS dba: 31 passed; not applicable: rebuilt, levels, faults
+    own checks passed: clocks clock-pairs gating-checks chains scan-shift xcheck check-final gating-compare gate-activity clocks-tests gating-checks-tests
+    SIGNOFF PASS dba_finish: 31 passed; not applicable: rebuilt, levels, faults
+    FOM      28.9%  33%-57%   24.1%  (70, 1120)      43.2%  (1750, 490)    225/459
+    own checks of the finished layout failed: finish-density
+
+``make signoff`` ended with exit 2 after 2,874 s, on the density measurement alone: 225 FOM windows over the
+macro rows (``tb/pending``, metal-fill); every li1 and met1 to met5 window is in range. The spare check passed every
+rule (63 clusters of 27 grid, 32 face and 4 cover, every cluster within 40 um of its plan, worst distance from a
+logic cell 296 um) and its tests (8 passed), and the finished layout's clock measurement, clock pairs, gating
+checks, chains, scan shift, four-state check, floorplan check (48.24%) and fill-rule check passed. Beside it on the
+same build, ``signoff run signoff/dba.toml --release -j 4`` gave SIGNOFF PASS (31 passed), ``make handoff`` 14 passed
+(abstract equal to release 1.2's outline and pins), ``make handoff-tests`` 20 and 7 passed, ``make chip-sta`` 6
+passed (worst hold +0.038 ns at ff in shift and capture, +0.072 ns in func; worst setup +8.937 ns in func at ss) and
+``make chip-sta-tests`` 16 passed.
+
+.. list-table:: Figures of the release run at commit 62de076
+   :header-rows: 1
+
+   * - figure
+     - routed (``dba``)
+     - finished (``dba_finish``)
+   * - workload power at tt
+     - 50.092 mW (goal 52.6 mW)
+     - 50.490 mW (goal 53.0 mW)
+   * - setup at ss, func, shift, capture
+     - +0.733, +22.316, +16.930 ns
+     - +0.733, +22.320, +16.962 ns (the sign-off extraction does not see the fill)
+   * - hold at ff, every mode
+     - +0.112 ns
+     - +0.112 ns
+   * - placed cells and cell area
+     - 33,941 and 375,292 um2
+     - 34,697 and 380,731 um2 (63 spare clusters)
+   * - utilization (floorplan check)
+     - 48.12%
+     - 48.24%
+   * - clk_core insertion at ss, macro pins, skew with them (own clock measurement)
+     - 2.855 to 3.278 ns, 2.855 to 3.177 ns, 0.423 ns
+     - with the fill seen: 2.946 to 3.382 ns, 2.946 to 3.252 ns, 0.436 ns
+   * - IR drop, clock-pin slew at tt
+     - 0.13% (2.38 mV), 111 ps
+     - 0.13% (2.39 mV), 131 ps
+   * - fill's effect at ss on the stage's extraction (``doc/fill_timing.rst``)
+     -
+     - setup -0.088 ns func, -0.706 ns capture; net capacitance +17.7%
+
+The clock measurement with the fill seen ran as ``make -f tools/finish.mk layout-clocks`` on the release build's
+``finish.odb`` with ``CHECKED_CLOCK_SPEF_SLOW`` and ``CHECKED_CLOCK_SPEF_FAST`` set to the SPEFs of its ``make
+finish-fill-timing`` (filled_slow.spef, filled_fast.spef): all 246 figures within their limits. The clock-pair
+tables ``doc/clock_pairs.rst`` and ``doc/clock_pairs_finish.rst``, the spare map ``doc/spare_map.rst`` and the
+fill-timing table ``doc/fill_timing.rst`` come from this run.
+
 Release run at commit 9dde134
 -----------------------------
 
@@ -107,5 +168,5 @@ moves a grid or cover cluster to the nearest point, on a 10 um grid out to 100 u
 the cluster's area of open sites outside the keep-out under the start's met1 (commit 62de076). On the same routed
 layout in the working build, ``make -f tools/finish.mk finish-layout`` then placed 63 clusters (27 grid, 32 face,
 4 cover; 756 cells, 5,439 um2) with no legalization warning, the spare check passed every rule (every cluster
-within 40 um of its plan, worst distance from a logic cell 296 um), and the floorplan check read 48.24%. A
-release run at commit 62de076 was started at 17:24 to confirm both.
+within 40 um of its plan, worst distance from a logic cell 296 um), and the floorplan check read 48.24%. The
+release run at commit 62de076 above confirmed both.
