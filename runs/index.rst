@@ -506,8 +506,8 @@ ideal clocks, later rows with the tree. The record named in the last column give
      - 380,559
      - signoff_release_1_6.rst
    * - make signoff from a clean checkout with the locked files (commit 62de076), release 1.6
-     - routed and finished layouts with SIGNOFF PASS, signoff --release passing on the routed one; every own check
-       passed but the FOM density of the finished layout (listed); hand-off and four-copy timing passed
+     - routed and finished layouts with SIGNOFF PASS, signoff --release passing on both; every own check passed
+       but the FOM density of the finished layout (listed); hand-off and four-copy timing passed
      - +0.733
      - 0
      - +0.112

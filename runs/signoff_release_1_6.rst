@@ -20,7 +20,8 @@ macro rows (``tb/pending``, metal-fill); every li1 and met1 to met5 window is in
 rule (63 clusters of 27 grid, 32 face and 4 cover, every cluster within 40 um of its plan, worst distance from a
 logic cell 296 um) and its tests (8 passed), and the finished layout's clock measurement, clock pairs, gating
 checks, chains, scan shift, four-state check, floorplan check (48.24%) and fill-rule check passed. Beside it on the
-same build, ``signoff run signoff/dba.toml --release -j 4`` gave SIGNOFF PASS (31 passed), ``make handoff`` 14 passed
+same build, ``signoff run signoff/dba.toml --release -j 4`` and ``signoff run signoff/dba_finish.toml --release -j
+4`` each gave SIGNOFF PASS (31 passed), ``make handoff`` 14 passed
 (abstract equal to release 1.2's outline and pins), ``make handoff-tests`` 20 and 7 passed, ``make chip-sta`` 6
 passed (worst hold +0.038 ns at ff in shift and capture, +0.072 ns in func; worst setup +8.937 ns in func at ss) and
 ``make chip-sta-tests`` 16 passed.
