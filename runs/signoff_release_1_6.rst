@@ -57,6 +57,11 @@ passed (worst hold +0.038 ns at ff in shift and capture, +0.072 ns in func; wors
      -
      - setup -0.088 ns func, -0.706 ns capture; net capacitance +17.7%
 
+Against release 1.5, whose macro pins read 2.947 to 3.104 ns at ss with a domain skew of 0.298 ns with them, the
+macro pins now read 2.855 to 3.177 ns (0.423 ns). The worst SRAM read setup at ss is +4.785 ns against +4.812 ns,
+and the worst macro input hold at ff +0.144 ns against +0.158 ns (``make -f tools/flow.mk sram-paths`` on each
+release's sign-off SPEFs).
+
 The clock measurement with the fill seen ran as ``make -f tools/finish.mk layout-clocks`` on the release build's
 ``finish.odb`` with ``CHECKED_CLOCK_SPEF_SLOW`` and ``CHECKED_CLOCK_SPEF_FAST`` set to the SPEFs of its ``make
 finish-fill-timing`` (filled_slow.spef, filled_fast.spef): all 246 figures within their limits. The clock-pair
