@@ -327,8 +327,8 @@ release 1.3) had one review by reading, whose findings are E1 to E5.
      - covered by
    * - E1
      - A busy share above a fifth has no steady grant. With a quarter, a source of 400 bytes a frame has target
-       63 words and 104 idle bytes, counts as busy (416 < 504), doubles to 126 words, steps down to 65 and is
-       multiplied again, forever.
+       63 words and 104 idle bytes, counts as busy (416 < 504), doubles to 126 and then 252 words, steps down to
+       65 and is multiplied again, forever.
      - high
      - The shares are an eighth and below (IDLE 0 to 3), under the fifth that the step-down target leaves idle.
      - ``usage``: a steady source settles between ``t`` and ``t + 1`` at each IDLE value

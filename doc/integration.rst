@@ -589,7 +589,7 @@ Resets
    * - hresetn
      - AHB side of the register interface
      - asynchronous assertion, released on an hclk edge as AHB-Lite requires
-     - 1 hclk cycle (20.0 ns)
+     - 2 hclk cycles (40.0 ns)
 
 The divided clocks count from the first frame_sync after rst_core_n, so rst_us_n and rst_map_n must be counted
 in cycles of the running divided clocks. The framer must not start an interval or a frame in the first eight
@@ -1398,13 +1398,15 @@ passes when the comparison with the release 1.2 abstract fails on every edit and
 Status
 ------
 
-The sign-off command gives SIGNOFF PASS on the routed and on the finished layout of release 1.6, and its views
-passed the hand-off check and tests (run record Release 1.6 runs). The figures of sections SRAM clock gates, Spare
-cells and Scan chains, and the density of section Fill and density where it names release 1.6, are those of the
-release 1.6 run, ``make signoff`` at commit 62de076. The pins, the supply pins, the port budgets and the outline
-are release 1.2's and unchanged. The other figures of this document, but where a section says otherwise, are those
-of the release 1.2 layout, built by ``make signoff`` at commit 30ae74d: the clock insertion, power and timing of
-release 1.6 are in the README and its run record. The open items that touch the chip are these:
+Release 1.6 is not signed off: the density measurement of the finished layout, one of the project's own checks,
+fails on the FOM windows over the macro rows (first item below). The sign-off command gives SIGNOFF PASS on the
+routed and on the finished layout of release 1.6, and its views passed the hand-off check and tests (run record
+Release 1.6 runs). The figures of sections SRAM clock gates, Spare cells and Scan chains, and the density of
+section Fill and density where it names release 1.6, are those of the release 1.6 run, ``make signoff`` at commit
+62de076. The pins, the supply pins, the port budgets and the outline are release 1.2's and unchanged. The other
+figures of this document, but where a section says otherwise, are those of the release 1.2 layout, built by ``make
+signoff`` at commit 30ae74d: the clock insertion, power and timing of release 1.6 are in the README and its run
+record. The open items that touch the chip are these:
 
 * The block carries its own decaps and fill, and every window meets the kit's density rules on li1 and met1 to
   met5. Windows over the macro rows stay under the minimum on FOM (section Fill and density).

@@ -256,6 +256,8 @@ after it rises.
      - the frame ends, and the interval is discarded and counted as a protocol error
    * - protocol errors while every clk_us cycle carries a record
      - up to 15 wait and are counted later, and an error that finds 15 waiting is not counted
+   * - a protocol error in a clk_us cycle that carries no record while 15 wait
+     - counted, because one of the waiting errors is sent in that cycle
    * - a frame end within a computation, as after a one-word frame
      - an overrun (section Requests that meet)
    * - two records of one allocation in consecutive clk_us cycles
@@ -266,7 +268,9 @@ after it rises.
    * - a frame with no record of an enabled allocation
      - the allocation counts as wholly idle and steps down
    * - first frame end after rst_us_n or rst_core_n
-     - held: the frame's records are discarded and its grants are held
+     - held: the frame's records are discarded and its grants are held. After rst_core_n a frame end that
+       arrives while the core clears its tables is dropped with its held mark, and the next frame is computed
+       from the records that arrived after the clearing
    * - us_end with no open interval (an interval that began before rst_us_n)
      - no record; it may or may not count as a protocol error
    * - words at the first two clk_us edges after rst_us_n falls
@@ -325,9 +329,9 @@ ERROR is the AHB-Lite two-cycle response: hreadyout low with hresp high, then hr
    * - IDLE or BUSY transfer
      - OKAY with no wait state; SEQ is served like NONSEQ
    * - hsize other than 2, or haddr[1:0] not 0
-     - one wait state, then ERROR, with no request to the core
+     - one wait state with hresp OKAY, then the two-cycle ERROR, with no request to the core
    * - any access while the core is in reset or clearing its tables
-     - two wait states, then ERROR, with no request to the core
+     - two wait states with hresp OKAY, then the two-cycle ERROR, with no request to the core
    * - address outside the map, or a write to grant state or history while the engine is not stopped
      - ERROR after the handshake, since the core decodes these; the engine state is taken once, when the
        core decodes the access
@@ -338,9 +342,10 @@ Wait states
 ~~~~~~~~~~~
 
 Wait states are counted as the hclk cycles in which hreadyout is low, from the hclk edge that takes the address
-phase. With clk_core at 77.76 MHz and hclk at 50 MHz, an access that ends OKAY while no sweep runs takes the wait
-states below. A transfer that follows another handshake back to back takes one more, because its request waits
-until the AHB side sees the previous acknowledge low.
+phase. The first cycle of an ERROR response, in which hreadyout is low as well, is part of the response and is not
+counted as a wait state. With clk_core at 77.76 MHz and hclk at 50 MHz, an access that ends OKAY while no sweep
+runs takes the wait states below. A transfer that follows another handshake back to back takes one more, because
+its request waits until the AHB side sees the previous acknowledge low.
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +512,10 @@ at ``t`` or ``t + 1`` words, and a grant below ``t`` that is not busy is kept as
 (specification, section Allocation rules).
 
 Counters are 32 bits and stop at their largest value. Writes to the read-only registers STATUS, LEVEL, BURSTS and
-LATENCY_LAST are ignored with OKAY. Unused bits read 0. Any other address gets ERROR.
+LATENCY_LAST are ignored with OKAY. Unused bits of the registers read 0. Any other address gets ERROR. A bus
+write of a GRANT or HISTORY word stores all 32 bits: the bits that the word's format gives as 0 (specification,
+section Table formats) read back as written until the engine's next write-back of the word, and the engine does
+not use them.
 
 STATUS bit 0 stays high until the final sweep has written back the last allocation. In an overfull frame the
 sweep still passes the allocations after the drop point once the last structure has been handed over, at most one
@@ -515,7 +523,9 @@ per clk_core cycle, so bit 0 falls well after the map has ended. With map_ready 
 clk_core cycles of the clk_us edge that samples us_sof.
 STATUS bits 3 and 4 read 1 from rst_core_n on, because the map and upstream sides stay in reset while the divided
 clocks are stopped. With rst_map_n and rst_us_n high, both fall within eight clk_us cycles of the first rising
-clk_us edge after frame_sync starts the divider.
+clk_us edge after frame_sync starts the divider. For rst_map_n (rst_us_n) alone, bit 3 (4) follows at the first
+clk_core edge after the clk_map (clk_us) edge at which the synchronized reset acts, and after the edge at which it
+ends.
 
 Requests that meet
 ------------------
@@ -577,5 +587,12 @@ Reset minimum lengths
      - 3 clk_map cycles
      - as for rst_us_n
    * - hresetn
-     - 1 hclk cycle
-     - asserted asynchronously, released on an hclk edge as AHB-Lite requires
+     - 2 hclk cycles (40.0 ns)
+     - asserted asynchronously, released on an hclk edge as AHB-Lite requires. The acknowledge of a request that
+       the reset cancels must have fallen before the first acknowledge sample that a new request reads, at the
+       second hclk edge after release. The core may still answer the cancelled request at the edge at which its
+       synchronized request falls, and its acknowledge then falls at most three clk_core periods (38.6 ns) after
+       the request's fall reaches the core's synchronizer. With two cycles that sample comes at least 72 ns after
+       the assertion (the release up to 8 ns after its hclk edge), which covers the request and acknowledge paths
+       within the one clk_core period that the constraints allow each. With one cycle (52 ns) the new access could
+       end with the cancelled read's data, or a write end OKAY before the core has taken it.

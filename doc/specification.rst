@@ -104,14 +104,19 @@ Demand of an enabled allocation
   grant above ``t`` steps down and settles at ``t`` or ``t + 1``. A grant that is not busy and lies below ``t``
   keeps its value (``x = g``). A source of ``r`` bytes a frame is not busy from the smallest grant of at least
   ``(1 << IDLE) * r / ((8 << IDLE) - 1)`` words, so a grant that a multiplication or a congested frame leaves
-  between that value and ``t`` stays there. With 400 bytes a frame and a factor of 2 (``t`` = 63), a grant of 29
-  words is busy at IDLE 0, doubles to 58 and stays at 58, and at IDLE 3 a grant of 26 words doubles to 52 and
-  stays at 52. The range widens as IDLE rises.
+  between that value and ``t`` stays there. The range widens as IDLE rises. A source that was busy in the windows
+  of two frames is multiplied twice, because the frame measured after the first multiplication still ran in the
+  old windows. With 400 bytes a frame and a factor of 2 (``t`` = 63), a grant of 29 words in force for two frames
+  gives 58, then 116, because the next measured frame still ran in 29-word windows, and then steps down through
+  90, 77, 70, 67 and 65 to 64. At IDLE 3 a grant of 26 words gives 52, then 104, and steps down through 84, 74,
+  69, 66 and 65 to 64. With a factor of 9/8 at IDLE 3, where the source is busy below 51 words, a grant of 40
+  words in force for two frames gives 45, 51 and 58, and 58 is kept.
 
   No value of IDLE makes a grant of ``t`` or ``t + 1`` busy, because the step-down target leaves about a fifth
   of the window idle, more than the largest busy share of an eighth. A share above a fifth would have no steady
   grant: with a quarter, a source of 400 bytes a frame has target 63 words and 104 idle bytes, counts as busy
-  (416 < 504), doubles to 126 words, steps down to 65 and is multiplied again in every second frame.
+  (416 < 504), doubles to 126 and, since the next measured frame still ran in 63-word windows, to 252 words,
+  steps down to 65 and is multiplied again, forever.
 
   .. list-table:: Busy test by IDLE
      :header-rows: 1
@@ -280,6 +285,9 @@ wrapper. The SLA, grant state and history tables are banked by allocation index 
    * - 18:0
      - average received bytes per frame, with four fraction bits
 
+A bus write of a grant state or history word stores all 32 bits. The bits that the two formats above give as 0
+read back as written until the engine's next write-back of the word, and the engine does not use them.
+
 .. list-table:: Usage word
    :header-rows: 1
 
@@ -317,7 +325,8 @@ At us_end the monitor emits one interval record ``{alloc, received, idle}``. A u
 discards the open interval and counts a protocol error. us_sof marks the first word of a frame. It ends the
 previous frame: an open interval is discarded and counted as a protocol error, and a frame-end record is
 emitted. The first frame end after the upstream side leaves reset carries the *held* mark, since the frame was
-seen only in part. A us_sof word may also start an interval.
+seen only in part (after rst_core_n, unless the core drops it in its table clearing: section Frame end during a
+computation). A us_sof word may also start an interval.
 
 A word with us_valid low is not taken, even when it carries us_sof. It neither ends the frame nor touches an open
 interval, which goes on to its us_end word. An interval has no length limit, and each of its two counts stops at
@@ -331,7 +340,8 @@ It catches up in the first clk_us cycle that adds no record. If a us_sof word wi
 the monitor is behind, that interval is discarded and counted as a protocol error. The monitor stays behind only
 while every word gives a record, and a frame of 2,430 words has at most 512 intervals, so frames of the normal
 length never lose an interval. Protocol errors are sent in clk_us cycles that carry no record. Up to 15 can wait,
-and an error that finds 15 waiting is not counted.
+and an error that finds 15 waiting is not counted. An error in a clk_us cycle that carries no record is counted
+even when 15 wait, because one of them is sent in that cycle.
 
 Records cross into clk_core one per clk_us cycle at most, in order. A record reaches the core six clk_core cycles
 after the clk_us edge that samples its last word, or ten when it was held back. The accumulator adds each
@@ -354,12 +364,15 @@ Missing frame ends
   32,767 bytes (section Burst monitor). Frames of 2,430 words have no such interval.
 
 Frame end during a computation
-  A frame-end record that arrives while a computation is still running, or while a frame with ENABLE low is
-  still clearing its measured table (about 520 cycles), is counted as an overrun and otherwise ignored: the
-  tables do not flip, and the records of the next frame add to the same table. Records and frame ends that
-  arrive while the tables are cleared after rst_core_n are dropped without a count. A computation lasts until
-  the final sweep has written back the last allocation (Status of a frame below). Frames much shorter than
-  2,430 words, down to a single word, therefore end in overruns.
+  A frame-end record that arrives while a computation is still running, or while a frame with ENABLE low is still
+  clearing its measured table, is counted as an overrun and otherwise ignored: the tables do not flip, and the
+  records of the next frame add to the same table. With ENABLE low and the accumulator idle, a frame end that
+  reaches the core up to 515 clk_core cycles after the frame start is an overrun, and one at 516 starts a frame
+  (one drain cycle, longer while the accumulator still adds a record, then 512 clearing cycles). Records and frame
+  ends that arrive while the tables are cleared after rst_core_n are dropped without a count. A frame end dropped
+  in the clearing takes its held mark with it, so the next frame is computed from the records that arrived after
+  the clearing. A computation lasts until the final sweep has written back the last allocation (Status of a frame
+  below). Frames much shorter than 2,430 words, down to a single word, therefore end in overruns.
 
 Abandoned maps
   Grants of a map remain to be handed over from the start of the final sweep until the sweep has passed the
@@ -506,7 +519,7 @@ Resets
      - AHB side of the register interface
      - asynchronous assertion; its release is timed against hclk like any AHB input (AHB-Lite deasserts it
        synchronously), so no synchronizer is needed
-     - 1 hclk cycle
+     - 2 hclk cycles
 
 rst_us_n and rst_map_n are synchronized at assertion too, so that the launching registers of each crossing and
 the logic that feeds them change only on their own clock edge, and never inside the other side's capture window.
@@ -521,7 +534,8 @@ What each reset alone does:
   and counters return to their reset values, and the AHB side answers every access with ERROR at once until the clearing ends. STATUS bits 3
   and 4 read 1, since the clk_map and clk_us sides stay in reset while the divided clocks are stopped. With
   rst_map_n and rst_us_n high, both bits fall within eight clk_us cycles of the first rising clk_us edge after
-  the divider starts.
+  the divider starts. For rst_map_n (rst_us_n) alone, bit 3 (4) follows at the first clk_core edge after the
+  clk_map (clk_us) edge at which the synchronized reset acts, and after the edge at which it ends.
 * rst_us_n: from the third clk_us edge after rst_us_n falls, where the synchronized reset acts, the monitor
   drops the interval in progress and every record of the interrupted frame. The next frame end carries the held
   mark, so that frame's grants are held. Words are taken again from the third clk_us edge after release.
@@ -1453,23 +1467,25 @@ record named in the table.
    * - 1.4
      - 84f3163
      - spare cells, decaps and metal fill, as a finishing stage on the routed release 1.3 layout
-     - SIGNOFF PASS, FOM density target missed
+     - not signed off: SIGNOFF PASS, FOM density target missed
      - Release 1.4 runs
    * - 1.5
      - 6ed29a9
      - the corrected abandonment term, as a metal-only change on the release 1.4 layout
-     - SIGNOFF OPEN through a fault of the sign-off command, FOM density target missed
+     - not signed off: SIGNOFF OPEN through a fault of the sign-off command, FOM density target missed
      - Release 1.5 runs
    * - 1.6
-     - current
+     - 62de076
      - a new layout from the RTL on release 1.2's outline, pins, macro placement and power grid, with release
        1.4's finishing stage on top, from sources that hold the changes of releases 1.3 and 1.5, and a clock gate
        at each of the 16 SRAM clock pins
-     - in work
-     -
+     - not signed off: SIGNOFF PASS on the routed and the finished layout, FOM density target missed
+     - Release 1.6 runs
 
-The density target that releases 1.4 and 1.5 miss is every 700 um window in range. The windows over the macro
-rows stay under the FOM minimum (section Decaps and plain fill). Release 1.5 gave SIGNOFF OPEN because the
+The density target that releases 1.4, 1.5 and 1.6 miss is every 700 um window in range. The windows over the
+macro rows stay under the FOM minimum (section Decaps and plain fill). The density measurement is one of the
+project's own checks of ``make signoff``, and the target stays missed after three attempts, so none of the three
+releases is signed off. Release 1.5 gave SIGNOFF OPEN because the
 frozen check of its configuration counted the 65,747 unchanged ef decaps of release 1.4 as removed cells, while
 the placement and base-layer items of the same run found them in place.
 

@@ -319,14 +319,15 @@ that releases 1.3 and 1.5 added to the runs are listed in the two sections after
      - R9, S4, S6
      - 160,632
    * - ``+test=resets``
-     - Random inputs with no reset, then all four resets together at their minimum lengths. The first access
-       is refused while the tables clear, and an access is timed against the 512-cycle clear. Each reset alone
-       in mid-traffic: rst_map_n in mid-map, rst_us_n in mid-interval and at the second and third clk_us edges
-       after release (the third is taken), hresetn in each of 10 hclk cycles of a write followed by an access in
-       the first hclk cycle after release (old or new data, no replay, neighbours unchanged), rst_core_n in each
-       of 10 hclk cycles of a write (ERROR while clearing, never performed or replayed), in mid-map just after a
-       clk_map edge, and 0.1 ns before a clk_us edge with records in flight. All four resets together in mid-map
-       with a write in flight, and rst_us_n with rst_map_n. Each restart begins with a held frame.
+     - Random inputs with no reset, then all four resets together, rst_core_n, rst_us_n and rst_map_n at their
+       minimum lengths and hresetn for one hclk cycle, half its minimum. The first access is refused while the
+       tables clear, and an access is timed against the 512-cycle clear. Each reset alone in mid-traffic: rst_map_n
+       in mid-map, rst_us_n in mid-interval and at the second and third clk_us edges after release (the third is
+       taken), hresetn for one hclk cycle in each of 10 hclk cycles of a write followed by an access in the first
+       hclk cycle after release (old or new data, no replay, neighbours unchanged), rst_core_n in each of 10 hclk
+       cycles of a write (ERROR while clearing, never performed or replayed), in mid-map just after a clk_map edge,
+       and 0.1 ns before a clk_us edge with records in flight. All four resets together in mid-map with a write in
+       flight, and rst_us_n with rst_map_n. Each restart begins with a held frame.
      - R6, R7, R9
      - 214,385
    * - ``+test=test_clock``
@@ -497,9 +498,10 @@ Weaknesses of these cases
 
 * A grant that is not busy and lies below ``t`` keeps its value (``x = g``), in release 1.2 as well, and a steady
   source settles between ``t`` and ``t + 1`` only when its grant comes down from above. The usage run checks
-  settling from above at each IDLE value and a grant kept below a raised target at IDLE 3. A grant that a
-  multiplication lands below ``t`` (26 words doubled to 52 with 400 bytes a frame at IDLE 3) and one that a
-  congested frame caps there are not run.
+  settling from above at each IDLE value and a grant kept below a raised target at IDLE 3. A grant multiplied
+  from below ``t`` (with 400 bytes a frame at IDLE 3: with a factor of 2 from 26 words, 52, then 104, then down
+  to 64; with a factor of 9/8 from 40 words, 45, 51 and 58, kept) and a grant that a congested frame caps between
+  the busy bound and ``t`` are not run.
 * Bits 19 and 20 of the threshold product are not reached. They need 8,192 or more idle bytes of one allocation
   in one frame, which the frame has no room for beside the other intervals.
 * The exact boundaries are tested with small counts only (at most 5 idle and 127 received bytes), so that every
@@ -508,8 +510,10 @@ Weaknesses of these cases
 * The write of IDLE in mid-frame is tested once, from 0 to 3, early in the update sweep. The cycle at which a write
   near a frame start takes effect is free in the interface description and is not checked, and a write during
   the final sweep cannot be told apart, because the busy test runs only in the update sweep.
-* Whether rst_core_n clears the snapshot of IDLE cannot be seen at the ports, because the first frame after
-  rst_core_n is held. The CTRL read-back shows that rst_core_n clears IDLE itself.
+* Whether rst_core_n clears the snapshot of IDLE cannot be seen at the ports. The first frame after rst_core_n
+  is held, or, when its held frame end arrives in the table clearing and is dropped with its mark, computed
+  with a snapshot taken at its own frame start, after rst_core_n has cleared CTRL. The CTRL read-back shows that
+  rst_core_n clears IDLE itself.
 * The reset and limit cases of the abandonment term rest on the pipeline depth between the sweep and the port
   (six structures, hand-over in cycle E+6). A legal change to the crossing or the map builder would make them
   fail on counts rather than with a message that names the cause.
@@ -1540,6 +1544,11 @@ Not covered
      - The sign-off command runs the testbench in Verilator, which has two states. Unknown values are covered
        by the unknown-output check with its own stimulus, and a dependence on the start state by the gatesim
        runs from random starts and from all ones.
+   * - an acknowledge of a request cancelled by hresetn that falls late
+     - The simulations carry no wire delay, so the core's acknowledge of a cancelled request always falls before
+       the AHB side's first sample for a new request, even with hresetn held for one hclk cycle, as the resets
+       run holds it. The minimum of two hclk cycles (interface description, section Reset minimum lengths)
+       covers the request and acknowledge paths that the constraints allow; no bench run or check shows it.
    * - frame_sync within 14 cycles of an rst_core_n release
      - The outcome is not defined, so it is not driven.
    * - one table slot in 16 during a sweep

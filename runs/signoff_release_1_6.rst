@@ -16,7 +16,8 @@ equal to the working build's::
     own checks of the finished layout failed: finish-density
 
 ``make signoff`` ended with exit 2 after 2,874 s, on the density measurement alone: 225 FOM windows over the
-macro rows (``tb/pending``, metal-fill); every li1 and met1 to met5 window is in range. The spare check passed every
+macro rows (``tb/pending``, metal-fill); every li1 and met1 to met5 window is in range. The density measurement is
+one of the project's own checks, so release 1.6 is not signed off. The spare check passed every
 rule (63 clusters of 27 grid, 32 face and 4 cover, every cluster within 40 um of its plan, worst distance from a
 logic cell 296 um) and its tests (8 passed), and the finished layout's clock measurement, clock pairs, gating
 checks, chains, scan shift, four-state check, floorplan check (48.24%) and fill-rule check passed. Beside it on the
